@@ -30,7 +30,7 @@ name = "shift"
 sdc = ["flow/sdc/cre_top.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after floorplan and stitched after global placement"
+reason = "scan flops are swapped in after floorplan and stitched after global placement; each lane scan input is fed by a scan stage flop at the south pins that the RTL lacks, so the lane scan inputs are held in the functional comparison"
