@@ -74,19 +74,21 @@ $(BUILD_DIR)/cre_lane/3_place.odb: $(BUILD_DIR)/cre_lane/3_4_repair_timing.odb
 $(eval $(call flow_stage,cre_lane,4_1_cts,cts.tcl,3_place.odb,CTS_ DETAIL_ REPAIR_ ROUTE_,$(FLOW_DIR)/sdc/cre_lane.sdc $(FLOW_DIR)/scripts/clock_balance.tcl))
 $(eval $(call flow_stage,cre_lane,5_1_grt,global_route.tcl,4_1_cts.odb,REPAIR_ ROUTE_ GRT_,$(FLOW_DIR)/sdc/cre_lane.sdc))
 $(eval $(call flow_stage,cre_lane,5_2_route,detail_route.tcl,5_1_grt.odb,ROUTE_ DRT_,))
-$(eval $(call flow_stage,cre_lane,6_final,final.tcl,5_2_route.odb,FILL_,$(FLOW_DIR)/sdc/cre_lane.sdc))
+$(eval $(call flow_stage,cre_lane,5_3_eco,eco.tcl,5_2_route.odb,ECO_ ROUTE_ DRT_,$(FLOW_DIR)/sdc/cre_lane.sdc))
+$(eval $(call flow_stage,cre_lane,6_final,final.tcl,5_3_eco.odb,FILL_,$(FLOW_DIR)/sdc/cre_lane.sdc))
 
 # GDS, streamed with the platform's layer map
 # The layer table names its LEFs relative to the DEF's folder, so it is written beside the DEF.
 $(BUILD_DIR)/cre_lane/6_final.gds: $(BUILD_DIR)/cre_lane/6_final.odb
 	$(call stream_gds,cre_lane,$(BUILD_DIR)/cre_lane)
 
-.PHONY: cre_lane-synth cre_lane-floorplan cre_lane-place cre_lane-cts cre_lane-route cre_lane-final
+.PHONY: cre_lane-synth cre_lane-floorplan cre_lane-place cre_lane-cts cre_lane-route cre_lane-eco cre_lane-final
 cre_lane-synth: $(BUILD_DIR)/cre_lane/1_synth.v
 cre_lane-floorplan: $(BUILD_DIR)/cre_lane/2_4_pdn.odb
 cre_lane-place: $(BUILD_DIR)/cre_lane/3_place.odb
 cre_lane-cts: $(BUILD_DIR)/cre_lane/4_1_cts.odb
 cre_lane-route: $(BUILD_DIR)/cre_lane/5_2_route.odb
+cre_lane-eco: $(BUILD_DIR)/cre_lane/5_3_eco.odb
 cre_lane-final: $(BUILD_DIR)/cre_lane/6_final.odb $(BUILD_DIR)/cre_lane/6_final.gds
 
 # Both levels

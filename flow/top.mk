@@ -70,9 +70,11 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_4_repair.odb
 	cp $< $@
 
 $(eval $(call top_stage,4_1_cts,top_cts.tcl,3_place.odb,CTS_ DETAIL_ REPAIR_,$(TOP_SDC) $(FLOW_DIR)/scripts/top_wrap.tcl $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/clock_balance.tcl))
-$(eval $(call top_stage,5_1_grt,top_global_route.tcl,4_1_cts.odb,REPAIR_ ROUTE_ GRT_,$(TOP_SDC) $(FLOW_DIR)/scripts/top_wrap.tcl $(FLOW_DIR)/scripts/global_route.tcl))
+$(eval $(call top_stage,4_2_clock,top_clock_ports.tcl,4_1_cts.odb,CLOCK_ CTS_ REPAIR_ DETAIL_,$(TOP_SDC) $(FLOW_DIR)/scripts/top_wrap.tcl))
+$(eval $(call top_stage,5_1_grt,top_global_route.tcl,4_2_clock.odb,REPAIR_ ROUTE_ GRT_,$(TOP_SDC) $(FLOW_DIR)/scripts/top_wrap.tcl $(FLOW_DIR)/scripts/global_route.tcl))
 $(eval $(call top_stage,5_2_route,detail_route.tcl,5_1_grt.odb,ROUTE_ DRT_,))
-$(eval $(call top_stage,6_final,final.tcl,5_2_route.odb,FILL_,$(TOP_SDC)))
+$(eval $(call top_stage,5_3_eco,top_eco.tcl,5_2_route.odb,ECO_ ROUTE_ DRT_,$(TOP_SDC) $(FLOW_DIR)/scripts/top_wrap.tcl $(FLOW_DIR)/scripts/eco.tcl))
+$(eval $(call top_stage,6_final,final.tcl,5_3_eco.odb,FILL_,$(TOP_SDC)))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(BUILD_DIR)/cre_lane/6_final.gds
 	$(call stream_gds,cre_top,$(TOP_DIR))
@@ -92,13 +94,14 @@ $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb $(FLOW_DIR)/scripts/top_image.tcl
 	QT_QPA_PLATFORM=offscreen $(TOP_STAGE_MAKE) CONFIG=$(TOP_CONFIG) INPUT_DB=$< IMAGE=$@ IMAGE_WIDTH=1800 \
 	    SCRIPT=$(FLOW_DIR)/scripts/top_image.tcl LOG=$(TOP_DIR)/logs/3_place_image.log run
 
-.PHONY: cre_top-abstract cre_top-synth cre_top-floorplan cre_top-place cre_top-cts cre_top-route cre_top-final
+.PHONY: cre_top-abstract cre_top-synth cre_top-floorplan cre_top-place cre_top-cts cre_top-route cre_top-eco cre_top-final
 cre_top-abstract: $(LANE_VIEWS)/cre_lane.lef
 cre_top-synth: $(TOP_DIR)/1_synth.v
 cre_top-floorplan: $(TOP_DIR)/2_6_pins.odb
 cre_top-place: $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.png
-cre_top-cts: $(TOP_DIR)/4_1_cts.odb
+cre_top-cts: $(TOP_DIR)/4_2_clock.odb
 cre_top-route: $(TOP_DIR)/5_2_route.odb
+cre_top-eco: $(TOP_DIR)/5_3_eco.odb
 cre_top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(TOP_VIEWS)/cre_top.lef
 
 synth: cre_top-synth

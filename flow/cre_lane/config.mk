@@ -71,12 +71,17 @@ export ROUTE_SIGNAL_LAYERS = M2-M6
 export ROUTE_CLOCK_LAYERS  = M4-M6
 export ROUTE_ADJUSTMENT    = 0.25
 # At 0.25 the routed lane kept 157 overflows after 50 rounds, in two spots at 48% usage: the port
-# strip at the north-west, crowded by input hold buffers, and one in the middle.
-export GRT_LAYER_ADJUSTMENTS = M2-M6 0.20
+# strip at the north-west, crowded by input hold buffers, and one in the middle. At 0.20 the router
+# needed 25 rounds to clear its overflow, and the detours it took to do so (wire 1.53 times the
+# placed half-perimeter) read -871 ps of setup on the routed estimate, against -20 ps placed, on
+# nets of 40 to 65 fF. The same tree-stage database at 0.10 routed without overflow, at -107 ps.
+export GRT_LAYER_ADJUSTMENTS = M2-M6 0.10
 export GRT_HOLD_MARGIN   = 8
-# Setup repair on the global route's estimate is off: that estimate read -412 ps over 2,514
-# endpoints where placement read -0.6 ps, and the repair made no progress in 40 minutes.
-export GRT_REPAIR_SETUP  = 0
+# Setup repair on the routed estimate: at -412 ps over 2,514 endpoints (0.20, with the old tree) it
+# made no progress in 40 minutes, so only the worst tenth of the failing endpoints is taken here, and
+# the rest is left to the ECO on the extracted layout.
+export GRT_REPAIR_SETUP  = 1
+export GRT_REPAIR_TNS    = 10
 export DRT_ANTENNA_ROUNDS = 3
 
 # Global placement
@@ -123,3 +128,14 @@ export CTS_BALANCE_ROUNDS    = 2
 # GDS
 # The SRAM views are abstracts with no layout, so their cells stream empty.
 export GDS_ALLOW_EMPTY = fake.*
+
+# Timing ECO on the routed database (ps and fF)
+# Hold keeps 6 ps in hand, since hold inside a hardened block reads a few ps worse in flat timing
+# than alone.
+export ECO_SLEW_MARGIN  = 0
+export ECO_CAP_MARGIN   = 0
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 6
+export ECO_REPAIR_TNS   = 100
+export ECO_MAX_PASSES   = 200
+export ECO_HOLD_BUFFER_PERCENT = 60

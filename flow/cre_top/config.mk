@@ -109,6 +109,7 @@ export ROUTE_CLOCK_LAYERS  = M4-M7
 export GRT_LAYER_ADJUSTMENTS = M2-M7 0.25
 export GRT_HOLD_MARGIN     = 8
 export GRT_REPAIR_SETUP    = 1
+export GRT_REPAIR_TNS      = 100
 export DRT_ANTENNA_ROUNDS  = 3
 
 # Clock tree
@@ -116,14 +117,32 @@ export DRT_ANTENNA_ROUNDS  = 3
 # against the spine registers.
 export CTS_VT           = L
 export CTS_BUFFER_SIZES = 4 8 12
-export CTS_CLUSTER_SIZE     = 20
-export CTS_CLUSTER_DIAMETER = 50
+# The first routed top, built with the lane's clusters of 20 sinks within 50 um, had leaf nets of 18
+# to 21 sinks with up to 122 ps of slew at TT, trunk nets of 6 to 9 sinks behind the clock gates at
+# 70 to 93 ps, and one leaf driving four lane clock pins up to 500 um apart at 133 ps, against the
+# kit's 60 ps. Clusters are therefore smaller, long tree wires are buffered every 80 um, and lane clock
+# pins are clustered in pairs.
+export CTS_CLUSTER_SIZE     = 12
+export CTS_CLUSTER_DIAMETER = 25
+export CTS_BUF_DISTANCE     = 80
+# One lane clock pin a cluster stops the tree builder (signal 11 in writeClockNetsToDb), so two.
+export CTS_MACRO_CLUSTER_SIZE = 2
 export CTS_SRAM_EARLY   = 40
 export CTS_SRAM_BUFFER  = BUFx8_ASAP7_75t_L
 export CTS_SRAM_REACH   = 60
 export CTS_SRAM_CLIMB   = 5
 export CTS_SRAM_TOLERANCE = 10
 export CTS_HOLD_MARGIN  = 10
+# Clock slew after the tree (stage 4_2_clock)
+# The kit's bar is 60 ps at TT; wire-dominated clock slew reads about the same at SS, so the flow's
+# target at the slow corner is 50. Hanging the south scan stage flops higher on the tree, one buffer
+# for each 20 um tile, left them 100 to 220 ps late of the mean at SS after six levels of climbing:
+# the wire from the spine's branches to the south edge is too long, so they stay on the tree
+# builder's branches and are listed as clocked apart for pin timing.
+export CLOCK_SLEW_TARGET     = 50
+export CLOCK_MAX_WIRE        = 60
+export CLOCK_STRONG_BUFFER   = BUFx16f_ASAP7_75t_L
+export CLOCK_STAGE_TOLERANCE = 10
 # Clock gates sit high in the tree, so their registers land early. Buffers ahead of each gate,
 # about 24 ps each at SS, bring a branch within 10 ps of the free registers.
 export CTS_BALANCE_BUFFER    = BUFx4_ASAP7_75t_L
@@ -137,3 +156,14 @@ export REPAIR_HOLD_BUFFER_PERCENT = 60
 # GDS
 export GDS_ALLOW_EMPTY = fake.*
 export LEVEL_GDS       = $(BUILD_DIR)/cre_lane/6_final.gds
+
+# Timing ECO on the routed database (ps and fF)
+# Hold keeps 6 ps in hand, since hold inside a hardened block reads a few ps worse in flat timing
+# than alone.
+export ECO_SLEW_MARGIN  = 0
+export ECO_CAP_MARGIN   = 0
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 6
+export ECO_REPAIR_TNS   = 100
+export ECO_MAX_PASSES   = 200
+export ECO_HOLD_BUFFER_PERCENT = 60

@@ -29,7 +29,7 @@ global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/reports/
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0
 if {$::env(GRT_REPAIR_SETUP)} {
-    repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS)
+    repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS)
 }
 global_route -start_incremental
 detailed_placement

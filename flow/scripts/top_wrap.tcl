@@ -19,3 +19,13 @@ proc repair_timing {args} {
     }
     rsz_repair_timing {*}$args
 }
+
+# Tree shape of the top
+# The top's sinks spread over the whole die, so the tree builder also buffers its long wires, and
+# clusters the lane clock pins in pairs (see the clock tree settings of the top).
+rename clock_tree_synthesis cts_clock_tree_synthesis
+proc clock_tree_synthesis {args} {
+    lappend args -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+        -macro_clustering_size $::env(CTS_MACRO_CLUSTER_SIZE)
+    cts_clock_tree_synthesis {*}$args
+}

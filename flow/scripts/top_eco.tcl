@@ -1,0 +1,4 @@
+# Block top timing ECO on the routed database
+
+source $::env(FLOW_SCRIPTS)/top_wrap.tcl
+source $::env(FLOW_SCRIPTS)/eco.tcl
