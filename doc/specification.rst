@@ -144,17 +144,19 @@ Lane utilization is the standard-cell area (taps, buffers and clock cells
 included, fill and decap excluded) over the lane core less its macros and
 their halos, measured on the routed lane.
 
-The lane outline is 153.954 x 155.520 um (23,943 um2). The placed lane at
-``BINS_PER_CYCLE`` = 3 has 84,511 cells in a placeable area of 19,460 um2,
-which is 52.3% by this definition, before the clock tree and hold buffers.
-After the clock tree, its hold buffers and the SRAM and gate balancing
-buffers, the lane stands at 55.1%, against the 56% target.
+The floorplan sizes the lane outline from the synthesized cell area at the
+56% target. From the netlist before the RTL freeze it was 153.954 x 155.520
+um (23,943 um2): the placed lane at ``BINS_PER_CYCLE`` = 3 had 84,511 cells in
+a placeable area of 19,460 um2, 52.3% by this definition before the clock
+tree and hold buffers, and 55.1% after them. The frozen RTL synthesizes to
+83,142 cells, for which the outline is 154.494 x 156.060 um (24,110 um2).
 
 RTL freeze
 ----------
 
-The RTL is frozen with ``BINS_PER_CYCLE`` = 3, the lane outline above and a
-die of 646.002 x 367.200 um (237,212 um2). After freeze, an RTL change needs a
+The RTL is frozen with ``BINS_PER_CYCLE`` = 3. With the lane outline of the
+frozen netlist above, the die is 647.838 x 368.280 um (238,585 um2), with
+channels of 9.666 um between the lanes. After freeze, an RTL change needs a
 reason from a report, a review or a failing test, and the commit names it.
 The first such change guards the context store's snapshot assertion until
 reset has been seen, because the top's gate simulation failed in every run

@@ -54,9 +54,10 @@ been run.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3f09171, with `BINS_PER_CYCLE` = 3. The lane outline is 153.954 x 155.520 um
-(23,943 um2), which holds the lane at 55.1% after its clock tree against the 56% target, and the die is
-646.002 x 367.200 um (237,212 um2). After freeze an RTL change needs a reason from a report, a review or
+The RTL is frozen at commit 3f09171, with `BINS_PER_CYCLE` = 3. The floorplan sizes the lane from its
+synthesized area: the frozen netlist gives a lane outline of 154.494 x 156.060 um (24,110 um2) and a die
+of 647.838 x 368.280 um (238,585 um2), with 9.666 um channels (the netlist before the freeze gave
+153.954 x 155.520 um, which held the lane at 55.1% after its clock tree against the 56% target). After freeze an RTL change needs a reason from a report, a review or
 a failing test, named in its commit. The freezing commit itself carries the first such change: the
 context store's snapshot assertion waits until reset has been seen, because the top's gate simulation
 failed in every run from random starts. It changes no logic, but synthesis maps the lane a little
