@@ -73,7 +73,7 @@ $(eval $(call top_stage,4_1_cts,top_cts.tcl,3_place.odb,CTS_ DETAIL_ REPAIR_,$(T
 $(eval $(call top_stage,4_2_clock,top_clock_ports.tcl,4_1_cts.odb,CLOCK_ CTS_ REPAIR_ DETAIL_,$(TOP_SDC) $(FLOW_DIR)/scripts/top_wrap.tcl))
 $(eval $(call top_stage,5_1_grt,top_global_route.tcl,4_2_clock.odb,REPAIR_ ROUTE_ GRT_,$(TOP_SDC) $(FLOW_DIR)/scripts/top_wrap.tcl $(FLOW_DIR)/scripts/global_route.tcl))
 $(eval $(call top_stage,5_2_route,detail_route.tcl,5_1_grt.odb,ROUTE_ DRT_,))
-$(eval $(call top_stage,5_3_eco,top_eco.tcl,5_2_route.odb,ECO_ ROUTE_ DRT_,$(TOP_SDC) $(FLOW_DIR)/scripts/top_wrap.tcl $(FLOW_DIR)/scripts/eco.tcl))
+$(eval $(call top_stage,5_3_eco,top_eco.tcl,5_2_route.odb,ECO_ ROUTE_ DRT_,$(TOP_SDC) $(FLOW_DIR)/scripts/top_wrap.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl))
 $(eval $(call top_stage,6_final,final.tcl,5_3_eco.odb,FILL_,$(TOP_SDC)))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(BUILD_DIR)/cre_lane/6_final.gds

@@ -139,3 +139,5 @@ export ECO_HOLD_MARGIN  = 6
 export ECO_REPAIR_TNS   = 100
 export ECO_MAX_PASSES   = 200
 export ECO_HOLD_BUFFER_PERCENT = 60
+# Nets of cells within this many um of a new, resized or moved cell are routed again too.
+export ECO_REROUTE_RADIUS = 3

@@ -15,15 +15,14 @@ if {![grt::have_routes]} {
     error "eco: the database carries no global route"
 }
 
-# Extract the routed wires and time against them at both corners
-proc eco_extract {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $name
-    foreach corner {slow fast} {
-        read_spef -corner $corner $name
-    }
+# Extract the routed wires in a session of its own and time against them at both corners
+# (extraction in this session would drop the router's patches from the layout that is changed here)
+set ::env(EXTRACT_SPEF) ${prefix}_before.spef
+exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(FLOW_SCRIPTS)/extract.tcl \
+    >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_before.spef
 }
-eco_extract ${prefix}_before.spef
 puts "eco: before the repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -91,7 +90,9 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Take the wires off every net whose pins changed or whose cells moved
+# Take the wires off every net whose pins changed or whose cells moved, and off the nets of the cells
+# around them: an ECO route on a routed block can stop with DRT-1231 (a pin without an access point)
+# on an untouched net beside a new cell, whose old wires cover the pin's access points.
 set moved_cells [dict create]
 foreach name $changed_cells {
     dict set moved_cells $name 1
@@ -102,44 +103,107 @@ dict for {name entry} $before_cells {
         dict set moved_cells $name 1
     }
 }
-set rerouted 0
+proc nets_near {names radius} {
+    global block dbu
+    set bin [expr {round(5.0 * $dbu)}]
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+    }
+    set reach [expr {int(ceil($radius * $dbu / $bin))}]
+    set nets [dict create]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set bx [expr {[$box xMin] / $bin}]
+        set by [expr {[$box yMin] / $bin}]
+        for {set dx -$reach} {$dx <= $reach} {incr dx} {
+            for {set dy -$reach} {$dy <= $reach} {incr dy} {
+                set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
+                if {![dict exists $bins $key]} {
+                    continue
+                }
+                foreach neighbour [dict get $bins $key] {
+                    foreach iterm [$neighbour getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && ![$net isSpecial]} {
+                            dict set nets [$net getName] $net
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+proc unroute {nets} {
+    set count 0
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+set touched [nets_near [dict keys $moved_cells] $::env(ECO_REROUTE_RADIUS)]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
-    set touched [expr {![dict exists $before_nets [$net getName]]
-        || [dict get $before_nets [$net getName]] ne [net_pins $net]}]
-    if {!$touched} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $moved_cells [[$iterm getInst] getName]]} {
-                set touched 1
-                break
-            }
-        }
-    }
-    if {$touched} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
+    if {![dict exists $before_nets [$net getName]] || [dict get $before_nets [$net getName]] ne [net_pins $net]} {
+        dict set touched [$net getName] $net
     }
 }
-puts "eco: $rerouted nets to route again"
+puts "eco: [dict size $touched] nets to route again, [unroute $touched] of them had wires"
 global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/reports/$::env(STAGE)_congestion.rpt
 
 # Route the changed nets
-detailed_route -verbose 1 -output_drc $::env(LEVEL_DIR)/reports/$::env(STAGE)_drc.rpt
+# Should the router still find a pin without access, the nets around every changed cell within twice
+# the radius lose their wires and the route runs again; after that, every net.
+proc eco_route {} {
+    detailed_route -verbose 1 -output_drc $::env(LEVEL_DIR)/reports/$::env(STAGE)_drc.rpt
+}
+if {[catch eco_route message]} {
+    puts "eco: detailed route stopped ($message); routing the nets within [expr {2 * $::env(ECO_REROUTE_RADIUS)}] um again"
+    puts "eco: [unroute [nets_near [dict keys $moved_cells] [expr {2 * $::env(ECO_REROUTE_RADIUS)}]]] more nets lose their wires"
+    if {[catch eco_route message]} {
+        puts "eco: detailed route stopped again ($message); routing every net again from its guides"
+        set all [dict create]
+        foreach net [$block getNets] {
+            if {![$net isSpecial]} {
+                dict set all [$net getName] $net
+            }
+        }
+        puts "eco: [unroute $all] nets lose their wires"
+        eco_route
+    }
+}
 set round 0
 while {[check_antennas] && $round < $::env(DRT_ANTENNA_ROUNDS)} {
     repair_antennas
-    detailed_route -verbose 1 -output_drc $::env(LEVEL_DIR)/reports/$::env(STAGE)_drc.rpt
+    eco_route
     incr round
 }
 check_antennas
 
-# Time the result on its own extraction
-eco_extract ${prefix}_after.spef
+global_connect
+write_db $::env(OUTPUT_DB)
+
+# Time the result on its own extraction, after the layout is written
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef ${prefix}_after.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_after.spef
+}
 puts "eco: after the repair"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
@@ -148,6 +212,3 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 report_design_area
-
-global_connect
-write_db $::env(OUTPUT_DB)
