@@ -8,27 +8,38 @@ TOP_STAGE_MAKE = $(STAGE_MAKE) NUM_CORES=$(TOP_THREADS) FLOW_SCRIPTS=$(FLOW_DIR)
 TOP_ORFS_MAKE  = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile NUM_CORES=$(TOP_THREADS) \
                  DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-# Lane abstract
-# The top reads the lane from its final database and extracted parasitics. Before the lane is routed,
-# name an earlier database on the command line (CRE_LANE_ABSTRACT_DB=.../4_1_cts.odb). A placed lane
-# without a clock tree gets a provisional one inside the abstract session, which is never written back.
-CRE_LANE_ABSTRACT_DB ?= $(BUILD_DIR)/cre_lane/6_final.odb
-LANE_VIEWS := $(TOP_DIR)/lane
+# Lane abstracts
+# The top is placed, clocked and routed against the lane's views from its tree-stage database, so it
+# can start while the lane is routed, and closed (ECO, final reports, views) against the views of the
+# routed lane: the late views' clock latency differs from the early ones by some tens of ps, and the
+# ECO repairs what that moves. A placed lane without a clock tree gets a provisional one inside the
+# abstract session, which is never written back. The views are written one corner a session.
+CRE_LANE_ABSTRACT_DB ?= $(BUILD_DIR)/cre_lane/4_1_cts.odb
+CRE_LANE_FINAL_DB    ?= $(BUILD_DIR)/cre_lane/6_final.odb
+LANE_VIEWS       := $(TOP_DIR)/lane
+LANE_FINAL_VIEWS := $(TOP_DIR)/lane_final
 
-$(LANE_VIEWS)/abstract.sum: $(CRE_LANE_ABSTRACT_DB) FORCE
-	$(call write_stamp,cre_lane,$(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/sdc/cre_lane.sdc $(CRE_LANE_ABSTRACT_DB) $(wildcard $(CRE_LANE_ABSTRACT_DB:.odb=.spef)),,SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES,)
+# Views of one lane database. Arguments: folder, database, log prefix.
+define lane_views
+$(1)/abstract.sum: $(2) FORCE
+	$$(call write_stamp,cre_lane,$(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/sdc/cre_lane.sdc $(2) $$(wildcard $(2:.odb=.spef)),,SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES,)
 
-$(LANE_VIEWS)/cre_lane.lef: $(LANE_VIEWS)/abstract.sum
-	@echo "flow: cre_lane abstract from $(CRE_LANE_ABSTRACT_DB)"
-	$(TOP_STAGE_MAKE) CONFIG=$(FLOW_DIR)/cre_lane/config.mk INPUT_DB=$(CRE_LANE_ABSTRACT_DB) \
-	    ABSTRACT_DIR=$(LANE_VIEWS) ABSTRACT_CORNER=fast SCRIPT=$(FLOW_DIR)/scripts/views.tcl \
-	    LOG=$(TOP_DIR)/logs/0_abstract_fast.log run
-	$(TOP_STAGE_MAKE) CONFIG=$(FLOW_DIR)/cre_lane/config.mk INPUT_DB=$(CRE_LANE_ABSTRACT_DB) \
-	    ABSTRACT_DIR=$(LANE_VIEWS) ABSTRACT_CORNER=slow SCRIPT=$(FLOW_DIR)/scripts/views.tcl \
-	    LOG=$(TOP_DIR)/logs/0_abstract_slow.log run
-	$(TOP_STAGE_MAKE) CONFIG=$(FLOW_DIR)/cre_lane/config.mk INPUT_DB=$(CRE_LANE_ABSTRACT_DB) \
-	    ABSTRACT_DIR=$(LANE_VIEWS) ABSTRACT_CORNER=typical SCRIPT=$(FLOW_DIR)/scripts/views.tcl \
-	    LOG=$(TOP_DIR)/logs/0_abstract_typical.log run
+$(1)/cre_lane.lef: $(1)/abstract.sum
+	@echo "flow: cre_lane abstract from $(2)"
+	for corner in fast slow typical; do \
+	    $$(TOP_STAGE_MAKE) CONFIG=$(FLOW_DIR)/cre_lane/config.mk INPUT_DB=$(2) ABSTRACT_DIR=$(1) \
+	        ABSTRACT_CORNER=$$$$corner SCRIPT=$(FLOW_DIR)/scripts/views.tcl \
+	        LOG=$(TOP_DIR)/logs/$(3)_$$$$corner.log run || exit 1; \
+	done
+endef
+$(eval $(call lane_views,$(LANE_VIEWS),$(CRE_LANE_ABSTRACT_DB),0_abstract))
+$(eval $(call lane_views,$(LANE_FINAL_VIEWS),$(CRE_LANE_FINAL_DB),5_abstract_final))
+
+# The late stages read the routed lane's views
+LATE_STAGES := 5_3_eco 6_final
+$(foreach stage,$(LATE_STAGES),$(TOP_DIR)/$(stage).sum $(TOP_DIR)/$(stage).odb): \
+    private STAGE_MAKE += LANE_VIEWS=$(LANE_FINAL_VIEWS)
+$(TOP_DIR)/5_3_eco.sum: $(LANE_FINAL_VIEWS)/cre_lane.lef
 
 # Synthesis with the lane as a black box
 $(TOP_DIR)/1_synth.sum: $(LANE_VIEWS)/cre_lane.lef FORCE
@@ -84,7 +95,7 @@ TOP_VIEWS := $(TOP_DIR)/views
 $(TOP_VIEWS)/cre_top.lef: $(TOP_DIR)/6_final.odb
 	@echo "flow: cre_top views"
 	for corner in fast slow typical; do \
-	    $(TOP_STAGE_MAKE) CONFIG=$(TOP_CONFIG) INPUT_DB=$< ABSTRACT_DIR=$(TOP_VIEWS) ABSTRACT_CORNER=$$corner \
+	    $(TOP_STAGE_MAKE) CONFIG=$(TOP_CONFIG) LANE_VIEWS=$(LANE_FINAL_VIEWS) INPUT_DB=$< ABSTRACT_DIR=$(TOP_VIEWS) ABSTRACT_CORNER=$$corner \
 	        SCRIPT=$(FLOW_DIR)/scripts/views.tcl LOG=$(TOP_DIR)/logs/6_views_$$corner.log run || exit 1; \
 	done
 
@@ -94,8 +105,9 @@ $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb $(FLOW_DIR)/scripts/top_image.tcl
 	QT_QPA_PLATFORM=offscreen $(TOP_STAGE_MAKE) CONFIG=$(TOP_CONFIG) INPUT_DB=$< IMAGE=$@ IMAGE_WIDTH=1800 \
 	    SCRIPT=$(FLOW_DIR)/scripts/top_image.tcl LOG=$(TOP_DIR)/logs/3_place_image.log run
 
-.PHONY: cre_top-abstract cre_top-synth cre_top-floorplan cre_top-place cre_top-cts cre_top-route cre_top-eco cre_top-final
+.PHONY: cre_top-abstract cre_top-abstract-final cre_top-synth cre_top-floorplan cre_top-place cre_top-cts cre_top-route cre_top-eco cre_top-final
 cre_top-abstract: $(LANE_VIEWS)/cre_lane.lef
+cre_top-abstract-final: $(LANE_FINAL_VIEWS)/cre_lane.lef
 cre_top-synth: $(TOP_DIR)/1_synth.v
 cre_top-floorplan: $(TOP_DIR)/2_6_pins.odb
 cre_top-place: $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.png

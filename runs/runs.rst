@@ -151,3 +151,53 @@ runs used the lane's views from its clock-tree database.
      -
      - 14,459
      -
+   * - `lane-grt-probe-020 <lane_route_derate.rst>`_
+     - cre_lane
+     - global route at 0.20, no repair (probe session)
+     - -870.8
+     - -1,177,402
+     -
+     - 0 after 25 rounds
+     -
+     -
+     -
+   * - `lane-grt-probe-010 <lane_route_derate.rst>`_
+     - cre_lane
+     - global route at 0.10, no repair (probe session)
+     - -106.9
+     - -141,596
+     - -0.1
+     - 0
+     -
+     -
+     -
+   * - `lane-grt-frozen <lane_route_derate.rst>`_
+     - cre_lane
+     - global route at 0.10, slew, hold and setup repair (worst tenth)
+     - -25.5
+     - -4,143
+     - +7.7
+     - 0
+     -
+     - 14,498
+     -
+   * - `top-cts-2 <top_clock.rst>`_
+     - cre_top
+     - clock tree (12-sink clusters, 80 um buffering), clock stage, repair
+     - +0.2
+     - 0
+     - +9.7
+     -
+     -
+     -
+     -
+   * - `top-grt-2 <top_clock.rst>`_
+     - cre_top
+     - global route and repair
+     - -48.7
+     - -743
+     - +1.6
+     - 0
+     -
+     -
+     -

@@ -6,12 +6,12 @@ synth = "build/cre_top/1_synth.v"
 odb = "build/cre_top/6_final.odb"
 gds = "build/cre_top/6_final.gds"
 
-# The lane's views come from its placed database until it is routed
+# The lane's views from its routed database, against which the top is closed
 [[macro]]
 name = "cre_lane"
-lef = "build/cre_top/lane/cre_lane.lef"
+lef = "build/cre_top/lane_final/cre_lane.lef"
 gds = "build/cre_lane/6_final.gds"
-lib = { slow = "build/cre_top/lane/cre_lane_slow.lib", typical = "build/cre_top/lane/cre_lane_typical.lib", fast = "build/cre_top/lane/cre_lane_fast.lib" }
+lib = { slow = "build/cre_top/lane_final/cre_lane_slow.lib", typical = "build/cre_top/lane_final/cre_lane_typical.lib", fast = "build/cre_top/lane_final/cre_lane_fast.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"

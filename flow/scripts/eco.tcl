@@ -105,7 +105,7 @@ dict for {name entry} $before_cells {
 }
 proc nets_near {names radius} {
     global block dbu
-    set bin [expr {round(5.0 * $dbu)}]
+    set bin [expr {round(1.0 * $dbu)}]
     set bins [dict create]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
