@@ -41,7 +41,7 @@ step model-test python3 model/test_model.py
 step vectors python3 scripts/check_cases.py
 
 # Function at both levels
-step top-function signoff_step build/ci/top-function.log signoff/cre_top.toml --only lock,design,bench,coverage,mutants \
+step top-function signoff_step build/ci/top-function.log signoff/cre_top.toml -D lane_views=build/cre_top/lane --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff/cre_top-function
 step lane-function signoff_step build/ci/lane-function.log signoff/cre_lane.toml --only lock,design,bench \
     --out build/ci/signoff/cre_lane-function
@@ -53,7 +53,7 @@ step lane-early signoff_step build/ci/lane-early.log signoff/cre_lane.toml --ear
 
 # Top constraints on its synthesized netlist, with the lane's views from its CI placement
 step top-synth make -s cre_top-synth PLACE_TIMING_DRIVEN=0 CRE_LANE_ABSTRACT_DB="$PWD/build/cre_lane/3_2_scan_stitch.odb"
-step top-early signoff_step build/ci/top-early.log signoff/cre_top.toml --early build/cre_top/1_synth.v \
+step top-early signoff_step build/ci/top-early.log signoff/cre_top.toml -D lane_views=build/cre_top/lane --early build/cre_top/1_synth.v \
     --out build/ci/signoff/cre_top-early
 
 echo "ci: failed steps: ${failures[*]:-none}"

@@ -1,6 +1,10 @@
 include = ["signoff/cre_top.limits.toml", "signoff/cre_top.power.toml"]
 design = "designs/cre_top.json"
 
+# The lane's views: those of the routed lane; CI's early run names the placed lane's
+[vars]
+lane_views = "build/cre_top/lane_final"
+
 [files]
 synth = "build/cre_top/1_synth.v"
 odb = "build/cre_top/6_final.odb"
@@ -9,9 +13,9 @@ gds = "build/cre_top/6_final.gds"
 # The lane's views from its routed database, against which the top is closed
 [[macro]]
 name = "cre_lane"
-lef = "build/cre_top/lane_final/cre_lane.lef"
+lef = "$lane_views/cre_lane.lef"
 gds = "build/cre_lane/6_final.gds"
-lib = { slow = "build/cre_top/lane_final/cre_lane_slow.lib", typical = "build/cre_top/lane_final/cre_lane_typical.lib", fast = "build/cre_top/lane_final/cre_lane_fast.lib" }
+lib = { slow = "$lane_views/cre_lane_slow.lib", typical = "$lane_views/cre_lane_typical.lib", fast = "$lane_views/cre_lane_fast.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
