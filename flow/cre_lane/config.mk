@@ -83,6 +83,8 @@ export GRT_HOLD_MARGIN   = 8
 export GRT_REPAIR_SETUP  = 1
 export GRT_REPAIR_TNS    = 10
 export DRT_ANTENNA_ROUNDS = 3
+# The lane's detailed route stops after one round (see flow/scripts/lane_detail_route.tcl).
+export DRT_END_ITER       = 1
 
 # Global placement
 # Routability mode is off. Its congestion estimate stayed at 1.27 after nine inflation rounds, while
@@ -130,6 +132,9 @@ export CTS_BALANCE_ROUNDS    = 2
 export GDS_ALLOW_EMPTY = fake.*
 
 # Timing ECO on the routed database (ps and fF)
+# Off at the lane while its detailed route is bounded: the ECO's route would work on every marker the
+# bounded route left. The stage then passes the routed database on unchanged.
+export ECO_ENABLE       = 0
 # Hold keeps 6 ps in hand, since hold inside a hardened block reads a few ps worse in flat timing
 # than alone.
 export ECO_SLEW_MARGIN  = 0

@@ -158,6 +158,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export LEVEL_GDS       = $(BUILD_DIR)/cre_lane/6_final.gds
 
 # Timing ECO on the routed database (ps and fF)
+export ECO_ENABLE       = 1
 # Hold keeps 6 ps in hand, since hold inside a hardened block reads a few ps worse in flat timing
 # than alone.
 export ECO_SLEW_MARGIN  = 0

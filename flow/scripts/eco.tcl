@@ -5,6 +5,11 @@
 # changed or moved. Every other cell keeps its place and every other net its wires.
 
 source $::env(FLOW_SCRIPTS)/open.tcl
+if {!$::env(ECO_ENABLE)} {
+    puts "eco: off (ECO_ENABLE = 0), the routed database passes on unchanged"
+    write_db $::env(OUTPUT_DB)
+    exit
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
