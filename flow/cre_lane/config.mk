@@ -83,7 +83,7 @@ export GRT_HOLD_MARGIN   = 8
 export GRT_REPAIR_SETUP  = 1
 export GRT_REPAIR_TNS    = 10
 export DRT_ANTENNA_ROUNDS = 3
-# The lane's detailed route stops after one round (see flow/scripts/lane_detail_route.tcl).
+# The lane's detailed route ends with its round 1, the second (see flow/scripts/lane_detail_route.tcl).
 export DRT_END_ITER       = 1
 
 # Global placement
