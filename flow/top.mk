@@ -9,10 +9,10 @@ TOP_ORFS_MAKE  = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile NUM_CO
                  DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # Lane abstracts
-# The top is placed, clocked and routed against the lane's views from its tree-stage database, so it
-# can start while the lane is routed, and closed (ECO, final reports, views) against the views of the
-# routed lane: the late views' clock latency differs from the early ones by some tens of ps, and the
-# ECO repairs what that moves. A placed lane without a clock tree gets a provisional one inside the
+# The top is placed, clocked, routed and repaired (ECO) against the lane's views from its tree-stage
+# database, so that it runs while the lane routes; its final reports, its views and its sign-off read
+# the views of the routed lane. The late views' clock latency differs from the early ones by some tens
+# of ps, and what that moves shows at sign-off; a second ECO round against the late views closes it. A placed lane without a clock tree gets a provisional one inside the
 # abstract session, which is never written back. The views are written one corner a session.
 CRE_LANE_ABSTRACT_DB ?= $(BUILD_DIR)/cre_lane/4_1_cts.odb
 CRE_LANE_FINAL_DB    ?= $(BUILD_DIR)/cre_lane/6_final.odb
@@ -35,11 +35,11 @@ endef
 $(eval $(call lane_views,$(LANE_VIEWS),$(CRE_LANE_ABSTRACT_DB),0_abstract))
 $(eval $(call lane_views,$(LANE_FINAL_VIEWS),$(CRE_LANE_FINAL_DB),5_abstract_final))
 
-# The late stages read the routed lane's views
-LATE_STAGES := 5_3_eco 6_final
+# The final stage reads the routed lane's views
+LATE_STAGES := 6_final
 $(foreach stage,$(LATE_STAGES),$(TOP_DIR)/$(stage).sum $(TOP_DIR)/$(stage).odb): \
     private STAGE_MAKE += LANE_VIEWS=$(LANE_FINAL_VIEWS)
-$(TOP_DIR)/5_3_eco.sum: $(LANE_FINAL_VIEWS)/cre_lane.lef
+$(TOP_DIR)/6_final.sum: $(LANE_FINAL_VIEWS)/cre_lane.lef
 
 # Synthesis with the lane as a black box
 $(TOP_DIR)/1_synth.sum: $(LANE_VIEWS)/cre_lane.lef FORCE

@@ -2,15 +2,36 @@
 #
 # The lane's detailed route does not converge in the time of a session: at a global-route derate of
 # 0.10 its rounds took about 28 minutes each on eight threads, with 87,621 markers after the first,
-# 61,204 after the second, 62,077 after the third and 55,682 at 60% of the fourth. The route stops
-# after DRT_END_ITER rounds, so that the lane still reaches fill, extraction, GDS, views and sign-off,
-# whose drc and lvs checks then show the markers left. Remove the bound once the lane routes.
+# 61,204 after the second, 62,077 after the third and 55,682 at 60% of the fourth. The route ends
+# with its round DRT_END_ITER, counted from 0 (the router's -droute_end_iter), so that the lane still
+# reaches fill, extraction, GDS, views and sign-off, whose drc and lvs checks then show the markers
+# left. Otherwise this stage is the common detailed route (detail_route.tcl). Remove the bound once
+# the lane routes.
 
-rename detailed_route drt_detailed_route
-proc detailed_route {args} {
-    if {$::env(DRT_END_ITER) > 0} {
-        lappend args -droute_end_iter $::env(DRT_END_ITER)
-    }
-    drt_detailed_route {*}$args
+source $::env(FLOW_SCRIPTS)/open.tcl
+set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
+if {![grt::have_routes]} {
+    error "detail_route: the database carries no global route"
 }
-source $::env(FLOW_SCRIPTS)/detail_route.tcl
+file mkdir $::env(LEVEL_DIR)/reports
+set bound {}
+if {$::env(DRT_END_ITER) > 0} {
+    set bound [list -droute_end_iter $::env(DRT_END_ITER)]
+}
+
+# Route
+detailed_route -verbose 1 {*}$bound \
+    -output_drc $::env(LEVEL_DIR)/reports/$::env(STAGE)_drc.rpt -drc_report_iter_step 10
+
+# Repair antennas left by the router
+set round 0
+while {[check_antennas] && $round < $::env(DRT_ANTENNA_ROUNDS)} {
+    repair_antennas
+    detailed_route -verbose 1 {*}$bound \
+        -output_drc $::env(LEVEL_DIR)/reports/$::env(STAGE)_drc.rpt
+    incr round
+}
+check_antennas
+
+global_connect
+write_db $::env(OUTPUT_DB)
