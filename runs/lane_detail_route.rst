@@ -31,10 +31,25 @@ route's detours cost 850 ps of setup (see ``lane_route_derate.rst``), and at
 about a fifth of them a round. The lane holds 88,800 cells at 61% of its core
 (the flow's own area report at global route), most of them small cells with
 pins on M1, and the kit's M2 and M3 carry most of the local wiring (58% and
-60% of their derated tracks at 0.20). Where the markers lie, and of which
-kind, is read from the bounded route's marker report
-(``build/cre_lane/reports/5_2_route_drc.rpt``) and the sign-off run's drc
-check.
+60% of their derated tracks at 0.20). The marker report of the bounded route after its second round (61,204
+markers; the report keeps at most 10,000 of each kind, 37,960 in all) shows
+where they lie. By kind: shorts 10,000+, end-of-line keep-out 10,000+, metal
+spacing 6,734, end-of-line spacing 6,395, cut spacing 3,476; by layer: M3
+11,863, M2 11,281, M4 6,777, M5 3,030. By place, on a 10 um grid::
+
+    (110, 70) 3778    (120, 70) 3764    (100, 70) 3741
+    (120, 80) 2453    (110, 80) 2204    (100, 80) 2102
+    (110, 60) 1918    (100, 60) 1683    (120, 110) 1271
+
+A window of about 30 x 30 um at x 100 to 130 um, y 60 to 90 um holds 24,000
+of the 37,960 listed markers; the north-west port strip (x 20 to 60, y 120 to
+160) holds about 2,500. The 20 x 20 um tile at (100, 60) has 2,061 cells at
+54% of its area, no denser than the lane as a whole: the load is wiring, not
+cells. The nets with most markers (about 100 each) are repeated select nets of
+the bank multiplexers (``place16331``, BUFx10, 38 sinks; ``place14877``,
+BUFx10, 26 sinks; ``place15440``, 21 sinks), among the registers of
+``u_window.u_bank1``. The global router saw no overflow there at 0.10, and at
+0.25 this was the second of its two congested spots.
 
 Decision
 --------
@@ -45,7 +60,10 @@ in this pass, the lane's detailed route ends with its second round
 ``flow/scripts/lane_detail_route.tcl``), and its ECO
 stage passes the routed database through (``ECO_ENABLE = 0``), since the
 ECO's route would work on every marker left. The lane's drc and lvs misses
-are therefore known and listed, not fixed. Routing the lane clean needs a
-less crowded lane: a lower placement density or a larger outline, fewer hold
-buffers on the scan paths (1,954 of the tree stage's 4,797 hold buffers drive
-a scan input directly and 1,973 more sit in chains of them), or both.
+are therefore known and listed, not fixed. Routing the lane clean needs
+the bank multiplexers' window spread out: cell padding or a partial placement
+blockage over that window, or a global-route derate set for that region
+alone, so that the router sees its real capacity there; and fewer hold
+buffers at the port strip and on the scan paths (1,954 of the tree stage's
+4,797 hold buffers drive a scan input directly and 1,973 more sit in chains
+of them).
