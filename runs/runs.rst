@@ -201,3 +201,33 @@ runs used the lane's views from its clock-tree database.
      -
      -
      -
+   * - `lane-drt-010 <lane_detail_route.rst>`_
+     - cre_lane
+     - detailed route, stopped by hand in its fourth round
+     -
+     -
+     -
+     -
+     - 55,682 at 60% of round 4
+     -
+     -
+   * - `lane-final-bounded <lane_detail_route.rst>`_
+     - cre_lane
+     - detailed route bounded at round 1, final, GDS, views, sign-off --only
+     - -109.3
+     - -102,028
+     - -8.1 (FF)
+     - 0
+     - 61,204
+     - 14,498
+     -
+   * - `top-eco-2 <top_eco.rst>`_
+     - cre_top
+     - detailed route, ECO, final, GDS, views, sign-off --only
+     - +20.4
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0
+     - 4,370
+     - 27,640

@@ -1,7 +1,7 @@
 include = ["signoff/cre_top.limits.toml", "signoff/cre_top.power.toml"]
 design = "designs/cre_top.json"
 
-# The lane's views: those of the routed lane; CI's early run names the placed lane's
+# The lane's timing views: those of the routed lane; CI's early run names the placed lane's
 [vars]
 lane_views = "build/cre_top/lane_final"
 
@@ -10,10 +10,11 @@ synth = "build/cre_top/1_synth.v"
 odb = "build/cre_top/6_final.odb"
 gds = "build/cre_top/6_final.gds"
 
-# The lane's views from its routed database, against which the top is closed
+# The lane: the LEF from its tree-stage database, which the top's layout was made with (the same
+# outline and pins as the routed lane's); the timing views from its routed database
 [[macro]]
 name = "cre_lane"
-lef = "$lane_views/cre_lane.lef"
+lef = "build/cre_top/lane/cre_lane.lef"
 gds = "build/cre_lane/6_final.gds"
 lib = { slow = "$lane_views/cre_lane_slow.lib", typical = "$lane_views/cre_lane_typical.lib", fast = "$lane_views/cre_lane_fast.lib" }
 

@@ -1,0 +1,72 @@
+Top ECO, final and sign-off
+===========================
+
+Runs ``top-route-2``, ``top-eco-2`` and ``top-final-2``: the top of the frozen
+RTL, routed and repaired against the lane's tree-stage views (flow of commit
+dec723a, four threads), its final stage and views against the routed lane's
+views, judged by ``signoff run signoff/cre_top.toml --only
+lock,equiv,rtl,structure,crossings,gatesim,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals``
+(six jobs). drc and lvs were left out for time.
+
+Detailed route
+--------------
+
+3,410 s on four threads; the router's markers fell 9,173 (first round),
+1,065 (third), 5, 5, 0.
+
+ECO (stage 5_3_eco)
+-------------------
+
+Extraction in a session of its own, then repair against it::
+
+    eco: before the repair
+    worst slack max -6.21
+    worst slack min -9.43
+    tns max -11.50
+    [INFO RSZ-0034] Found 2 slew violations.
+    [INFO RSZ-0094] Found 8 endpoints with setup violations.
+    [INFO RSZ-0046] Found 15 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 20 hold buffers.
+    eco: 44 cells new or resized, 0 removed, 27596 held in place
+    eco: 3006 nets to route again, 2984 of them had wires
+
+The route of the changed nets and of the nets within 3 um of a changed cell
+ran five rounds (3,714, 332, 274, 1, 0 markers); on the closing extraction::
+
+    eco: after the repair
+    worst slack max 2.06
+    worst slack min 6.00
+    tns max 0.00
+
+The stage took 2,929 s. A first trial of the stage on the earlier routed top
+had extracted in the same session and begun its route at 164,314 markers
+(extraction drops the router's patches), and a second stopped with DRT-1231
+on an untouched net beside a new hold buffer; both are mended in
+``flow/scripts/eco.tcl``.
+
+Sign-off (final stage against the routed lane's views)
+------------------------------------------------------
+
+Passed: lock, placement, structure, grid, crossings, equiv, rtl, parasitics,
+corners, exceptions, constrained, sdc, gatesim (24 of 24), routing, power,
+slack, electrical; antenna is not applicable. Figures of the run::
+
+    setup_slack_func_SS_ns 0.02041     hold_slack_func_FF_ns 0.001118
+    setup_slack_func_TT_ns 0.140337    hold_slack_func_TT_ns 0.010688
+    setup_slack_func_FF_ns 0.202889    hold_slack_func_SS_ns 0.021892
+    clock_slew_ps 43.507               placed_cells 27640
+    cell_area_um2 4369.85928           power_mw 10.45776400259782
+
+Open:
+
+- clocks: ``port_skew/func/SS/clk_core: 0.07297 ns (at most 0.05555),
+  u_decoder.in_valid_q$_SDFF_PN0_/CLK at 0.7036, mean 0.6306; 3 of 397 port
+  registers over`` (TT: 58.4 ps at ``u_reset_pipe.rst_port_n``).
+- ir: ``drop/VSS: 8.1053 % (at most 2), 56.7 mV at wire15619 (432.216,
+  157.68)``, at the spine's edge by lane 6; VDD passed.
+- macros: the lane's LEF that the layout was made with (tree-stage views)
+  differs from the routed lane's in its obstructions; its pins and outline
+  are the same. The configuration now names the tree-stage LEF, and
+  ``signoff run --only macros`` passes (7 of 7).
+- goals: the run measured no bench figure (the function checks were not in
+  this run; CI runs them).

@@ -15,17 +15,29 @@ the top (`cre_top`). The specification is `doc/specification.rst`, the ports and
 
 ![Placed lane: coefficient buffers west, context stores east, the window in cyan](runs/cre_lane_place.png)
 
-The block is **not signed off**. The RTL is frozen (see below). The top has been taken through clock
-tree, routing and extraction against the lane's clock-tree-stage views, and judged by the sign-off
-command on every layout and timing check that does not need the lane's GDS. The lane has its clock tree
-and global route; its detailed route was stopped by the operating system for memory (29 GB) in its
-third round, so the lane has no GDS, hand-off views or whole sign-off run, and every check that needs its
-final layout (drc, lvs, power, ir, levels, flat timing, the own scan, skew and drop checks on final
-data) is open. `signoff/pending` lists every open item with its
-figure. The function figures are from commit 3f09171 (bench, coverage and mutants rerun on it); the layout
-figures come from the runs recorded in `runs/`, made on the flow of commit e597933 from the netlist of
-commit e262b47. One uninterrupted `make signoff` from a clean checkout has not
-been run.
+The block is **not signed off**. The RTL is frozen (see below). Both levels now reach fill, extraction,
+GDS and hand-off views from `make`, and both were judged by the sign-off command on their final data in
+this pass: the lane on every layout, timing and logic check (`signoff run --only` without the function
+checks, which CI runs), the top on the same set less drc and lvs, which were left out for time. What is
+closed and what is open:
+
+- Closed at the top: setup and hold at every corner and mode against the routed lane's views, slew and
+  capacitance, clock-pin slew at TT, equivalence and RTL comparison, crossings, gate simulation of both
+  netlists, placement, grid, routing, parasitics, constraints and exceptions.
+- Closed at the lane: equivalence, crossings, placement, macros, grid, parasitics, corners, antenna (the
+  kit has none).
+- Open, with figures in `signoff/pending` and below: the lane's detailed route, which does not converge
+  (it now stops after its second round, 61,204 router markers, most of them in one 30 um window of the
+  bank multiplexers; the lane's lvs finds 823 shorts), so the lane's setup (-109 ps over 2,258
+  endpoints), hold (-8 ps) and slew (136 pins) come from that dirty route; the top's port skew (73 ps
+  against 55.6 on 3 registers) and VSS drop (8.1% against 2%); cell counts; throughput; scan chain
+  length; the lane-level `levels` and `record` items; and one uninterrupted `make signoff` from a clean
+  checkout, which has not been run.
+
+The function figures are from commit 3f09171 (bench, coverage and mutants, rerun in CI since). The
+layout figures are from the runs in `runs/runs.rst`, made in this pass by `make` on the flow of commit
+dec723a (lane route and top ECO) and judged by `signoff run` on the configuration of the commit that
+records them.
 
 ## Targets and measured results
 
@@ -34,21 +46,21 @@ been run.
 | function: four sums, MBAFF context selection, bypass at 1 bit | bit-exact with the reference model | 12 of 12 bench runs pass at both levels; gate simulation of the top's synthesized and routed netlists passes every run from random starts | `make bench`, runs/top_route.rst |
 | throughput, 960-bin candidates | 30 cycles a candidate | 38.58 (`BINS_PER_CYCLE` 3) | bench workload |
 | commit latency | at most 40 cycles | 36, header accepted to result word | bench workload |
-| setup at SS, func, 1.111 ns | WNS >= 0 | top -21.5 ps (6 endpoints, lane inputs, against the lane's tree-stage views); lane -412 ps on the global route's estimate, not extracted | runs/top_route.rst, runs/lane_global_route.rst |
-| hold at FF | met | top -11.3 ps (24 endpoints, scan inputs to their south flops); lane +1.9 ps on the global route's estimate | runs/top_route.rst |
-| clock tree, lane | SRAMs about 40 ps ahead of the registers | 18 to 47 ps ahead, register mean 440 ps at SS, 4,669 hold buffers | runs/lane_clock_tree.rst |
-| clock tree, top | lane ports within 30 ps of the spine | lane insertion balanced by the tree builder; port registers 62 ps from the mean (sign-off allows 55.5) | runs/top_route.rst |
-| clock-pin slew at TT | at most 60 ps | top 122 ps on 82 of 3,492 pins | runs/top_route.rst |
-| routing | no overflow, no DRC marker | top: no overflow, 0 markers after detailed route; lane: no overflow at global route | runs/ |
-| lane cells | about 24,000 | 82,785 synthesized; 87,775 placed instances after the clock tree and its hold buffers | runs/lane_clock_tree.rst |
-| top cells | about 14,000 | 26,141 placed (10,961 logic cells), 5,075 of them hold buffers | runs/top_route.rst |
-| total cells | about 206,000 | about 728,000 (eight lanes of 87,775 and the top of 26,141) | |
+| setup at SS, func, 1.111 ns | WNS >= 0 | top +20.4 ps (+140 TT, +203 FF) against the routed lane's views; lane -109.3 ps over 2,258 of 17,780 endpoints, on its bounded (dirty) route | runs/top_eco.rst, runs/lane_detail_route.rst |
+| hold at FF | met | top +1.1 ps; lane -8.1 ps on 32 endpoints (scan inputs) | runs/top_eco.rst, runs/lane_detail_route.rst |
+| clock tree, lane | SRAMs about 40 ps ahead of the registers | frozen lane: register mean 438.8 ps at SS, SRAMs hung toward 398.8 ps, 4,797 hold buffers | runs/lane_clock_tree.rst |
+| clock tree, top | lane ports within 30 ps of the spine | port registers up to 73.0 ps from the mean at SS on 3 of 397 (sign-off allows 55.5); the 64 south scan flops, 78 to 197 ps late, are listed as clocked apart | runs/top_clock.rst |
+| clock-pin slew at TT | at most 60 ps | top 43.5 ps; lane LANESLEW | runs/top_clock.rst |
+| routing | no overflow, no DRC marker | top: no overflow, 0 router markers; lane: no overflow at global route, 61,204 router markers after the bounded route's second round, 823 shorts in lvs | runs/lane_detail_route.rst |
+| lane cells | about 24,000 | 83,142 synthesized (75,735 without buffers and ties, against 72,000 allowed); LANECELLS placed after routing | runs/lane_detail_route.rst |
+| top cells | about 14,000 | 27,640 placed, 4,370 um2 | runs/top_eco.rst |
+| total cells | about 206,000 | TOTALCELLS (eight lanes and the top) | |
 | SRAM macros | 32 | 32 (4 a lane) | |
-| lane utilization | 56% | 55.1% after the clock tree, by the plan's definition; routed lane not measured | scripts/check_physical.tcl |
-| channels between lanes | at most 10 um | 9.774 um | scripts/check_physical.tcl |
+| lane utilization | 56% | 55.1% after the clock tree on the netlist before freeze, by the plan's definition; the frozen lane not measured by it (61% of its core in the flow's own report) | scripts/check_physical.tcl |
+| channels between lanes | at most 10 um | 9.666 um (floorplan of the frozen netlist) | top floorplan log |
 | scan | 36 chains, at most 1,500 flops | 4 chains a lane of 2,109 and 2,110 flops, two more each at the top's south pins; a shift through every chain passed on the placed netlists | scripts/check_scan_shift.py |
 | SLVT share | at most 25% | lane 11.9% after the tree; top 5.8% placed | scripts/check_physical.tcl |
-| static IR drop | lane 1%, top 2% | lane 0.56% after the tree (vectorless); top not measured after the row fix | scripts/check_ir.tcl |
+| static IR drop | lane 1%, top 2% | top VSS 8.1% (56.7 mV at x 432, y 158, the spine's edge), VDD within 2%; lane LANEIR | `signoff run`, runs/top_eco.rst |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants` |
 | coverage | 90% lines and branches | 99.79% lines, 99.21% branches | `signoff run --only coverage` |
 
