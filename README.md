@@ -52,14 +52,14 @@ records them.
 | clock tree, top | lane ports within 30 ps of the spine | port registers up to 73.0 ps from the mean at SS on 3 of 397 (sign-off allows 55.5); the 64 south scan flops, 78 to 197 ps late, are listed as clocked apart | runs/top_clock.rst |
 | clock-pin slew at TT | at most 60 ps | top 43.5 ps; lane LANESLEW | runs/top_clock.rst |
 | routing | no overflow, no DRC marker | top: no overflow, 0 router markers; lane: no overflow at global route, 61,204 router markers after the bounded route's second round, 823 shorts in lvs | runs/lane_detail_route.rst |
-| lane cells | about 24,000 | 83,142 synthesized (75,735 without buffers and ties, against 72,000 allowed); LANECELLS placed after routing | runs/lane_detail_route.rst |
+| lane cells | about 24,000 | 83,142 synthesized (75,735 without buffers and ties, against 72,000 allowed); 88,799 placed after routing | runs/lane_detail_route.rst |
 | top cells | about 14,000 | 27,640 placed, 4,370 um2 | runs/top_eco.rst |
-| total cells | about 206,000 | TOTALCELLS (eight lanes and the top) | |
+| total cells | about 206,000 | 738,032 placed (eight lanes of 88,799 and the top of 27,640), 3.58 times the plan | scripts/check_physical.tcl, this pass |
 | SRAM macros | 32 | 32 (4 a lane) | |
-| lane utilization | 56% | 55.1% after the clock tree on the netlist before freeze, by the plan's definition; the frozen lane not measured by it (61% of its core in the flow's own report) | scripts/check_physical.tcl |
-| channels between lanes | at most 10 um | 9.666 um (floorplan of the frozen netlist) | top floorplan log |
+| lane utilization | 56% | 54.9% on the routed frozen lane, by the plan's definition (55.1% after the tree on the netlist before freeze) | scripts/check_physical.tcl, this pass |
+| channels between lanes | at most 10 um | 9.666 um | scripts/check_physical.tcl, this pass |
 | scan | 36 chains, at most 1,500 flops | 4 chains a lane of 2,109 and 2,110 flops, two more each at the top's south pins; a shift through every chain passed on the placed netlists | scripts/check_scan_shift.py |
-| SLVT share | at most 25% | lane 11.9% after the tree; top 5.8% placed | scripts/check_physical.tcl |
+| SLVT share | at most 25% | lane 13.4%, top 5.6%, routed | scripts/check_physical.tcl, this pass |
 | static IR drop | lane 1%, top 2% | top VSS 8.1% (56.7 mV at x 432, y 158, the spine's edge), VDD within 2%; lane LANEIR | `signoff run`, runs/top_eco.rst |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants` |
 | coverage | 90% lines and branches | 99.79% lines, 99.21% branches | `signoff run --only coverage` |
@@ -74,29 +74,31 @@ a failing test, named in its commit. The freezing commit itself carries the firs
 context store's snapshot assertion waits until reset has been seen, because the top's gate simulation
 failed in every run from random starts. It changes no logic, but synthesis maps the lane a little
 differently after it (83,142 cells against 82,781), so the lane's layout of this pass, built from the
-netlist before it, is superseded, and the lane is rebuilt from synthesis.
+netlist before it, was superseded, and the lane was rebuilt from synthesis.
 
 ## Open items
 
 The sign-off rows still open are listed in `signoff/pending`. The main ones:
 
-- The lane's detailed route, fill, GDS, views and whole sign-off run are not done: the detailed route ran
-  out of memory beside a sign-off run, and the lane is being rebuilt from the frozen RTL. The top was
-  routed against the lane's tree-stage views, so it must be rebuilt from the routed lane's views.
-- `make signoff` has not yet run from a clean checkout.
-- Lane setup: the global route's estimate reads -412 ps where placement read -0.6 ps, on gates that
-  drive nets the router made long. Setup repair on that estimate did not converge. The fix (sizing and
-  buffering against the routed estimate, or a post-route repair stage on extracted parasitics) is open.
-- The lane's 4,669 hold buffers sit mostly on its candidate inputs, whose first registers are clocked
-  after the mean arrival. They crowd the port strip, and make the lane's input arcs long, which is the
-  top's worst setup path. Clocking the lane's port registers ahead of the mean would remove most of them.
-- Top clock: the south scan flops sit 62 ps late of the mean, and 82 spine clock pins have a slew over
-  60 ps at TT.
-- Top: 14 pins over the 320 ps slew limit after extraction, and 160 constant lane result bits that the
-  crossing check takes as asynchronous inputs.
+- Lane detailed route: it does not converge. At a global-route derate of 0.10 the router kept 87,621,
+  61,204 and 62,077 markers after its first three rounds of about 28 minutes each; at 0.20 the global
+  route's detours cost some 850 ps of setup. About two thirds of the listed markers lie in one window of
+  about 30 x 30 um (x 100 to 130, y 60 to 90 um) among the bank multiplexers' repeated select nets. The
+  route is bounded at its second round (`DRT_END_ITER`) so that the lane reaches GDS and sign-off, and
+  the lane's ECO is off meanwhile; its lvs (823 shorts), setup (-109.3 ps), hold (-8.1 ps) and slew (136
+  pins) misses follow from that route. Next: spread that window (padding or a partial blockage), fewer
+  hold buffers on the scan paths, then the route unbounded and the ECO on.
+- Top: port skew of 73.0 ps at SS on 3 of 397 port registers against 55.6; VSS drop 8.1% at the spine's
+  edge by lane 6 against 2%; drc and lvs were left out of this pass's run for time.
+- The top is closed against the routed lane's timing views, but placed, clocked, routed and repaired
+  against its tree-stage views; a second ECO round against the routed lane's views is not yet a stage.
+- `make signoff` has not yet run from a clean checkout, and neither level has had one whole run
+  (function checks and layout checks were run apart: CI runs the function checks).
+- The own checks of `scripts/signoff_checks.sh` were run in part on this pass's data: the physical
+  checks (SLVT, utilization, channels, counts). Scan shift, flat timing, skew and drop were not rerun.
 - Throughput: 38.58 cycles a candidate against 30, because `BINS_PER_CYCLE` is 3 by the size rule.
 - Scan: four chains a lane cannot hold the lane's 8,438 flops at 1,500 each.
-- Total cells are about 3.7 times the plan's 206,000.
+- Total cells are 3.58 times the plan's 206,000; the lane's synthesized netlist is over the size bar.
 
 ## Using the repository
 
@@ -128,9 +130,10 @@ each level's final netlist, the four-state reset check, flat timing across the h
 both modes, the skew between spine and lane port registers at every corner, the SLVT share, lane
 utilization, channel widths, cell and SRAM counts, and the static drop of each level.
 
-Each flow stage writes `build/<level>/logs/stage_times.txt`. The last lane stages took 1,853 s (clock
-tree) and 4,179 s (global route with repair) on eight threads; the top took 111 s (clock tree), 969 s
-(global route) and 3,795 s (detailed route) on four threads, with the lane's stages running beside it.
+Each flow stage writes `build/<level>/logs/stage_times.txt`. In this pass the lane took 1,335 s (clock
+tree), 2,300 s (global route with repair), 3,523 s (bounded detailed route, two rounds) and 147 s (fill
+and extraction) on eight threads; the top took 101 s (clock tree), 47 s (clock stage), 549 s (global
+route), 3,410 s (detailed route), 2,929 s (ECO) and 52 s (final) on four threads, beside the lane.
 
 Tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts in
 `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, Python 3.11,
