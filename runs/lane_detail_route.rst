@@ -67,3 +67,35 @@ alone, so that the router sees its real capacity there; and fewer hold
 buffers at the port strip and on the scan paths (1,954 of the tree stage's
 4,797 hold buffers drive a scan input directly and 1,973 more sit in chains
 of them).
+
+Sign-off of the bounded lane
+----------------------------
+
+Stage figures (flow of commit dec723a, eight threads): bounded route 3,523 s
+(87,621 and 61,204 markers after its two rounds), ECO passed through, final
+147 s. The final stage's own report on the extraction::
+
+    worst slack max -109.27
+    worst slack min -8.08
+    tns max -102027.62
+
+``signoff run signoff/cre_lane.toml --only
+lock,size,equiv,rtl,structure,crossings,gatesim,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``
+(six jobs, 1,666 s up to routing) passed equiv, crossings, gatesim (24 of
+24), placement, macros, grid, power, ir, corners, parasitics, clocks
+(port skew and clock-pin slew), sdc, constrained and exceptions; structure
+passed once the constant result bits were listed (``--only structure``).
+It found, all from the bounded route:
+
+- lvs: ``823 shorts``; asap7 has no LVS deck, so the GDS's metal and vias
+  were traced to the cells' pins.
+- drc: 2,917 deck violations on M4 to M6 and V3 to V5, at x 103 to 116 um,
+  y 68 to 87 um (``M4.S.2`` 1,138, ``M5.S.2`` 554, ``V4.S.1-2-3`` 412,
+  ``M4.AUX.3`` 300, ``M4.S.1`` 266).
+- routing: 30 of 34 rule classes, end-of-line keep-out and cut spacing
+  foremost.
+- slack: ``setup/func/SS: -0.10927 ns``, 2,258 of 17,780 endpoints, worst
+  ``u_window.u_bank1.context_state[422]`` to ``u_window.u_bank0.context_state[7]``;
+  ``hold/func/FF: -0.00808 ns``, 32 endpoints, scan inputs.
+- electrical: 136 pins over the 320 ps slew limit at SS.
+- size: 75,735 cells without buffers and ties against 72,000.
