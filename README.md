@@ -13,6 +13,8 @@ the top (`cre_top`). The specification is `doc/specification.rst`, the ports and
 
 ![Routed top: eight lanes in two rows, the spine between them](runs/cre_top_route.png)
 
+![Lane after its bounded detailed route](runs/cre_lane_route.png)
+
 ![Placed lane: coefficient buffers west, context stores east, the window in cyan](runs/cre_lane_place.png)
 
 The block is **not signed off**. The RTL is frozen (see below). Both levels now reach fill, extraction,
@@ -51,7 +53,7 @@ records them.
 | hold at FF | met | top +1.1 ps; lane -8.1 ps on 32 endpoints (scan inputs) | runs/top_eco.rst, runs/lane_detail_route.rst |
 | clock tree, lane | SRAMs about 40 ps ahead of the registers | frozen lane: register mean 438.8 ps at SS, SRAMs hung toward 398.8 ps, 4,797 hold buffers | runs/lane_clock_tree.rst |
 | clock tree, top | lane ports within 30 ps of the spine | port registers up to 73.0 ps from the mean at SS on 3 of 397 (sign-off allows 55.5); the 64 south scan flops, 78 to 197 ps late, are listed as clocked apart | runs/top_clock.rst |
-| clock-pin slew at TT | at most 60 ps | top 43.5 ps; lane LANESLEW | runs/top_clock.rst |
+| clock-pin slew at TT | at most 60 ps | top 43.5 ps; lane 52.2 ps (port registers within 43.8 ps of the mean) | runs/top_clock.rst, runs/lane_detail_route.rst |
 | routing | no overflow, no DRC marker | top: no overflow, 0 router markers; lane: no overflow at global route, 61,204 router markers after the bounded route's second round, 823 shorts in lvs | runs/lane_detail_route.rst |
 | lane cells | about 24,000 | 83,142 synthesized (75,735 without buffers and ties, against 72,000 allowed); 88,799 placed after routing | runs/lane_detail_route.rst |
 | top cells | about 14,000 | 27,640 placed, 4,370 um2 | runs/top_eco.rst |
@@ -61,7 +63,7 @@ records them.
 | channels between lanes | at most 10 um | 9.666 um | scripts/check_physical.tcl, this pass |
 | scan | 36 chains, at most 1,500 flops | 4 chains a lane of 2,109 and 2,110 flops (netlist before freeze), two more each at the top's south pins; on this pass's top netlist the shift check passes the 4 top chains (857 flops) and stops on the 32 lane chains at the stage flops | scripts/check_scan_shift.py |
 | SLVT share | at most 25% | lane 13.4%, top 5.6%, routed | scripts/check_physical.tcl, this pass |
-| static IR drop | lane 1%, top 2% | top VSS 8.1% (56.7 mV at x 432, y 158, the spine's edge), VDD within 2%; lane LANEIR | `signoff run`, runs/top_eco.rst |
+| static IR drop | lane 1%, top 2% | top VSS 8.1% (56.7 mV at x 432, y 158, the spine's edge), VDD within 2%; lane 0.87% (6.1 mV), at 39.7 mW | `signoff run`, runs/top_eco.rst, runs/lane_detail_route.rst |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants` |
 | coverage | 90% lines and branches | 99.79% lines, 99.21% branches | `signoff run --only coverage` |
 
