@@ -10,9 +10,9 @@ FLOW_THREADS := 8
 # scan twin, so synthesis must map every flop to DFFHQN.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-STAGE_MAKE = $(MAKE) --no-print-directory -s -f $(FLOW_DIR)/stage.mk FLOW_HOME=$(FLOW_HOME) \
+STAGE_MAKE = $(MAKE) -j1 --no-print-directory -s -f $(FLOW_DIR)/stage.mk FLOW_HOME=$(FLOW_HOME) \
              DONT_USE_CELLS="$(FLOW_DONT_USE)"
-ORFS_MAKE  = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile NUM_CORES=$(FLOW_THREADS) \
+ORFS_MAKE  = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f Makefile NUM_CORES=$(FLOW_THREADS) \
              DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # Rewrite a stamp only when the hash of its files and settings changes, so a stage reruns only when

@@ -5,7 +5,7 @@ TOP_CONFIG  := $(FLOW_DIR)/cre_top/config.mk
 TOP_THREADS := 4
 
 TOP_STAGE_MAKE = $(STAGE_MAKE) NUM_CORES=$(TOP_THREADS) FLOW_SCRIPTS=$(FLOW_DIR)/scripts
-TOP_ORFS_MAKE  = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile NUM_CORES=$(TOP_THREADS) \
+TOP_ORFS_MAKE  = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f Makefile NUM_CORES=$(TOP_THREADS) \
                  DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # Lane abstracts
