@@ -7,6 +7,7 @@ import gzip
 import os
 import random
 import re
+import signal
 import subprocess
 import sys
 import time
@@ -19,7 +20,9 @@ SCAN_IN_PIN = "SI"
 SCAN_ENABLE_PIN = "SE"
 EXTRA_CYCLES = 256
 PERIOD_NS = 10
-THREADS = 4
+THREADS = 3
+COMPILE_TIMEOUT_S = 3600
+SIMULATION_TIMEOUT_S = 1800
 
 
 def say(text):
@@ -453,6 +456,29 @@ def classify_cells(cells):
                     kind["invert"][pin] = 1
         elif states or any(state["kind"] == "latch" for state in cell["state"]):
             kind["type"] = "flop"
+
+            # A flop whose next state is a function of one data pin alone can stage a chain
+            state = states[0] if len(states) == 1 and len(cell["state"]) == 1 else None
+            if state is not None and "clear" not in state and "preset" not in state:
+                next_state = parse_expression(state["next_state"])
+                data = sorted(variables(next_state))
+                if len(data) == 1 and data[0] in inputs:
+                    kind["invert"] = {}
+                    for pin in outputs:
+                        function = parse_expression(pins[pin].get("function", "0"))
+                        seen = set()
+                        for value in (0, 1):
+                            stored = evaluate(next_state, {data[0]: value})
+                            stored_values = {state["vars"][0]: stored, state["vars"][1]: 1 - stored}
+                            if variables(function) <= set(stored_values):
+                                seen.add((value, evaluate(function, stored_values)))
+                        if seen == {(0, 0), (1, 1)}:
+                            kind["invert"][pin] = 0
+                        elif seen == {(0, 1), (1, 0)}:
+                            kind["invert"][pin] = 1
+                    if kind["invert"]:
+                        kind["type"] = "plain_flop"
+                        kind["data"] = data[0]
         elif not cell["state"] and len(inputs) == 1 and len(outputs) == 1:
             function = parse_expression(pins[outputs[0]].get("function", "0"))
             if variables(function) == {inputs[0]}:
@@ -479,15 +505,19 @@ class Design:
         self.kinds = kinds
         self.drivers = {}
         self.flops = {}
+        self.shorted = {}
         self.traced = {}
         for name, module in modules.items():
             drivers = {}
+            shorted = set()
             scan_flops = []
             other_flops = []
             for bit, direction in module["directions"].items():
                 if direction == "input":
                     drivers[bit] = ("port", bit)
             for target, source in module["assigns"]:
+                if target in drivers:
+                    shorted.add(target)
                 drivers[target] = ("assign", source)
             for instance in module["instances"]:
                 cell = instance["cell"]
@@ -504,7 +534,7 @@ class Design:
                         outputs += bits(pin, widths.get(pin))
                     if kinds[cell]["type"] == "scan_flop":
                         scan_flops.append(instance["name"])
-                    elif kinds[cell]["type"] == "flop":
+                    elif kinds[cell]["type"] in ("flop", "plain_flop"):
                         other_flops.append(instance["name"])
                 else:
                     raise ValueError(f"{name}: no model for cell {cell} of {instance['name']}")
@@ -512,8 +542,11 @@ class Design:
                 for bit in outputs:
                     net = connections.get(bit)
                     if net:
+                        if net in drivers:
+                            shorted.add(net)
                         drivers[net] = ("cell", instance, bit)
             self.drivers[name] = drivers
+            self.shorted[name] = shorted
             self.flops[name] = (scan_flops, other_flops)
 
     def trace(self, module_name, port):
@@ -522,12 +555,17 @@ class Design:
         if key in self.traced:
             return self.traced[key]
         drivers = self.drivers[module_name]
+        shorted = self.shorted[module_name]
         net = port
-        result = {"length": 0, "flop_inversions": 0, "inverters": [], "flops": [], "error": None, "from": None}
+        result = {"length": 0, "flop_inversions": 0, "inverters": [], "flops": [], "stages": [], "error": None,
+                  "from": None}
         for _ in range(1000000):
             driver = drivers.get(net)
             if driver is None:
                 result["error"] = f"net {net} has no driver"
+                break
+            if net in shorted:
+                result["error"] = f"net {net} has more than one driver"
                 break
             if driver[0] == "port":
                 result["from"] = driver[1]
@@ -544,6 +582,7 @@ class Design:
                 result["flop_inversions"] += inner["flop_inversions"]
                 result["inverters"] += [prefix + name for name in inner["inverters"]]
                 result["flops"] += [prefix + name for name in inner["flops"]]
+                result["stages"] += [prefix + name for name in inner["stages"]]
                 if inner["error"]:
                     result["error"] = f"inside {instance['name']}: {inner['error']}"
                     break
@@ -560,6 +599,17 @@ class Design:
                 net = instance["connections"].get(SCAN_IN_PIN)
                 if net is None:
                     result["error"] = f"{instance['name']}/{SCAN_IN_PIN} is open"
+                    break
+
+            # Take a plain flop on the path as a pipeline stage of the chain, one cycle and its own polarity
+            elif kind["type"] == "plain_flop" and pin in kind["invert"]:
+                result["length"] += 1
+                result["flop_inversions"] += kind["invert"][pin]
+                result["flops"].append(instance["name"])
+                result["stages"].append(instance["name"])
+                net = instance["connections"].get(kind["data"])
+                if net is None:
+                    result["error"] = f"{instance['name']}/{kind['data']} is open"
                     break
             elif kind["type"] == "buffer":
                 if kind["invert"]:
@@ -631,9 +681,17 @@ def write_testbench(module, path, cycles, width):
         handle.write("\n".join(lines) + "\n")
 
 
-def run(command, log, work):
+def run(command, log, work, timeout):
+    # Start the tool in its own process group, so that a timeout also ends the compilers that it started.
     with open(log, "w") as handle:
-        return subprocess.run(command, cwd=work, stdout=handle, stderr=subprocess.STDOUT).returncode
+        process = subprocess.Popen(command, cwd=work, stdout=handle, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
+        try:
+            return process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            give_up(f"{command[0]} ran past {timeout} s (see {log})")
 
 
 def simulate(simulator, sources, blocks, work, cycles, seed):
@@ -642,7 +700,8 @@ def simulate(simulator, sources, blocks, work, cycles, seed):
     runs = {}
     if simulator == "icarus":
         say("compiling with Icarus")
-        if run(["iverilog", "-g2005", "-o", "shift.vvp", "-s", "scan_shift_tb"] + sources, f"{work}/compile.log", work):
+        if run(["iverilog", "-g2005", "-o", "shift.vvp", "-s", "scan_shift_tb"] + sources, f"{work}/compile.log", work,
+               COMPILE_TIMEOUT_S):
             give_up(f"Icarus cannot compile the netlist (see {work}/compile.log)")
         starts = {"unknown": ["vvp", "-n", "shift.vvp"]}
     else:
@@ -657,7 +716,7 @@ def simulate(simulator, sources, blocks, work, cycles, seed):
                    "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "--x-initial", "unique", "--x-assign", "unique",
                    "--top-module", "scan_shift_tb", "-j", str(THREADS), "-O1", "--Mdir", "verilated", "-o", "shift",
                    "blocks.vlt"]
-        if run(command + sources, f"{work}/compile.log", work):
+        if run(command + sources, f"{work}/compile.log", work, COMPILE_TIMEOUT_S):
             give_up(f"Verilator cannot compile the netlist (see {work}/compile.log)")
         starts = {
             "zeros": ["verilated/shift", "+verilator+rand+reset+0"],
@@ -668,7 +727,7 @@ def simulate(simulator, sources, blocks, work, cycles, seed):
         say(f"shifting {cycles} cycles from a start state of {start}")
         if os.path.exists(f"{work}/response.txt"):
             os.remove(f"{work}/response.txt")
-        if run(command, f"{work}/simulate_{start}.log", work):
+        if run(command, f"{work}/simulate_{start}.log", work, SIMULATION_TIMEOUT_S):
             give_up(f"the simulation stopped (see {work}/simulate_{start}.log)")
         with open(f"{work}/response.txt") as handle:
             runs[start] = [line.strip() for line in handle if line.strip()]
@@ -701,7 +760,7 @@ def main():
         say(f"reading {path}")
         try:
             read_netlist(path, modules)
-        except (ValueError, IndexError) as error:
+        except (ValueError, IndexError, KeyError) as error:
             give_up(f"cannot read {path}: {error}")
     if arguments.level not in modules:
         give_up(f"no module {arguments.level} in {', '.join(netlists)}")
@@ -716,7 +775,10 @@ def main():
     say(f"{len(used)} cell types, models from {len(files)} Liberty files")
     cells = {}
     for path in files:
-        read_liberty(path, used, cells)
+        try:
+            read_liberty(path, used, cells)
+        except (OSError, ValueError) as error:
+            give_up(f"cannot read {path}: {error}")
 
     # Give physical cells (taps, fill) an empty model
     for name in sorted(used - set(cells)):
@@ -752,14 +814,18 @@ def main():
             failures.append(f"chain {index}: scan_out[{index}] is fed from {chain['from']}")
         if chain["inverters"]:
             say(f"chain {index}: inverters on the path: {', '.join(chain['inverters'][:4])}")
+        if chain["stages"]:
+            say(f"chain {index}: {len(chain['stages'])} stage flops without scan: {', '.join(chain['stages'][:4])}")
 
     # Check that every flop sits on one chain
+    # Flops without scan are allowed only as stages on a chain.
     scan_flops, other_flops = design.all_flops(arguments.level)
     on_chains = [flop for chain in chains for flop in chain["flops"]]
     left_out = set(scan_flops) - set(on_chains)
+    stranded = sorted(set(other_flops) - set(on_chains))
     say(f"{len(scan_flops)} scan flops, {len(other_flops)} other flops, {len(on_chains)} on the chains")
-    if other_flops:
-        failures.append(f"{len(other_flops)} flops without scan, first {other_flops[0]}")
+    if stranded:
+        failures.append(f"{len(stranded)} flops without scan on no chain, first {stranded[0]}")
     if left_out:
         failures.append(f"{len(left_out)} scan flops on no chain, first {sorted(left_out)[0]}")
     if len(on_chains) != len(set(on_chains)):
@@ -767,6 +833,7 @@ def main():
 
     # Shift a pseudo-random pattern through every chain
     longest = max(chain["length"] for chain in chains)
+    say(f"{len(chains)} chains traced, {len(failures)} faults so far, longest {longest} flops")
     cycles = longest + EXTRA_CYCLES
     generator = random.Random(arguments.seed)
     pattern = [generator.getrandbits(width) for _ in range(cycles)]
@@ -831,4 +898,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except Exception as error:
+        give_up(f"stopped on {type(error).__name__}: {error}")

@@ -28,6 +28,20 @@ expect_failure() {
   echo "test_checks_timing: $name failed as it must: $(grep -m 1 -E "$reason" "$log")"
 }
 
+# Require further lines in the log of a check that has failed
+expect_lines() {
+  local name=$1
+  shift
+  local line
+  for line in "$@"; do
+    if ! grep -qE "$line" "$work/$name.log"; then
+      echo "test_checks_timing: $name has no line matching '$line' (log $work/$name.log)"
+      return 1
+    fi
+  done
+  echo "test_checks_timing: $name also shows the other $# lines it must"
+}
+
 # Require the routed data of both levels
 for file in "$lane_dir/layout/final.v" "$top_dir/layout/final.v" "$lane_dir/parasitics/slow.spef" "$top_dir/parasitics/slow.spef"; do
   if [ ! -f "$file" ]; then
@@ -41,6 +55,18 @@ done
 echo "test_checks_timing: scan shift through an added inverter"
 expect_failure scan_inverter "chain 2: 3 flops, inverted, .* WRONG" \
   "$root/scripts/check_scan_shift.py" cre_lane --lane-netlist "$cases/scan_inverter.v" --work "$work/scan_inverter" \
+  || failures=$((failures + 1))
+
+# Shift through a top whose stage flops are crossed, unclocked or off the chains
+# Chains 0 and 8 are sound and must still pass, through two stage flops and through one.
+echo "test_checks_timing: scan shift through faulty stage flops at the top"
+expect_failure scan_stages "chain 6: 5 flops, inverted, .* unknown: WRONG" \
+  "$root/scripts/check_scan_shift.py" cre_top --lane-netlist "$cases/scan_stage_lane.v" \
+  --top-netlist "$cases/scan_stage_top.v" --work "$work/scan_stages" \
+  && expect_lines scan_stages "chain 1: scan_out\[1\] is fed from scan_in\[2\]" \
+  "1 flops without scan on no chain, first stray_flop" \
+  "chain 0: 5 flops, inverted, .* 0 wrong, 0 unknown: ok" \
+  "chain 8: 3 flops, inverted, .* 0 wrong, 0 unknown: ok" \
   || failures=$((failures + 1))
 
 # Drop the first 20 nets of the lane's parasitics
@@ -70,9 +96,9 @@ done
 
 # Give the verdict
 if [ $failures -ne 0 ]; then
-  echo "test_checks_timing: $failures of 4 bad inputs were not caught"
+  echo "test_checks_timing: $failures of 5 bad inputs were not caught"
   echo "test_checks_timing: FAIL"
   exit 1
 fi
-echo "test_checks_timing: all 4 bad inputs were caught"
+echo "test_checks_timing: all 5 bad inputs were caught"
 echo "test_checks_timing: PASS"
