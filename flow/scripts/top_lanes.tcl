@@ -64,15 +64,16 @@ puts [format "lanes: spine from y %.3f to %.3f um" $spine_y0 $spine_y1]
 
 # Remove the rows beside the port edges
 # The grid's halo keeps the spine's straps off the lanes' port edges, so the rails of those rows
-# are fed only from the channels. Cells there dropped 26 to 29% of the supply.
+# are fed only from the channels. Cells there dropped 26 to 29% of the supply. The rail on the
+# halo's own edge gets no strap either (VSS dropped 8.1% on the next row), so that row goes too.
 set halo [expr {round($::env(PDN_LANE_HALO) * $dbu)}]
 set south [expr {round($spine_y0 * $dbu)}]
 set north [expr {round($spine_y1 * $dbu)}]
 set removed 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {([$box yMin] >= $south && [$box yMax] <= $south + $halo)
-        || ([$box yMin] >= $north - $halo && [$box yMax] <= $north)} {
+    if {([$box yMin] >= $south && [$box yMin] <= $south + $halo)
+        || ([$box yMax] >= $north - $halo && [$box yMax] <= $north)} {
         odb::dbRow_destroy $row
         incr removed
     }
