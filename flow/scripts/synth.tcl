@@ -4,9 +4,21 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Map register arrays to flops word by word
+# The memory pass in synth would narrow or widen an array's words, which renumbers their bits, and
+# would take registers into read ports, where they come back unnamed. The arrays are mapped here
+# without those steps, and synth keeps registers out of the ports of its own ROMs (-nordff), so that
+# every flop keeps the RTL name of its register.
+procs
+opt_mem_priority
+opt_mem_feedback
+memory_share -nowiden
+memory_collect
+memory_map
+
 # Elaborate and flatten
 set synth_args [env_var_or_empty SYNTH_ARGS]
-synth -flatten -run :fine {*}$synth_args
+synth -flatten -nordff -run :fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
