@@ -93,6 +93,14 @@ export PLACE_DENSITY        = 0.62
 export PLACE_PAD            = 0
 export PLACE_ROUTABILITY    = 0
 export PLACE_TIMING_DRIVEN  = 1
+# Bins of 10 um with more than 19.5 pins per um2 after placement are held to 60% by partial
+# blockages, and the lane is placed again, in up to two rounds. On the frozen netlist those bins (the bank multiplexers'
+# window at x 100 to 130, y 60 to 90 um, and the north-west port strip) held two thirds of the
+# detailed router's markers, at 20 to 22.5 pins per um2 against 16 to 17 around them.
+export PLACE_HOT_BIN        = 10
+export PLACE_HOT_PINS       = 19.5
+export PLACE_HOT_DENSITY    = 60
+export PLACE_HOT_ROUNDS     = 2
 
 # Scan
 export SCAN_CHAINS     = 4

@@ -17,6 +17,71 @@ if {$::env(PLACE_ROUTABILITY)} {
 }
 global_placement -density $::env(PLACE_DENSITY) {*}$modes -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
 
+# Spread the areas of densest pins
+# The detailed router left most of its markers where the placed cells had the most pins per um2 (the
+# bank multiplexers' window and the port strip), although their cell area was no higher than
+# elsewhere. Partial blockages over those bins, and another placement, spread their cells out.
+proc pin_density {block bin} {
+    set dbu [$block getDefUnits]
+    set pins [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                incr count
+            }
+        }
+        set box [$inst getBBox]
+        set x [expr {int(([$box xMin] + [$box xMax]) / 2.0 / $dbu / $bin)}]
+        set y [expr {int(([$box yMin] + [$box yMax]) / 2.0 / $dbu / $bin)}]
+        dict incr pins $x,$y $count
+    }
+    return $pins
+}
+
+# Each round holds the bins that are still over the limit, since the cells pushed out of one bin can
+# crowd its neighbour.
+set bin $::env(PLACE_HOT_BIN)
+set limit [expr {$::env(PLACE_HOT_PINS) * $bin * $bin}]
+set held {}
+set blockages {}
+for {set round 1} {$round <= $::env(PLACE_HOT_ROUNDS)} {incr round} {
+    set blocked 0
+    dict for {key count} [pin_density $block $bin] {
+        if {$count <= $limit || [dict exists $held $key]} {
+            continue
+        }
+        lassign [split $key ,] x y
+        set blockage [odb::dbBlockage_create $block [expr {round($x * $bin * $dbu)}] [expr {round($y * $bin * $dbu)}] \
+            [expr {round(($x + 1) * $bin * $dbu)}] [expr {round(($y + 1) * $bin * $dbu)}]]
+        $blockage setMaxDensity $::env(PLACE_HOT_DENSITY)
+        lappend blockages $blockage
+        puts [format "global place: round %d, bin (%g, %g) um has %.1f pins per um2, held to %s%%" $round \
+            [expr {$x * $bin}] [expr {$y * $bin}] [expr {double($count) / $bin / $bin}] $::env(PLACE_HOT_DENSITY)]
+        dict set held $key 1
+        incr blocked
+    }
+    puts "global place: round $round, $blocked more bins held"
+    if {$blocked == 0} {
+        break
+    }
+    global_placement -density $::env(PLACE_DENSITY) {*}$modes -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
+}
+set worst 0
+dict for {key count} [pin_density $block $bin] {
+    set worst [expr {max($worst, double($count) / $bin / $bin)}]
+}
+puts [format "global place: %d bins held, densest bin %.1f pins per um2" [dict size $held] $worst]
+
+# Remove the blockages, which only the global placer reads as partial
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
+
 # Report
 estimate_parasitics -placement
 report_worst_slack -max
