@@ -10,10 +10,11 @@ TOP_ORFS_MAKE  = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f Makefile NU
 
 # Lane abstracts
 # The top is placed, clocked, routed and repaired (ECO) against the lane's views from its tree-stage
-# database, so that it runs while the lane routes; its final reports, its views and its sign-off read
-# the views of the routed lane. The late views' clock latency differs from the early ones by some tens
-# of ps, and what that moves shows at sign-off; a second ECO round against the late views closes it. A placed lane without a clock tree gets a provisional one inside the
-# abstract session, which is never written back. The views are written one corner a session.
+# database, so that it runs while the lane routes. The routed lane's clock latency differs from the
+# tree stage's by some tens of ps, so a second ECO round (5_4_eco_late), the final reports, the views
+# and the sign-off read the views of the routed lane. A placed lane without a clock tree gets a
+# provisional one inside the abstract session, which is never written back. The views are written one
+# corner a session.
 CRE_LANE_ABSTRACT_DB ?= $(BUILD_DIR)/cre_lane/4_1_cts.odb
 CRE_LANE_FINAL_DB    ?= $(BUILD_DIR)/cre_lane/6_final.odb
 LANE_VIEWS       := $(TOP_DIR)/lane
@@ -35,11 +36,11 @@ endef
 $(eval $(call lane_views,$(LANE_VIEWS),$(CRE_LANE_ABSTRACT_DB),0_abstract))
 $(eval $(call lane_views,$(LANE_FINAL_VIEWS),$(CRE_LANE_FINAL_DB),5_abstract_final))
 
-# The final stage reads the routed lane's views
-LATE_STAGES := 6_final
+# The second ECO round and the final stage read the routed lane's views
+LATE_STAGES := 5_4_eco_late 6_final
 $(foreach stage,$(LATE_STAGES),$(TOP_DIR)/$(stage).sum $(TOP_DIR)/$(stage).odb): \
     private STAGE_MAKE += LANE_VIEWS=$(LANE_FINAL_VIEWS)
-$(TOP_DIR)/6_final.sum: $(LANE_FINAL_VIEWS)/cre_lane.lef
+$(TOP_DIR)/5_4_eco_late.sum: $(LANE_FINAL_VIEWS)/cre_lane.lef
 
 # Synthesis with the lane as a black box
 $(TOP_DIR)/1_synth.sum: $(LANE_VIEWS)/cre_lane.lef FORCE
@@ -85,7 +86,8 @@ $(eval $(call top_stage,4_2_clock,top_clock_ports.tcl,4_1_cts.odb,CLOCK_ CTS_ RE
 $(eval $(call top_stage,5_1_grt,top_global_route.tcl,4_2_clock.odb,REPAIR_ ROUTE_ GRT_,$(TOP_SDC) $(FLOW_DIR)/scripts/top_wrap.tcl $(FLOW_DIR)/scripts/global_route.tcl))
 $(eval $(call top_stage,5_2_route,detail_route.tcl,5_1_grt.odb,ROUTE_ DRT_,))
 $(eval $(call top_stage,5_3_eco,top_eco.tcl,5_2_route.odb,ECO_ ROUTE_ DRT_,$(TOP_SDC) $(FLOW_DIR)/scripts/top_wrap.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl))
-$(eval $(call top_stage,6_final,final.tcl,5_3_eco.odb,FILL_,$(TOP_SDC)))
+$(eval $(call top_stage,5_4_eco_late,top_eco.tcl,5_3_eco.odb,ECO_ ROUTE_ DRT_,$(TOP_SDC) $(FLOW_DIR)/scripts/top_wrap.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl))
+$(eval $(call top_stage,6_final,final.tcl,5_4_eco_late.odb,FILL_,$(TOP_SDC)))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(BUILD_DIR)/cre_lane/6_final.gds
 	$(call stream_gds,cre_top,$(TOP_DIR))

@@ -170,6 +170,11 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $touched] nets to route again, [unroute $touched] of them had wires"
 global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/reports/$::env(STAGE)_congestion.rpt
+if {[dict size $touched] == 0} {
+    puts "eco: nothing changed, the routed database passes on"
+    write_db $::env(OUTPUT_DB)
+    exit
+}
 
 # Route the changed nets
 # Should the router still find a pin without access, the nets around every changed cell within twice
