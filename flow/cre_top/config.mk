@@ -143,12 +143,6 @@ export CLOCK_SLEW_TARGET     = 50
 export CLOCK_MAX_WIRE        = 60
 export CLOCK_STRONG_BUFFER   = BUFx16f_ASAP7_75t_L
 export CLOCK_STAGE_TOLERANCE = 10
-# Port registers are brought within this many ps of their mean at SS, the early ones with delay
-# buffers of about the step each, the late ones onto a leaf of the tree within the reach.
-export CLOCK_PORT_TOLERANCE = 25
-export CLOCK_PORT_BUFFER    = BUFx2_ASAP7_75t_L
-export CLOCK_PORT_STEP      = 40
-export CLOCK_PORT_REACH     = 40
 # Clock gates sit high in the tree, so their registers land early. Buffers ahead of each gate,
 # about 24 ps each at SS, bring a branch within 10 ps of the free registers.
 export CTS_BALANCE_BUFFER    = BUFx4_ASAP7_75t_L
