@@ -83,9 +83,10 @@ export GRT_HOLD_MARGIN   = 8
 export GRT_REPAIR_SETUP  = 1
 export GRT_REPAIR_TNS    = 10
 export DRT_ANTENNA_ROUNDS = 3
-# No bound on the router's rounds (0). The lane's route was bounded at its round 1 while the bank
-# multiplexers' window left some 60,000 markers (see flow/scripts/lane_detail_route.tcl).
-export DRT_END_ITER       = 0
+# The lane's detailed route ends with its round 1, the second (see flow/scripts/lane_detail_route.tcl).
+# With the pin-dense bins held, its first round left 63,059 markers (87,621 before), and the second
+# was at 53,577 when 40% done: still far from converging in a session.
+export DRT_END_ITER       = 1
 
 # Global placement
 # Routability mode is off. Its congestion estimate stayed at 1.27 after nine inflation rounds, while
@@ -141,7 +142,9 @@ export CTS_BALANCE_ROUNDS    = 2
 export GDS_ALLOW_EMPTY = fake.*
 
 # Timing ECO on the routed database (ps and fF)
-export ECO_ENABLE       = 1
+# Off at the lane while its detailed route is bounded: the ECO's route would work on every marker the
+# bounded route left. The stage then passes the routed database on unchanged.
+export ECO_ENABLE       = 0
 # Hold keeps 6 ps in hand, since hold inside a hardened block reads a few ps worse in flat timing
 # than alone.
 export ECO_SLEW_MARGIN  = 0
