@@ -148,15 +148,19 @@ The floorplan sizes the lane outline from the synthesized cell area at the
 56% target. From the netlist before the RTL freeze it was 153.954 x 155.520
 um (23,943 um2): the placed lane at ``BINS_PER_CYCLE`` = 3 had 84,511 cells in
 a placeable area of 19,460 um2, 52.3% by this definition before the clock
-tree and hold buffers, and 55.1% after them. The frozen RTL synthesizes to
-83,142 cells, for which the outline is 154.494 x 156.060 um (24,110 um2).
+tree and hold buffers, and 55.1% after them. The frozen RTL synthesized to
+83,142 cells, for an outline of 154.494 x 156.060 um (24,110 um2). Synthesis
+now maps the register arrays word by word, so that every flop keeps its
+register's name, and the frozen RTL then gives 82,106 cells and an outline
+of 154.062 x 155.520 um (23,960 um2). The routed lane on that outline is at
+56.1%.
 
 RTL freeze
 ----------
 
 The RTL is frozen with ``BINS_PER_CYCLE`` = 3. With the lane outline of the
-frozen netlist above, the die is 647.838 x 368.280 um (238,585 um2), with
-channels of 9.666 um between the lanes. After freeze, an RTL change needs a
+frozen RTL above (154.062 x 155.520 um), the die is 646.110 x 367.200 um
+(237,252 um2), with channels of 9.666 um between the lanes. After freeze, an RTL change needs a
 reason from a report, a review or a failing test, and the commit names it.
 The first such change guards the context store's snapshot assertion until
 reset has been seen, because the top's gate simulation failed in every run

@@ -231,3 +231,63 @@ runs used the lane's views from its clock-tree database.
      - 0
      - 4,370
      - 27,640
+   * - `lane-place-spread <lane_pin_spread.rst>`_
+     - cre_lane
+     - placement with held pin-dense bins, repair (new synthesis)
+     - -3.7
+     - -63
+     -
+     -
+     -
+     -
+     - 82,106 synthesized
+   * - `lane-grt-spread <lane_pin_spread.rst>`_
+     - cre_lane
+     - clock tree, global route at 0.10, repair (worst tenth)
+     - -39.7
+     - -19,812
+     - +8.0
+     - 0
+     -
+     - 14,640
+     -
+   * - `lane-drt-spread <lane_pin_spread.rst>`_
+     - cre_lane
+     - detailed route without bound, stopped by hand in round 1
+     -
+     -
+     -
+     -
+     - 63,059 after round 0
+     -
+     -
+   * - `lane-final-spread <lane_pin_spread.rst>`_
+     - cre_lane
+     - detailed route bounded at round 1, final, GDS
+     - -94.2
+     - -129,974
+     - +3.9
+     - 0
+     - 31,039
+     -
+     -
+   * - `top-balance <top_clock.rst>`_
+     - cre_top
+     - clock stage with port-register balancing, global route (failed, GRT-0116)
+     - -104.5
+     - -15,993
+     - -39.5
+     - congestion after repair
+     -
+     -
+     -
+   * - `top-route-3 <top_eco.rst>`_
+     - cre_top
+     - clock stage, global route, detailed route, ECO (new lane's tree-stage views)
+     - +2.3
+     - 0
+     - -5.5
+     - 0
+     - 0
+     -
+     - 28,579

@@ -65,3 +65,25 @@ The worst path at global route runs from the candidate bus stage to the
 far lane: ``u_bus_stage.out_data[129]`` (clocked at 722 ps behind its clock
 gate) through 790 ps of repeated wire to ``u_lane7/cand_data[129]``, whose
 input arc in the lane's view is 101.7 ps.
+
+Port-register balancing, tried and withdrawn
+--------------------------------------------
+
+Sign-off found 3 of 397 port registers beyond the 55.6 ps allowed from the
+mean: ``u_decoder.in_valid_q`` 73 ps late, behind four long-wire buffers of the
+tree, and ``u_reset_pipe.rst_port_n`` 58 ps early at TT. A step was added to
+the clock stage: after the long clock wires are buffered, every register fed
+from a data port, or feeding one, is timed at SS; one earlier than the mean
+by more than 25 ps gets delay buffers (BUFx2, about 40 ps each) on its clock
+pin, and a later one is moved to the leaf within 40 um whose arrival brings it
+nearest the mean. ``insert_buffer`` crashed on these leaf nets, so the buffers
+were made in the database.
+
+On the previous pass's tree database the step changed 5 registers and took
+the spread from -60.5/+67.3 ps to -16.7/+14.2 ps. On this pass's tree (new lane
+views, new floorplan) the spread before it was -38.0/+106.0 ps over many
+registers, and the step changed 284 of 389 of them for -35.5/+80.6 ps: moving
+many registers onto a few early leaves loaded those leaves, which the step
+does not allow for. The global route's repair that followed ended with
+congestion (``GRT-0116``). The step was taken out again (commit 7e3e4cd), after
+which the same database routed; port skew stays open.

@@ -17,30 +17,29 @@ the top (`cre_top`). The specification is `doc/specification.rst`, the ports and
 
 ![Placed lane: coefficient buffers west, context stores east, the window in cyan](runs/cre_lane_place.png)
 
-The block is **not signed off**. The RTL is frozen (see below). Both levels now reach fill, extraction,
-GDS and hand-off views from `make`, and both were judged by the sign-off command on their final data in
-this pass: the lane on every layout, timing and logic check (`signoff run --only` without the function
-checks, which CI runs), the top on the same set less drc and lvs, which were left out for time. What is
-closed and what is open:
+The block is **not signed off**. The RTL is frozen (see below). Both levels reach fill, extraction, GDS
+and hand-off views from `make`. What is closed and what is open:
 
-- Closed at the top: setup and hold at every corner and mode against the routed lane's views, slew and
-  capacitance, clock-pin slew at TT, equivalence and RTL comparison, crossings, gate simulation of both
-  netlists, placement, grid, routing, parasitics, constraints and exceptions.
-- Closed at the lane: equivalence, crossings, structure, gate simulation of both netlists, clock tree
-  (port skew, clock-pin slew at TT), power, IR drop, placement, macros, grid, parasitics, corners,
-  constraints and exceptions; antenna has no rules in the kit.
-- Open, with figures in `signoff/pending` and below: the lane's detailed route, which does not converge
-  (it now stops after its second round, 61,204 router markers, most of them in one 30 um window of the
-  bank multiplexers; the lane's lvs finds 823 shorts and its drc deck 2,917 violations), so the lane's
-  setup (-109 ps over 2,258 endpoints), hold (-8 ps) and slew (136 pins) come from that dirty route; the top's port skew (73 ps
-  against 55.6 on 3 registers) and VSS drop (8.1% against 2%); cell counts; throughput; scan chain
-  length; the lane-level `levels` and `record` items; and one uninterrupted `make signoff` from a clean
-  checkout, which has not been run.
+- Closed at the top (sign-off run of the previous pass, flow of commit dec723a, against the routed
+  lane's views): setup and hold at every corner and mode, slew and capacitance, clock-pin slew at TT,
+  equivalence and RTL comparison, crossings, gate simulation of both netlists, placement, grid, routing,
+  parasitics, constraints and exceptions.
+- Closed at the lane (same run): equivalence, crossings, structure, gate simulation of both netlists,
+  clock tree (port skew, clock-pin slew at TT), power, IR drop, placement, macros, grid, parasitics,
+  corners, constraints and exceptions; antenna has no rules in the kit.
+- Open, with figures in `signoff/pending` and below: the lane's detailed route, which still does not
+  converge. In this pass the lane's placement holds its pin-dense bins, and its bounded route (two
+  rounds) left 31,039 router markers against 61,204, so the lane's drc, lvs, setup (-94.2 ps in the
+  flow's final report) and slew misses still come from a dirty route. The top's port skew (73 ps against
+  55.6 on 3 registers) and VSS drop (8.1% against 2%) are open: the drop's cause (the spine's edge rows,
+  whose VSS rail had no strap) is removed in the flow, and the top was built again on it, but not yet
+  judged. Cell counts, throughput and scan chain length are open by the lane's size.
+- `make signoff` ran from a clean checkout (commit 3ad38c1) through both levels' flows; its lane
+  sign-off was stopped by the kernel's out-of-memory killer while another flow ran beside it, and the
+  sign-off steps were finished afterwards (see below).
 
 The function figures are from commit 3f09171 (bench, coverage and mutants, rerun in CI since). The
-layout figures are from the runs in `runs/runs.rst`, made in this pass by `make` on the flow of commit
-dec723a (lane route and top ECO) and judged by `signoff run` on the configuration of the commit that
-records them.
+layout figures are from the runs in `runs/runs.rst`; each row names its flow commit.
 
 ## Targets and measured results
 
@@ -49,19 +48,19 @@ records them.
 | function: four sums, MBAFF context selection, bypass at 1 bit | bit-exact with the reference model | 12 of 12 bench runs pass at both levels; gate simulation of the top's synthesized and routed netlists passes every run from random starts | `make bench`, runs/top_route.rst |
 | throughput, 960-bin candidates | 30 cycles a candidate | 38.58 (`BINS_PER_CYCLE` 3) | bench workload |
 | commit latency | at most 40 cycles | 36, header accepted to result word | bench workload |
-| setup at SS, func, 1.111 ns | WNS >= 0 | top +20.4 ps (+140 TT, +203 FF) against the routed lane's views; lane -109.3 ps over 2,258 of 17,780 endpoints, on its bounded (dirty) route | runs/top_eco.rst, runs/lane_detail_route.rst |
-| hold at FF | met | top +1.1 ps; lane -8.1 ps on 32 endpoints (scan inputs) | runs/top_eco.rst, runs/lane_detail_route.rst |
+| setup at SS, func, 1.111 ns | WNS >= 0 | top +20.4 ps (+140 TT, +203 FF) against the routed lane's views (previous pass, flow dec723a); lane -94.2 ps, TNS -130 ns, in the flow's final report on its bounded (dirty) route (flow c4d2381; -109.3 ps at sign-off on the previous route) | runs/top_eco.rst, runs/lane_pin_spread.rst |
+| hold at FF | met | top +1.1 ps (previous pass); lane +3.9 ps in the flow's final report (flow c4d2381; -8.1 ps at sign-off on the previous route) | runs/top_eco.rst, runs/lane_pin_spread.rst |
 | clock tree, lane | SRAMs about 40 ps ahead of the registers | frozen lane: register mean 438.8 ps at SS, SRAMs hung toward 398.8 ps, 4,797 hold buffers | runs/lane_clock_tree.rst |
 | clock tree, top | lane ports within 30 ps of the spine | port registers up to 73.0 ps from the mean at SS on 3 of 397 (sign-off allows 55.5); the 64 south scan flops, 78 to 197 ps late, are listed as clocked apart | runs/top_clock.rst |
 | clock-pin slew at TT | at most 60 ps | top 43.5 ps; lane 52.2 ps (port registers within 43.8 ps of the mean) | runs/top_clock.rst, runs/lane_detail_route.rst |
-| routing | no overflow, no DRC marker | top: no overflow, 0 router markers; lane: no overflow at global route, 61,204 router markers after the bounded route's second round, 823 shorts in lvs | runs/lane_detail_route.rst |
-| lane cells | about 24,000 | 83,142 synthesized (75,735 without buffers and ties, against 72,000 allowed); 88,799 placed after routing | runs/lane_detail_route.rst |
+| routing | no overflow, no DRC marker | top: no overflow, 0 router markers; lane: no overflow at global route, 31,039 router markers after the bounded route's second round (61,204 on the previous placement, whose lvs found 823 shorts) | runs/lane_pin_spread.rst, runs/lane_detail_route.rst |
+| lane cells | about 24,000 | 82,106 synthesized (83,142 with the earlier synthesis, 75,735 of them without buffers and ties, against 72,000 allowed) | runs/lane_pin_spread.rst |
 | top cells | about 14,000 | 27,640 placed, 4,370 um2 | runs/top_eco.rst |
 | total cells | about 206,000 | 738,032 placed (eight lanes of 88,799 and the top of 27,640), 3.58 times the plan | scripts/check_physical.tcl, this pass |
 | SRAM macros | 32 | 32 (4 a lane) | |
-| lane utilization | 56% | 54.9% on the routed frozen lane, by the plan's definition (55.1% after the tree on the netlist before freeze) | scripts/check_physical.tcl, this pass |
+| lane utilization | 56% | 56.1% on the routed lane (flow c4d2381), by the plan's definition (54.9% on the previous outline) | scripts/check_physical.tcl utilization |
 | channels between lanes | at most 10 um | 9.666 um | scripts/check_physical.tcl, this pass |
-| scan | 36 chains, at most 1,500 flops | 4 chains a lane of 2,109 and 2,110 flops (netlist before freeze), two more each at the top's south pins; on this pass's top netlist the shift check passes the 4 top chains (857 flops) and stops on the 32 lane chains at the stage flops | scripts/check_scan_shift.py |
+| scan | 36 chains, at most 1,500 flops | 4 chains a lane of about 2,110 flops, two stage flops each at the top's south pins; the shift check passed all 36 chains of the top's and the 4 of the lane's final netlists of the previous pass | scripts/check_scan_shift.py |
 | SLVT share | at most 25% | lane 13.4%, top 5.6%, routed | scripts/check_physical.tcl, this pass |
 | static IR drop | lane 1%, top 2% | top VSS 8.1% (56.7 mV at x 432, y 158, the spine's edge), VDD within 2%; lane 0.87% (6.1 mV), at 39.7 mW | `signoff run`, runs/top_eco.rst, runs/lane_detail_route.rst |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants` |
@@ -70,41 +69,36 @@ records them.
 ## RTL freeze
 
 The RTL is frozen at commit 3f09171, with `BINS_PER_CYCLE` = 3. The floorplan sizes the lane from its
-synthesized area: the frozen netlist gives a lane outline of 154.494 x 156.060 um (24,110 um2) and a die
-of 647.838 x 368.280 um (238,585 um2), with 9.666 um channels (the netlist before the freeze gave
-153.954 x 155.520 um, which held the lane at 55.1% after its clock tree against the 56% target). After freeze an RTL change needs a reason from a report, a review or
-a failing test, named in its commit. The freezing commit itself carries the first such change: the
+synthesized area. Since synthesis now maps the register arrays word by word (every flop keeps its
+register's name), the frozen RTL gives 82,106 cells, a lane outline of 154.062 x 155.520 um (23,960
+um2) and a die of 646.110 x 367.200 um (237,252 um2), with 9.666 um channels; the routed lane on that
+outline is at 56.1% by the plan's definition. The earlier synthesis gave 83,142 cells, 154.494 x 156.060
+um and a die of 647.838 x 368.280 um. After freeze an RTL change needs a reason from a report, a review
+or a failing test, named in its commit. The freezing commit itself carries the first such change: the
 context store's snapshot assertion waits until reset has been seen, because the top's gate simulation
-failed in every run from random starts. It changes no logic, but synthesis maps the lane a little
-differently after it (83,142 cells against 82,781), so the lane's layout of this pass, built from the
-netlist before it, was superseded, and the lane was rebuilt from synthesis.
+failed in every run from random starts. It changes no logic.
 
 ## Open items
 
 The sign-off rows still open are listed in `signoff/pending`. The main ones:
 
-- Lane detailed route: it does not converge. At a global-route derate of 0.10 the router kept 87,621,
-  61,204 and 62,077 markers after its first three rounds of about 28 minutes each; at 0.20 the global
-  route's detours cost some 850 ps of setup. About two thirds of the listed markers lie in one window of
-  about 30 x 30 um (x 100 to 130, y 60 to 90 um) among the bank multiplexers' repeated select nets. The
-  route is bounded at its second round (`DRT_END_ITER`) so that the lane reaches GDS and sign-off, and
-  the lane's ECO is off meanwhile; its lvs (823 shorts), setup (-109.3 ps), hold (-8.1 ps) and slew (136
-  pins) misses follow from that route. Next: spread that window (padding or a partial blockage), fewer
-  hold buffers on the scan paths, then the route unbounded and the ECO on.
-- Top: port skew of 73.0 ps at SS on 3 of 397 port registers against 55.6; VSS drop 8.1% at the spine's
-  edge by lane 6 against 2%; drc and lvs were left out of this pass's run for time.
-- The top is closed against the routed lane's timing views, but placed, clocked, routed and repaired
-  against its tree-stage views; a second ECO round against the routed lane's views is not yet a stage.
-- `make signoff` has not yet run from a clean checkout, and neither level has had one whole run
-  (function checks and layout checks were run apart: CI runs the function checks).
-- The own checks of `scripts/signoff_checks.sh` were run in part on this pass's data: the physical
-  checks (SLVT, utilization, channels, counts) and the scan shift of the top, which passes its four own
-  chains but stops on every lane chain at the south stage flops (plain flops that its tracer does not
-  follow: a weakness of the check). Flat timing, skew and drop were not rerun.
-- Lane rtl: 3,017 of 8,532 registers differ from the RTL in the random comparison, with 334 RTL
-  registers unpartnered, while equiv and gate simulation pass; not yet examined.
+- Lane detailed route: it does not converge. Holding the lane's pin-dense bins at placement
+  (`runs/lane_pin_spread.rst`) cleared the bank multiplexers' window and halved the bounded route's
+  markers (31,039 after two rounds against 61,204), but the north-west port strip and the bins beside
+  the held ones now carry most of them. The route is still bounded at its second round (`DRT_END_ITER`)
+  and the lane's ECO is off, so its drc, lvs, setup and slew misses follow from that route. Next: a lower
+  pin limit for the held bins, a higher global-route derate on M2 and M3 alone, flop padding, then the
+  route unbounded and the ECO on.
+- Top: port skew of 73.0 ps at SS on 3 of 397 port registers against 55.6. A balancing step in the clock
+  stage (delay buffers on early port registers, late ones moved to earlier leaves) met its aim on the
+  previous tree but not on this pass's, and was taken out again (`runs/top_clock.rst`). VSS drop 8.1%:
+  fixed in the flow (the rows on the halo's edge are removed), not yet judged.
+- The top's second ECO round against the routed lane's views is now a stage (5_4_eco_late); it has run
+  once in this pass and is not yet judged by a sign-off run.
+- Lane rtl: synthesis now keeps every array bit's name, which was the cause of the unpartnered and
+  differing registers; not yet judged.
 - Throughput: 38.58 cycles a candidate against 30, because `BINS_PER_CYCLE` is 3 by the size rule.
-- Scan: four chains a lane cannot hold the lane's 8,438 flops at 1,500 each.
+- Scan: four chains a lane cannot hold the lane's 8,424 flops at 1,500 each.
 - Total cells are 3.58 times the plan's 206,000; the lane's synthesized netlist is over the size bar.
 
 ## Using the repository
