@@ -34,9 +34,10 @@ and hand-off views from `make`. What is closed and what is open:
   55.6 on 3 registers) and VSS drop (8.1% against 2%) are open: the drop's cause (the spine's edge rows,
   whose VSS rail had no strap) is removed in the flow, and the top was built again on it, but not yet
   judged. Cell counts, throughput and scan chain length are open by the lane's size.
-- `make signoff` ran from a clean checkout (commit 3ad38c1) through both levels' flows; its lane
-  sign-off was stopped by the kernel's out-of-memory killer while another flow ran beside it, and the
-  sign-off steps were finished afterwards (see below).
+- `make signoff` ran from a clean checkout (commit 3ad38c1, `runs/clean_signoff.rst`) through both
+  levels' flows to GDS and views, and on to the own checks; both of its sign-off runs were ended by the
+  kernel's out-of-memory killer while another flow ran beside them (the top's run needs about 36 GB), so
+  neither level has a verdict from it yet.
 
 The function figures are from commit 3f09171 (bench, coverage and mutants, rerun in CI since). The
 layout figures are from the runs in `runs/runs.rst`; each row names its flow commit.
