@@ -291,3 +291,13 @@ runs used the lane's views from its clock-tree database.
      - 0
      -
      - 28,579
+   * - `top-eco-late <top_eco.rst>`_
+     - cre_top
+     - second ECO round against the new lane's routed views, final, GDS, views
+     - +6.8
+     - 0
+     - +4.1
+     - 0
+     - 0
+     -
+     - 27,437

@@ -70,3 +70,20 @@ Open:
   ``signoff run --only macros`` passes (7 of 7).
 - goals: the run measured no bench figure (the function checks were not in
   this run; CI runs them).
+
+Second round against the routed lane's views
+--------------------------------------------
+
+Run ``top-eco-late`` (flow of commit c4d2381): the top built again on the new
+lane's tree-stage views (held pin-dense bins, name-keeping synthesis), then the
+new stage 5_4_eco_late, which reads the views of the routed (bounded) lane.
+The flow's own figures at SS and FF::
+
+    5_3_eco (tree-stage views)   setup +2.30 ps, hold -5.49 ps
+    5_4_eco_late                 37 cells new or resized, 2,709 nets routed again
+                                 setup +6.81 ps, hold -2.70 ps (one SPEF for both corners)
+    6_final (SPEF per corner)    setup +6.81 ps, hold +4.05 ps
+
+The ECO's own report reads one extraction for both corners, and the final
+stage's reads one per corner, which is what sign-off does; their hold differs
+by 6.8 ps. No sign-off run has judged this top yet.

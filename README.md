@@ -31,13 +31,17 @@ and hand-off views from `make`. What is closed and what is open:
   converge. In this pass the lane's placement holds its pin-dense bins, and its bounded route (two
   rounds) left 31,039 router markers against 61,204, so the lane's drc, lvs, setup (-94.2 ps in the
   flow's final report) and slew misses still come from a dirty route. The top's port skew (73 ps against
-  55.6 on 3 registers) and VSS drop (8.1% against 2%) are open: the drop's cause (the spine's edge rows,
-  whose VSS rail had no strap) is removed in the flow, and the top was built again on it, but not yet
-  judged. Cell counts, throughput and scan chain length are open by the lane's size.
+  55.6 on 3 registers) is open. The VSS drop (8.1% at sign-off against 2%) came from the spine's edge
+  row, whose VSS rail sat on the grid halo's edge without a strap; that row is now removed, and on the
+  top built again in this pass (flow c4d2381, with the second ECO round against the new lane's routed
+  views) the own drop check reads VSS 1.76% and VDD 1.93% (16.45% VSS on the previous top), not yet
+  confirmed by a sign-off run. Cell counts, throughput and scan chain length are open by the lane's size.
 - `make signoff` ran from a clean checkout (commit 3ad38c1, `runs/clean_signoff.rst`) through both
-  levels' flows to GDS and views, and on to the own checks; both of its sign-off runs were ended by the
-  kernel's out-of-memory killer while another flow ran beside them (the top's run needs about 36 GB), so
-  neither level has a verdict from it yet.
+  levels' flows to GDS and views, and on to the own checks (3 of 10 passed). Both of its sign-off runs
+  were ended by the kernel's out-of-memory killer beside other runs. The lane's, repeated alone in that
+  checkout (`make signoff-lane`), ends SIGNOFF OPEN: 19 checks pass, and size, rtl, routing, drc, lvs,
+  slack, electrical and record are open, all on the pending list of that commit. The top's has no
+  verdict yet (its run grows past 27 GB).
 
 The function figures are from commit 3f09171 (bench, coverage and mutants, rerun in CI since). The
 layout figures are from the runs in `runs/runs.rst`; each row names its flow commit.
@@ -49,21 +53,21 @@ layout figures are from the runs in `runs/runs.rst`; each row names its flow com
 | function: four sums, MBAFF context selection, bypass at 1 bit | bit-exact with the reference model | 12 of 12 bench runs pass at both levels; gate simulation of the top's synthesized and routed netlists passes every run from random starts | `make bench`, runs/top_route.rst |
 | throughput, 960-bin candidates | 30 cycles a candidate | 38.58 (`BINS_PER_CYCLE` 3) | bench workload |
 | commit latency | at most 40 cycles | 36, header accepted to result word | bench workload |
-| setup at SS, func, 1.111 ns | WNS >= 0 | top +20.4 ps (+140 TT, +203 FF) against the routed lane's views (previous pass, flow dec723a); lane -94.2 ps, TNS -130 ns, in the flow's final report on its bounded (dirty) route (flow c4d2381; -109.3 ps at sign-off on the previous route) | runs/top_eco.rst, runs/lane_pin_spread.rst |
-| hold at FF | met | top +1.1 ps (previous pass); lane +3.9 ps in the flow's final report (flow c4d2381; -8.1 ps at sign-off on the previous route) | runs/top_eco.rst, runs/lane_pin_spread.rst |
+| setup at SS, func, 1.111 ns | WNS >= 0 | top +20.4 ps (+140 TT, +203 FF) at sign-off against the routed lane's views (previous pass, flow dec723a); this pass's top +6.8 ps in the flow's final report after its second ECO round (flow c4d2381); lane -94.2 ps, TNS -130 ns, in the flow's final report on its bounded (dirty) route (flow c4d2381; -109.3 ps at sign-off on the previous route) | runs/top_eco.rst, runs/lane_pin_spread.rst |
+| hold at FF | met | top +1.1 ps at sign-off (previous pass), +4.1 ps in this pass's final report; lane +3.9 ps in the flow's final report (flow c4d2381; -8.1 ps at sign-off on the previous route) | runs/top_eco.rst, runs/lane_pin_spread.rst |
 | clock tree, lane | SRAMs about 40 ps ahead of the registers | frozen lane: register mean 438.8 ps at SS, SRAMs hung toward 398.8 ps, 4,797 hold buffers | runs/lane_clock_tree.rst |
 | clock tree, top | lane ports within 30 ps of the spine | port registers up to 73.0 ps from the mean at SS on 3 of 397 (sign-off allows 55.5); the 64 south scan flops, 78 to 197 ps late, are listed as clocked apart | runs/top_clock.rst |
 | clock-pin slew at TT | at most 60 ps | top 43.5 ps; lane 52.2 ps (port registers within 43.8 ps of the mean) | runs/top_clock.rst, runs/lane_detail_route.rst |
 | routing | no overflow, no DRC marker | top: no overflow, 0 router markers; lane: no overflow at global route, 31,039 router markers after the bounded route's second round (61,204 on the previous placement, whose lvs found 823 shorts) | runs/lane_pin_spread.rst, runs/lane_detail_route.rst |
 | lane cells | about 24,000 | 82,106 synthesized (83,142 with the earlier synthesis, 75,735 of them without buffers and ties, against 72,000 allowed) | runs/lane_pin_spread.rst |
 | top cells | about 14,000 | 27,640 placed, 4,370 um2 | runs/top_eco.rst |
-| total cells | about 206,000 | 738,032 placed (eight lanes of 88,799 and the top of 27,640), 3.58 times the plan | scripts/check_physical.tcl, this pass |
+| total cells | about 206,000 | 737,341 placed (eight lanes of 88,738 and the top of 27,437, flow c4d2381), 3.58 times the plan | scripts/check_physical.tcl cells |
 | SRAM macros | 32 | 32 (4 a lane) | |
 | lane utilization | 56% | 56.1% on the routed lane (flow c4d2381), by the plan's definition (54.9% on the previous outline) | scripts/check_physical.tcl utilization |
 | channels between lanes | at most 10 um | 9.666 um | scripts/check_physical.tcl, this pass |
-| scan | 36 chains, at most 1,500 flops | 4 chains a lane of about 2,110 flops, two stage flops each at the top's south pins; the shift check passed all 36 chains of the top's and the 4 of the lane's final netlists of the previous pass | scripts/check_scan_shift.py |
-| SLVT share | at most 25% | lane 13.4%, top 5.6%, routed | scripts/check_physical.tcl, this pass |
-| static IR drop | lane 1%, top 2% | top VSS 8.1% (56.7 mV at x 432, y 158, the spine's edge), VDD within 2%; lane 0.87% (6.1 mV), at 39.7 mW | `signoff run`, runs/top_eco.rst, runs/lane_detail_route.rst |
+| scan | 36 chains, at most 1,500 flops | 36 chains: 4 a lane of up to 2,108 flops with two stage flops each at the top's south pins, 4 top chains of 857; the shift check passes all 36 on this pass's final netlists (flow c4d2381) | scripts/check_scan_shift.py |
+| SLVT share | at most 25% | lane 14.8%, top 6.7%, routed (flow c4d2381) | scripts/check_physical.tcl slvt |
+| static IR drop | lane 1%, top 2% | top (flow c4d2381): VSS 1.76%, VDD 1.93% by the own check; sign-off read VSS 8.1% on the previous top (56.7 mV on the spine's edge row, since removed); lane 0.55% by the own check, 0.87% at sign-off on the previous lane | scripts/check_ir.tcl, `signoff run` |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants` |
 | coverage | 90% lines and branches | 99.79% lines, 99.21% branches | `signoff run --only coverage` |
 
@@ -92,8 +96,9 @@ The sign-off rows still open are listed in `signoff/pending`. The main ones:
   route unbounded and the ECO on.
 - Top: port skew of 73.0 ps at SS on 3 of 397 port registers against 55.6. A balancing step in the clock
   stage (delay buffers on early port registers, late ones moved to earlier leaves) met its aim on the
-  previous tree but not on this pass's, and was taken out again (`runs/top_clock.rst`). VSS drop 8.1%:
-  fixed in the flow (the rows on the halo's edge are removed), not yet judged.
+  previous tree but not on this pass's, and was taken out again (`runs/top_clock.rst`). VSS drop 8.1% at
+  sign-off: the row on the halo's edge is removed, and the own check reads 1.76% on this pass's top; a
+  sign-off run of this pass's top has not been made (memory: see `runs/clean_signoff.rst`).
 - The top's second ECO round against the routed lane's views is now a stage (5_4_eco_late); it has run
   once in this pass and is not yet judged by a sign-off run.
 - Lane rtl: synthesis now keeps every array bit's name, which was the cause of the unpartnered and
