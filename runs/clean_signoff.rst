@@ -83,3 +83,20 @@ corners, macros, bench, exceptions, constrained, gatesim, sdc, power,
 coverage, rtl and routing, and found clocks (port skew) and ir open. Neither
 reached drc, lvs (top), mutants, goals, levels or record, so neither run has
 a verdict.
+
+Sign-off runs repeated
+----------------------
+
+In the same checkout, with no flow beside it, ``make signoff-lane
+SIGNOFF_CORES=4`` found every stage current and ran the lane's sign-off alone
+(16:35 to 17:15)::
+
+    SIGNOFF OPEN cre_lane (not signed off): 19 passed; open: size, rtl, routing,
+    drc, lvs, slack, electrical, record; not applicable: lock, frozen, antenna,
+    rebuilt, levels, goals, faults
+
+Its figures equal the previous pass's (the same flow on the same netlist):
+823 shorts in lvs, setup -109.3 ps over 2,258 endpoints, hold -8.1 ps, 136
+pins over the slew limit at SS. The top's run, repeated with four jobs, was
+killed again at 27.1 GB while the own scan shift check (about 8 GB) ran beside
+it.
