@@ -17,6 +17,9 @@ the top (`cre_top`). The specification is `doc/specification.rst`, the ports and
 
 ![Placed lane: coefficient buffers west, context stores east, the window in cyan](runs/cre_lane_place.png)
 
+The pictures show the layouts of the previous pass (flow dec723a); `make pictures` redraws them, and was
+not run on this pass's layouts.
+
 The block is **not signed off**. The RTL is frozen (see below). Both levels reach fill, extraction, GDS
 and hand-off views from `make`. What is closed and what is open:
 
