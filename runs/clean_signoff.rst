@@ -100,3 +100,17 @@ Its figures equal the previous pass's (the same flow on the same netlist):
 pins over the slew limit at SS. The top's run, repeated with four jobs, was
 killed again at 27.1 GB while the own scan shift check (about 8 GB) ran beside
 it.
+
+A third attempt of the top's run had the machine to itself (17:38 to 18:07).
+It passed size, placement, structure, design, grid, crossings, equiv, macros,
+bench, routing, parasitics, electrical, slack, corners, power, constrained,
+exceptions, sdc, coverage, rtl and gatesim, and found clocks (port skew
+73.0 ps against 55.6) and ir (VSS 8.74% at the spine's edge row, 61.2 mV)
+open, as expected of this commit. It was then killed after 15 minutes in its
+last checks (drc, lvs, mutants, goals, levels, record), at 47.4 GB resident,
+which is the whole machine::
+
+    Out of memory: Killed process 21842 (python3) total-vm:51251408kB, anon-rss:47375764kB
+
+A whole sign-off run of the top, with its eight lanes' layout, does not fit in
+47 GB, so the top has no verdict from this machine.

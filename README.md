@@ -44,7 +44,8 @@ and hand-off views from `make`. What is closed and what is open:
   were ended by the kernel's out-of-memory killer beside other runs. The lane's, repeated alone in that
   checkout (`make signoff-lane`), ends SIGNOFF OPEN: 19 checks pass, and size, rtl, routing, drc, lvs,
   slack, electrical and record are open, all on the pending list of that commit. The top's has no
-  verdict yet (its run grows past 27 GB).
+  verdict: run alone, it passed 21 checks, found clocks and ir open, and was killed in its last checks
+  (drc, lvs, mutants) at 47.4 GB, the whole machine; those rows are pending with a 'tool:' reason.
 
 The function figures are from commit 3f09171 (bench, coverage and mutants, rerun in CI since). The
 layout figures are from the runs in `runs/runs.rst`; each row names its flow commit.
