@@ -114,3 +114,9 @@ which is the whole machine::
 
 A whole sign-off run of the top, with its eight lanes' layout, does not fit in
 47 GB, so the top has no verdict from this machine.
+
+To find which check needs the memory, ``signoff run signoff/cre_top.toml
+--only lvs`` was run alone under a 25-minute limit (18:08 to 18:33). Its
+process grew to 22.4 GB after 11 minutes, 41.5 GB after 20 and 45 GB after
+24, with no result, and the limit ended it. The top's lvs, which traces the
+eight lanes' layout with the top's, is what does not fit in 47 GB.
