@@ -775,9 +775,92 @@ def case_lanes_headers():
     return case
 
 
+def pattern_levels(source, count, pattern):
+    """Levels in scan order that reach every position, dense, alternate or random."""
+    levels = [0] * count
+    for i in range(count):
+        if pattern == 0:
+            magnitude = 1 + (i + count) % 3
+        elif pattern in (1, 2):
+            magnitude = 1 + source.rng.randrange(3) if i % 2 == pattern - 1 else 0
+        else:
+            magnitude = 1 + source.rng.randrange(4) if source.rng.random() < 0.6 else 0
+        levels[i] = magnitude if source.rng.randrange(2) else -magnitude
+    if not any(levels):
+        levels[count - 1] = 1
+    return levels
+
+
+def fill_every_position(source, slice, cand):
+    """Residual whose blocks cycle through the four patterns, so every scan position is coded."""
+    info = describe(slice, cand)
+    scan4, scan8 = scan_tables(cand)
+    t8 = info.t8_coded and cand.transform_8x8
+    cand.blocks = {}
+    for order, blk in enumerate(info.luma_blocks + info.chroma_blocks):
+        pattern = (order + cand.bottom) % 4
+        if t8 and blk < 16:
+            if blk % 4 == 0:
+                levels = pattern_levels(source, 64, pattern)
+                raster = [0] * 64
+                for i, level in enumerate(levels):
+                    raster[scan8[i]] = level
+                for beat in range(4):
+                    cand.blocks[blk + beat] = raster[16 * beat:16 * beat + 16]
+        else:
+            cand.blocks[blk] = place_4x4(pattern_levels(source, 16, pattern), scan4)
+
+
+def pair_records(case, cand, left, above, classes):
+    """Give each of the five records its own class, so that choosing the wrong one changes a term."""
+    edges = ("left", "left", "above", "above", "above")
+    fields = (left, left, above, above, cand.field)
+    cand.neighbours = [case.source.record(case.slice, classes[r], fields[r], edges[r]) for r in range(5)]
+    if not cand.bottom:
+        cand.neighbours[4] = Neighbour()
+    return cand
+
+
+def pair_members(case):
+    """Top and bottom, frame and field macroblocks of B and I slices, with mb_type terms from every record."""
+    configurations = [(field, bottom) for bottom in (0, 1) for field in (0, 1)]
+
+    # Bi-predicted pairs, every sub_mb_type, records alternating between condTerm 0 and 1
+    case.set_slice(slice_type=SLICE_B, mbaff=1, transform_8x8_mode=1, direct_8x8_inference=1,
+                   num_ref_l0_minus1=1, num_ref_l1_minus1=1)
+    subs = [(0, 1, 2, 3), (4, 5, 6, 7), (8, 9, 10, 11), (12, 0, 4, 10),
+            (1, 5, 11, 12), (2, 6, 9, 3), (7, 8, 10, 0), (3, 12, 1, 9)]
+    polarity = ([NB_SKIP, NB_INTER, NB_INTER, NB_DIRECT, NB_INTER],
+                [NB_INTER, NB_DIRECT, NB_SKIP, NB_INTER, NB_SKIP])
+    index = 0
+    for field, bottom in configurations:
+        for left, above in ((0, 1), (1, 0)):
+            cand = inter_candidate(case, B_8X8, subs[index], cbp=0x2F, field=field, bottom=bottom,
+                                   transform_8x8=int(index == 0), mvd_scale=20)
+            pair_records(case, cand, left, above, polarity[index % 2])
+            fill_every_position(case.source, case.slice, cand)
+            case.candidate(cand)
+            index += 1
+    case.commit(case.candidate_tags[-1])
+
+    # Intra pairs, where only an I_NxN neighbour gives condTerm 0
+    case.set_slice(slice_type=SLICE_I, mbaff=1, transform_8x8_mode=1)
+    polarity = ([NB_INXN, NB_I16, NB_I16, NB_INXN, NB_PCM],
+                [NB_I16, NB_INXN, NB_INXN, NB_PCM, NB_INXN])
+    for index, (field, bottom) in enumerate(configurations):
+        if field and not bottom:
+            cand = intra_candidate(case, i16_type(index, 2, 1), field=field, bottom=bottom)
+        else:
+            cand = intra_candidate(case, I_NXN, 0x2F, t8=int(bottom), field=field, bottom=bottom)
+        pair_records(case, cand, index % 2, 1 - index % 2, polarity[index % 2])
+        fill_every_position(case.source, case.slice, cand)
+        case.candidate(cand)
+
+
 def case_lanes_mbaff():
     case = LaneCase("lanes_mbaff", 112)
     case_mbaff(case)
+    pair_members(case)
     return case
 
 

@@ -72,7 +72,7 @@ layout figures are from the runs in `runs/runs.rst`; each row names its flow com
 | scan | 36 chains, at most 1,500 flops | 36 chains: 4 a lane of up to 2,108 flops with two stage flops each at the top's south pins, 4 top chains of 857; the shift check passes all 36 on this pass's final netlists (flow c4d2381) | scripts/check_scan_shift.py |
 | SLVT share | at most 25% | lane 14.8%, top 6.7%, routed (flow c4d2381) | scripts/check_physical.tcl slvt |
 | static IR drop | lane 1%, top 2% | top (flow c4d2381): VSS 1.76%, VDD 1.93% by the own check; sign-off read VSS 8.1% on the previous top (56.7 mV on the spine's edge row, since removed); lane 0.55% by the own check, 0.87% at sign-off on the previous lane | scripts/check_ir.tcl, `signoff run` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff run --only mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors cannot reach an output (see Surviving mutants) | `signoff run --only mutants` |
 | coverage | 90% lines and branches | 99.79% lines, 99.21% branches | `signoff run --only coverage` |
 
 ## RTL freeze
@@ -110,6 +110,22 @@ The sign-off rows still open are listed in `signoff/pending`. The main ones:
 - Throughput: 38.58 cycles a candidate against 30, because `BINS_PER_CYCLE` is 3 by the size rule.
 - Scan: four chains a lane cannot hold the lane's 8,424 flops at 1,500 each.
 - Total cells are 3.58 times the plan's 206,000; the lane's synthesized netlist is over the size bar.
+
+## Surviving mutants
+
+The mutation check of the top leaves four mutants alive. The bench's `lanes_mbaff` case was extended for
+them (field and frame pair members of B and I slices, every sub_mb_type, neighbour records that alternate
+the mb_type terms, residual at every scan position), and all four still survive. Reading the RTL shows
+that none of them can change an output, so no test can kill them. The sign-off command did not try them
+for differences that no output uses (the design is too large for that), so this rests on the reading
+below, not on a proof.
+
+| mutant | where | why no output changes |
+|---|---|---|
+| 7 | `cre_block_store.sv`, `FIELD_4X4[scan[3:0]]`, bit 17 of the table in lane 5 | the unrolled loop builds one table mux per entry, and each copy selects only scan `e` or `e+1`; the mutated copy (scan 9 or 10) never selects entry 4 (scan 11), which holds the inverted bit |
+| 29 | `cre_sram_ctx.sv`, write mask bit 63 stuck at 1 in lane 0 | every write drives mask bit 63 to 1 already (commit and init writes, copy writes and write-backs in `cre_ctx_store.sv`), and the stored bit 63 reaches no result |
+| 93 | `cre_neighbor.sv`, `derive` inverted for `mb_type_inc` in lane 4 | the register then loads in every state but the derive state, and its inputs hold still from the decode state, one cycle earlier, until the candidate is done |
+| 106 | `cre_header_decode.sv`, `load` stuck at 1 for `sub_count` in lane 6 | the register then loads every cycle, and its inputs hold still from the decode state through the MVD walk, the only state that reads it |
 
 ## Using the repository
 
