@@ -60,7 +60,7 @@ $(TOP_DIR)/$(1).sum: $(TOP_DIR)/$(3) FORCE
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sum
 	@echo "flow: cre_top $(1)"
-	$(TOP_STAGE_MAKE) CONFIG=$(TOP_CONFIG) LEVEL=cre_top LEVEL_DIR=$(TOP_DIR) \
+	$$(TOP_STAGE_MAKE) CONFIG=$(TOP_CONFIG) LEVEL=cre_top LEVEL_DIR=$(TOP_DIR) \
 	    INPUT_DB=$(TOP_DIR)/$(3) OUTPUT_DB=$$@ STAGE=$(1) \
 	    SCRIPT=$(FLOW_DIR)/scripts/$(2) LOG=$(TOP_DIR)/logs/$(1).log run
 endef

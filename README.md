@@ -17,8 +17,8 @@ the top (`cre_top`). The specification is `doc/specification.rst`, the ports and
 
 ![Placed lane: coefficient buffers west, context stores east, the window in cyan](runs/cre_lane_place.png)
 
-The pictures show the layouts of the previous pass (flow dec723a); `make pictures` redraws them, and was
-not run on this pass's layouts.
+The pictures show this pass's routed lane (flow c4d2381, bounded route) and top (run top-eco-late),
+drawn by the commands of `make pictures`.
 
 The block is **not signed off**. The RTL is frozen (see below). Both levels reach fill, extraction, GDS
 and hand-off views from `make`. What is closed and what is open:
