@@ -87,3 +87,27 @@ The flow's own figures at SS and FF::
 The ECO's own report reads one extraction for both corners, and the final
 stage's reads one per corner, which is what sign-off does; their hold differs
 by 6.8 ps. No sign-off run has judged this top yet.
+
+Late stages on the tree-stage views
+-----------------------------------
+
+The sign-off run of the top of ``top-eco-late`` (this pass, run alone with
+swap beside it, stopped in lvs) read one hold miss that the final stage's own
+report did not show::
+
+    fail hold/func/FF: -0.004735 ns (at least 0),
+      u_collector.lane_res_ack[5]$_SDFF_PN0_/QN to u_lane5/res_ack;
+      1 of 10124 endpoints miss
+
+The command line of the stage in the make log carried no ``LANE_VIEWS``: the
+top's stage recipe was expanded when the stage rule was defined, before the
+target setting that gives the late stages (5_4_eco_late and 6_final) the
+routed lane's views could apply. Both stages therefore timed the top with the
+tree-stage views, and the hold that the lane's routed view asks at that pin
+(190.8 ps) was never repaired. The stamps did see the setting, so they gave
+no sign. The recipe now expands at run time, and the late stages' command
+lines name ``build/cre_top/lane_final``. The top of this pass was not built
+again with the fix; the next top is.
+
+The same run confirmed the drop fix (VDD 1.73%, VSS 1.66% against 2%) and read
+port skew of 82.4 ps at SS on 4 of 397 port registers.
