@@ -75,7 +75,11 @@ export ROUTE_ADJUSTMENT    = 0.25
 # needed 25 rounds to clear its overflow, and the detours it took to do so (wire 1.53 times the
 # placed half-perimeter) read -871 ps of setup on the routed estimate, against -20 ps placed, on
 # nets of 40 to 65 fF. The same tree-stage database at 0.10 routed without overflow, at -107 ps.
-export GRT_LAYER_ADJUSTMENTS = M2-M6 0.10
+# M2 and M3 carried 62% and 60% of their derated tracks at 0.10, and M4 to M6 36%, 24% and 9%, while
+# the detailed router's markers lay mostly on M2 and M3. M2 and M3 are derated further so that the
+# layer assignment lifts wires to M4 to M6: demand on M2 fell by 17% and on M3 by 11%, and the
+# bounded route's markers from 31,039 to 28,139 (with the padding and hold cells below).
+export GRT_LAYER_ADJUSTMENTS = M2 0.30 M3 0.25 M4-M6 0.05
 export GRT_HOLD_MARGIN   = 8
 # Setup repair on the routed estimate: at -412 ps over 2,514 endpoints (0.20, with the old tree) it
 # made no progress in 40 minutes, so only the worst tenth of the failing endpoints is taken here, and
@@ -84,15 +88,17 @@ export GRT_REPAIR_SETUP  = 1
 export GRT_REPAIR_TNS    = 10
 export DRT_ANTENNA_ROUNDS = 3
 # The lane's detailed route ends with its round 1, the second (see flow/scripts/lane_detail_route.tcl).
-# With the pin-dense bins held, its first round left 63,059 markers (87,621 before), and the second
-# was at 53,577 when 40% done: still far from converging in a session.
+# With padding, hold cells and the M2 and M3 derates its two rounds left 50,106 and 28,139 markers
+# (63,059 and 31,039 before): still far from converging in a session.
 export DRT_END_ITER       = 1
 
 # Global placement
 # Routability mode is off. Its congestion estimate stayed at 1.27 after nine inflation rounds, while
 # the global router then routed the placed lane with no overflow on M2 to M6.
 export PLACE_DENSITY        = 0.62
-export PLACE_PAD            = 0
+# One site of padding on each side of every cell. With it no 10 um bin passed 19.5 pins per um2, and
+# the tree stage's setup went from -38.7 to -8.1 ps (with the hold cells below).
+export PLACE_PAD            = 1
 export PLACE_ROUTABILITY    = 0
 export PLACE_TIMING_DRIVEN  = 1
 # Bins of 10 um with more than 19.5 pins per um2 after placement are held to 60% by partial
@@ -111,12 +117,17 @@ export SCAN_MAX_FLOPS  = 1500
 export SCAN_COLUMN     = 5.0
 
 # Detailed placement
-export DETAIL_PAD = 0
+export DETAIL_PAD = 1
 
 # Timing repair
 export REPAIR_SETUP_MARGIN = 0
 export REPAIR_TNS          = 100
-export REPAIR_PAD          = 0
+export REPAIR_PAD          = 1
+# Hold repair may use the platform's hold cells, which the dont-use list bars with the other xp
+# cells. On the tree-stage lane of run lane-spread, hold repair to a 10 ps margin took 4,841 BUFx2
+# (1,759 chains ending at scan inputs among them) without them, and 2,585 HB4xp67 with them, for the
+# same hold and setup slack (-61.5 ps) and 1.9% more area against 2.5%.
+export REPAIR_HOLD_CELLS   = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # Clock tree
 # LVT buffers on M5. The SRAMs hang 40 ps ahead of the register leaves, which covers their input hold.
@@ -154,5 +165,6 @@ export ECO_HOLD_MARGIN  = 6
 export ECO_REPAIR_TNS   = 100
 export ECO_MAX_PASSES   = 200
 export ECO_HOLD_BUFFER_PERCENT = 60
+export ECO_HOLD_CELLS   = $(REPAIR_HOLD_CELLS)
 # Nets of cells within this many um of a new, resized or moved cell are routed again too.
 export ECO_REROUTE_RADIUS = 3

@@ -199,7 +199,15 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair hold at both corners, then setup
+# REPAIR_HOLD_CELLS (the platform's hold cells, which its dont-use list bars with the other xp
+# cells) are allowed for hold repair alone, so that setup repair never picks them.
+if {[info exists ::env(REPAIR_HOLD_CELLS)] && $::env(REPAIR_HOLD_CELLS) ne ""} {
+    unset_dont_use [get_lib_cells $::env(REPAIR_HOLD_CELLS)]
+}
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin 0
+if {[info exists ::env(REPAIR_HOLD_CELLS)] && $::env(REPAIR_HOLD_CELLS) ne ""} {
+    set_dont_use [get_lib_cells $::env(REPAIR_HOLD_CELLS)]
+}
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS)
 detailed_placement
 optimize_mirroring

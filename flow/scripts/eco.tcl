@@ -62,8 +62,15 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
     -max_passes $::env(ECO_MAX_PASSES)
+# ECO_HOLD_CELLS are allowed for hold repair alone (see cts.tcl)
+if {[info exists ::env(ECO_HOLD_CELLS)] && $::env(ECO_HOLD_CELLS) ne ""} {
+    unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
     -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
+if {[info exists ::env(ECO_HOLD_CELLS)] && $::env(ECO_HOLD_CELLS) ne ""} {
+    set_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
+}
 
 # Legalize only new and resized cells
 set changed_cells {}

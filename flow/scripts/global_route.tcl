@@ -27,7 +27,14 @@ global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/reports/
 
 # Repair hold, then setup
 estimate_parasitics -global_routing
+# REPAIR_HOLD_CELLS are allowed for hold repair alone (see cts.tcl)
+if {[info exists ::env(REPAIR_HOLD_CELLS)] && $::env(REPAIR_HOLD_CELLS) ne ""} {
+    unset_dont_use [get_lib_cells $::env(REPAIR_HOLD_CELLS)]
+}
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0
+if {[info exists ::env(REPAIR_HOLD_CELLS)] && $::env(REPAIR_HOLD_CELLS) ne ""} {
+    set_dont_use [get_lib_cells $::env(REPAIR_HOLD_CELLS)]
+}
 if {$::env(GRT_REPAIR_SETUP)} {
     repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS)
 }
