@@ -75,7 +75,8 @@ outline as ``lane-spread``), slack at SS in the flow's own mode.
      -
      - M2 65.0%, M3 63.0%, M4 40.2%, M5 30.7%, M6 12.6% of the derated
        tracks (demand on M2 -17%, M3 -11%, M4 +21%, M5 +37%), no overflow
-       after 3 extra rounds; -113.2 ps before repair
+       after 3 extra rounds; -113.2 ps before repair, -24.5 ps, TNS -3,000 ps,
+       hold +6.9 ps after it
    * - detailed route, round 0 (bound at round 1)
      - 63,059 markers
      - 50,106 markers
