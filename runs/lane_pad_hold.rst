@@ -37,8 +37,9 @@ Three changes, each from one of these readings:
   (``GRT_LAYER_ADJUSTMENTS``; 0.10 on every layer before), so that the
   layer assignment lifts wires from M2 and M3.
 
-The grid's strap pitch was left as it is: the lane's drop is 0.87% against
-1% at sign-off, and a wider pitch would lengthen the rails between straps.
+The grid's strap pitch was not changed in this run. The lane's drop is 0.56%
+at sign-off against 1%, so a wider pitch, which lengthens the rails between
+straps, is left for a later run.
 
 Figures
 -------
@@ -58,9 +59,12 @@ outline as ``lane-spread``), slack at SS in the flow's own mode.
    * - after placement repair
      - -3.7 ps, TNS -63 ps
      - -6.3 ps, TNS -39 ps
-   * - hold buffers at the tree stage
+   * - hold cells at the tree stage (the repair's own line)
      - 4,783 BUFx2
-     - 643 HB cells
+     - 643
+   * - hold cells in the final netlist (cells named hold*)
+     - 4,833 BUFx2
+     - 2,402 HB4xp67
    * - after the tree and its repair
      - -38.7 ps, TNS -15,103 ps, hold +8.4 ps, 14,599 um2
      - -8.1 ps, TNS -39 ps, hold +8.5 ps, 14,382 um2
@@ -93,6 +97,50 @@ The router's own lines::
     [INFO DRT-0199]   Number of violations = 50106.
     [INFO DRT-0195] Start 1st optimization iteration.
     [INFO DRT-0199]   Number of violations = 28139.
+
+Sign-off of lane-pad
+--------------------
+
+``signoff run signoff/cre_lane.toml -j 4 --record`` on the GDS and database of
+lane-pad (1,959 s beside the top's flow) passed 20 checks and wrote
+``runs/signoff.csv``; the record check then asked for its pending row to go.
+Against the run of lane-spread earlier in this pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-spread
+     - lane-pad
+   * - placed cells
+     - 88,738
+     - 86,061
+   * - setup at SS
+     - -94.2 ps, 2,298 endpoints
+     - -91.3 ps, 2,269 endpoints
+   * - hold at FF
+     - met
+     - -0.4 ps, one scan input
+   * - lvs shorts
+     - 823
+     - 608
+   * - drc (deck)
+     - 1,025
+     - 1,154
+   * - pins over the slew limit at SS
+     - 76
+     - 90
+   * - static drop
+     - 0.56%
+     - 0.56%
+   * - clock skew, port skew
+     - 82.3 ps, 37.0 ps
+     - 64.4 ps, 34.8 ps
+
+A trial that ran ``detailed_route`` again on the bounded route of lane-pad, for
+up to twelve more rounds, did not move it: its rounds 0 and 1 both ended at
+28,312 markers, and it was stopped. A route that goes on from a bounded one
+therefore needs the router's own continuation, not a second call.
 
 What is left
 ------------

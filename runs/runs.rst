@@ -301,3 +301,33 @@ runs used the lane's views from its clock-tree database.
      - 0
      -
      - 27,437
+   * - `lane-pad-010 <lane_pad_hold.rst>`_
+     - cre_lane
+     - cells padded, hold cells; global route at 0.10 and repair; detailed route stopped at 80% of round 0
+     - -20.3
+     - -1,197
+     - +5.6
+     - 0
+     - 46,437 at 80% of round 0
+     -
+     -
+   * - `lane-pad <lane_pad_hold.rst>`_
+     - cre_lane
+     - global route at 0.30, 0.25 and 0.05; detailed route bounded at round 1, final, GDS
+     - -91.3
+     - -120,041
+     - -0.4
+     - 0
+     - 28,139
+     -
+     -
+   * - `top-signoff-5 <top_eco.rst>`_
+     - cre_top
+     - sign-off run of top-eco-late (stopped in lvs), drc-only run
+     - +8.2
+     - 0
+     - -4.7
+     - 0
+     - 3,598 deck violations in 481 of 2,405 windows
+     -
+     -
