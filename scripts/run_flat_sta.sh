@@ -75,12 +75,19 @@ for corner in $corners; do
       wait -n
     done
     log=$FLAT_REPORTS/${mode}_${corner}.log
+    # Sign-off names its parasitics by process corner
+    case $corner in
+      slow) spef_name=SS ;;
+      typical) spef_name=TT ;;
+      fast) spef_name=FF ;;
+      *) echo "$name: unknown corner $corner"; exit 2 ;;
+    esac
     rm -f "$log.status"
     echo "$name: starting $corner $mode ($log)"
     (
       FLAT_CORNER=$corner SIGNOFF_MODE=$mode \
-        FLAT_LANE_SPEF=${lane_spef:-$lane_dir/parasitics/$corner.spef} \
-        FLAT_TOP_SPEF=${top_spef:-$top_dir/parasitics/$corner.spef} \
+        FLAT_LANE_SPEF=${lane_spef:-$lane_dir/parasitics/$spef_name.spef} \
+        FLAT_TOP_SPEF=${top_spef:-$top_dir/parasitics/$spef_name.spef} \
         sta -no_init -no_splash -threads 1 -exit "$script" > "$log" 2>&1
       status=$?
       echo $status > "$log.status"

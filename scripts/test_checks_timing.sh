@@ -43,7 +43,7 @@ expect_lines() {
 }
 
 # Require the routed data of both levels
-for file in "$lane_dir/layout/final.v" "$top_dir/layout/final.v" "$lane_dir/parasitics/slow.spef" "$top_dir/parasitics/slow.spef"; do
+for file in "$lane_dir/layout/final.v" "$top_dir/layout/final.v" "$lane_dir/parasitics/SS.spef" "$top_dir/parasitics/SS.spef"; do
   if [ ! -f "$file" ]; then
     echo "test_checks_timing: missing $file, so the flat checks cannot be tested"
     echo "test_checks_timing: FAIL"
@@ -72,7 +72,7 @@ expect_failure scan_stages "chain 6: 5 flops, inverted, .* unknown: WRONG" \
 # Drop the first 20 nets of the lane's parasitics
 echo "test_checks_timing: writing lane parasitics with 20 nets removed"
 awk '/^\*D_NET/ { count++; drop = (count <= 20) } !drop { print } /^\*END/ { drop = 0 }' \
-  "$lane_dir/parasitics/slow.spef" > "$work/lane_missing_nets.spef"
+  "$lane_dir/parasitics/SS.spef" > "$work/lane_missing_nets.spef"
 
 # Run the three flat sessions side by side
 echo "test_checks_timing: flat timing with a setup uncertainty over the period"

@@ -21,31 +21,35 @@ The pictures show this pass's routed lane (flow c4d2381, bounded route) and top 
 drawn by the commands of `make pictures`.
 
 The block is **not signed off**. The RTL is frozen (see below). Both levels reach fill, extraction, GDS
-and hand-off views from `make`. What is closed and what is open:
+and hand-off views from `make`. What is closed and what is open, as of the runs named here:
 
-- Closed at the top (sign-off run of the previous pass, flow of commit dec723a, against the routed
-  lane's views): setup and hold at every corner and mode, slew and capacitance, clock-pin slew at TT,
-  equivalence and RTL comparison, crossings, gate simulation of both netlists, placement, grid, routing,
-  parasitics, constraints and exceptions.
-- Closed at the lane (same run): equivalence, crossings, structure, gate simulation of both netlists,
-  clock tree (port skew, clock-pin slew at TT), power, IR drop, placement, macros, grid, parasitics,
-  corners, constraints and exceptions; antenna has no rules in the kit.
-- Open, with figures in `signoff/pending` and below: the lane's detailed route, which still does not
-  converge. In this pass the lane's placement holds its pin-dense bins, and its bounded route (two
-  rounds) left 31,039 router markers against 61,204, so the lane's drc, lvs, setup (-94.2 ps in the
-  flow's final report) and slew misses still come from a dirty route. The top's port skew (73 ps against
-  55.6 on 3 registers) is open. The VSS drop (8.1% at sign-off against 2%) came from the spine's edge
-  row, whose VSS rail sat on the grid halo's edge without a strap; that row is now removed, and on the
-  top built again in this pass (flow c4d2381, with the second ECO round against the new lane's routed
-  views) the own drop check reads VSS 1.76% and VDD 1.93% (16.45% VSS on the previous top), not yet
-  confirmed by a sign-off run. Cell counts, throughput and scan chain length are open by the lane's size.
-- `make signoff` ran from a clean checkout (commit 3ad38c1, `runs/clean_signoff.rst`) through both
-  levels' flows to GDS and views, and on to the own checks (3 of 10 passed). Both of its sign-off runs
-  were ended by the kernel's out-of-memory killer beside other runs. The lane's, repeated alone in that
-  checkout (`make signoff-lane`), ends SIGNOFF OPEN: 19 checks pass, and size, rtl, routing, drc, lvs,
-  slack, electrical and record are open, all on the pending list of that commit. The top's has no
-  verdict: run alone, it passed 21 checks, found clocks and ir open, and was killed in its last checks
-  (drc, lvs, mutants) at 47.4 GB, the whole machine; those rows are pending with a 'tool:' reason.
+- Lane, run lane-pad (flow of commit 46b1f04: cells padded one site a side, hold repair with the
+  platform's hold cells, M2 and M3 derated at global route; `runs/lane_pad_hold.rst`). Its sign-off run
+  (`signoff run signoff/cre_lane.toml --record`) passes 20 checks: equivalence, crossings, structure,
+  gate simulation of both netlists, clock tree (port skew 34.8 ps, clock-pin slew 41.9 ps), power, IR drop
+  (0.56%), placement, macros, grid, parasitics, corners, constraints, exceptions, bench and coverage; the
+  kit has no antenna rules. Open: the detailed route, which still does not converge (bounded at its second
+  round, 28,139 router markers against 31,039 on the previous placement), and with it drc (1,154), lvs
+  (608 shorts), setup (-91.3 ps at SS), hold (-0.4 ps on one scan input) and slew (90 pins at SS); the
+  size bar (74,762 cells against 72,000); the RTL comparison (registers that the check pairs but finds
+  different, a count that moves between runs, while equivalence and gate simulation pass).
+- Top, run top-late (the top of run top-eco-late, whose second ECO round and final stage were run again
+  with the routed lane's views, flow of commit 46b1f04, against lane-spread, the lane of commit c4d2381).
+  The earlier whole sign-off run of this top, run alone with 64 GB of swap beside the machine's 47 GB,
+  passed lock, placement, size, structure, design, equivalence, grid, crossings, macros, parasitics,
+  electrical, power, corners, bench, exceptions, constraints, routing, RTL comparison, gate simulation,
+  coverage and mutants, and read the VSS and VDD drop at 1.66% and 1.73% (2% allowed): the edge-row fix is
+  confirmed. It then found one hold miss (-4.7 ps), which came from the late stages timing the top with
+  the tree-stage views (`runs/top_eco.rst`); with that mended, a sign-off run of slack, clocks,
+  electrical, corners, parasitics and ir passes all but clocks (setup +8.2 ps, hold +5.1 ps). Open: port
+  skew (82.5 ps at SS on 4 of 397 port registers, against 55.6); drc (3,598 deck violations in the 481
+  windows drawn, at the positions checked inside the lanes' layout); lvs, which the sign-off command runs
+  flat over the eight lanes' layout and which passed 109 GB without a result ('tool:' row); the record
+  and levels rows, which follow from those.
+- The top has not yet been built on the lane of lane-pad; its late stages read the previous lane.
+- `make signoff` ran once from a clean checkout (commit 3ad38c1, `runs/clean_signoff.rst`) through both
+  levels' flows to GDS and views, and on to the own checks. The lane reached a verdict there (SIGNOFF
+  OPEN); the top's run cannot end on this machine (its lvs).
 
 The function figures are from commit 3f09171 (bench, coverage and mutants, rerun in CI since). The
 layout figures are from the runs in `runs/runs.rst`; each row names its flow commit.
@@ -57,21 +61,21 @@ layout figures are from the runs in `runs/runs.rst`; each row names its flow com
 | function: four sums, MBAFF context selection, bypass at 1 bit | bit-exact with the reference model | 12 of 12 bench runs pass at both levels; gate simulation of the top's synthesized and routed netlists passes every run from random starts | `make bench`, runs/top_route.rst |
 | throughput, 960-bin candidates | 30 cycles a candidate | 38.58 (`BINS_PER_CYCLE` 3) | bench workload |
 | commit latency | at most 40 cycles | 36, header accepted to result word | bench workload |
-| setup at SS, func, 1.111 ns | WNS >= 0 | top +20.4 ps (+140 TT, +203 FF) at sign-off against the routed lane's views (previous pass, flow dec723a); this pass's top +6.8 ps in the flow's final report after its second ECO round (flow c4d2381); lane -94.2 ps, TNS -130 ns, in the flow's final report on its bounded (dirty) route (flow c4d2381; -109.3 ps at sign-off on the previous route) | runs/top_eco.rst, runs/lane_pin_spread.rst |
-| hold at FF | met | top +1.1 ps at sign-off (previous pass), +4.1 ps in this pass's final report; lane +3.9 ps in the flow's final report (flow c4d2381; -8.1 ps at sign-off on the previous route) | runs/top_eco.rst, runs/lane_pin_spread.rst |
-| clock tree, lane | SRAMs about 40 ps ahead of the registers | frozen lane: register mean 438.8 ps at SS, SRAMs hung toward 398.8 ps, 4,797 hold buffers | runs/lane_clock_tree.rst |
-| clock tree, top | lane ports within 30 ps of the spine | port registers up to 73.0 ps from the mean at SS on 3 of 397 (sign-off allows 55.5); the 64 south scan flops, 78 to 197 ps late, are listed as clocked apart | runs/top_clock.rst |
-| clock-pin slew at TT | at most 60 ps | top 43.5 ps; lane 52.2 ps (port registers within 43.8 ps of the mean) | runs/top_clock.rst, runs/lane_detail_route.rst |
-| routing | no overflow, no DRC marker | top: no overflow, 0 router markers; lane: no overflow at global route, 31,039 router markers after the bounded route's second round (61,204 on the previous placement, whose lvs found 823 shorts) | runs/lane_pin_spread.rst, runs/lane_detail_route.rst |
-| lane cells | about 24,000 | 82,106 synthesized (83,142 with the earlier synthesis, 75,735 of them without buffers and ties, against 72,000 allowed) | runs/lane_pin_spread.rst |
+| setup at SS, func, 1.111 ns | WNS >= 0 | top +8.2 ps at sign-off (run top-late, flow 46b1f04, against the routed lane-spread's views); lane -91.3 ps over 2,269 endpoints at sign-off on lane-pad's bounded (dirty) route (flow 46b1f04; -94.2 ps on lane-spread) | runs/top_eco.rst, runs/lane_pad_hold.rst |
+| hold at FF | met | top +5.1 ps at sign-off (run top-late; -4.7 ps before the late stages read the routed lane's views); lane -0.4 ps on one scan input at sign-off on lane-pad (met on lane-spread) | runs/top_eco.rst, runs/lane_pad_hold.rst |
+| clock tree, lane | SRAMs about 40 ps ahead of the registers | lane-pad: clock skew 64.4 ps, port registers within 34.8 ps of the mean at sign-off; 2,402 hold cells (HB4xp67) in the final netlist against 4,833 BUFx2 on lane-spread | runs/lane_pad_hold.rst, runs/lane_clock_tree.rst |
+| clock tree, top | lane ports within 30 ps of the spine | port registers up to 82.5 ps from the mean at SS on 4 of 397 at sign-off (run top-late; sign-off allows 55.6); the 64 south scan flops, 78 to 197 ps late, are listed as clocked apart | runs/top_clock.rst |
+| clock-pin slew at TT | at most 60 ps | top 43.5 ps; lane 41.9 ps (lane-pad) | runs/top_clock.rst, runs/lane_pad_hold.rst |
+| routing | no overflow, no DRC marker | top: no overflow, 0 router markers; lane-pad: no overflow at global route, 28,139 router markers after the bounded route's second round (31,039 on lane-spread), 608 shorts in lvs | runs/lane_pad_hold.rst |
+| lane cells | about 24,000 | 82,102 synthesized, 74,762 of them without buffers and ties against 72,000 allowed; 86,061 placed on lane-pad | runs/lane_pad_hold.rst |
 | top cells | about 14,000 | 27,640 placed, 4,370 um2 | runs/top_eco.rst |
-| total cells | about 206,000 | 737,341 placed (eight lanes of 88,738 and the top of 27,437, flow c4d2381), 3.58 times the plan | scripts/check_physical.tcl cells |
+| total cells | about 206,000 | 737,341 placed in the levels built together (eight lane-spread lanes of 88,738 and the top of 27,437), 3.58 times the plan; a lane-pad lane has 86,061 | scripts/check_physical.tcl cells |
 | SRAM macros | 32 | 32 (4 a lane) | |
-| lane utilization | 56% | 56.1% on the routed lane (flow c4d2381), by the plan's definition (54.9% on the previous outline) | scripts/check_physical.tcl utilization |
+| lane utilization | 56% | 55.0% on lane-pad (fewer hold cells on the same outline), 56.1% on lane-spread, by the plan's definition | scripts/check_physical.tcl utilization |
 | channels between lanes | at most 10 um | 9.666 um | scripts/check_physical.tcl, this pass |
 | scan | 36 chains, at most 1,500 flops | 36 chains: 4 a lane of up to 2,108 flops with two stage flops each at the top's south pins, 4 top chains of 857; the shift check passes all 36 on this pass's final netlists (flow c4d2381) | scripts/check_scan_shift.py |
-| SLVT share | at most 25% | lane 14.8%, top 6.7%, routed (flow c4d2381) | scripts/check_physical.tcl slvt |
-| static IR drop | lane 1%, top 2% | top (flow c4d2381): VSS 1.76%, VDD 1.93% by the own check; sign-off read VSS 8.1% on the previous top (56.7 mV on the spine's edge row, since removed); lane 0.55% by the own check, 0.87% at sign-off on the previous lane | scripts/check_ir.tcl, `signoff run` |
+| SLVT share | at most 25% | lane 15.0% (lane-pad), top 6.7% (flow c4d2381) | scripts/check_physical.tcl slvt |
+| static IR drop | lane 1%, top 2% | top VSS 1.66%, VDD 1.73% at sign-off (this pass's top, spine edge row removed); lane 0.56% at sign-off (lane-pad and lane-spread) | `signoff run` |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors cannot reach an output (see Surviving mutants) | `signoff run --only mutants` |
 | coverage | 90% lines and branches | 99.79% lines, 99.21% branches | `signoff run --only coverage` |
 
