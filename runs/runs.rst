@@ -331,3 +331,13 @@ runs used the lane's views from its clock-tree database.
      - 3,598 deck violations in 481 of 2,405 windows
      -
      -
+   * - `top-late <top_eco.rst>`_
+     - cre_top
+     - second ECO round and final again with the routed lane's views, GDS, views; sign-off of slack, clocks, electrical, ir
+     - +8.2 (flow +13.7)
+     - 0
+     - +5.1 (flow +5.2)
+     - 0
+     - 0
+     -
+     -

@@ -111,3 +111,14 @@ again with the fix; the next top is.
 
 The same run confirmed the drop fix (VDD 1.73%, VSS 1.66% against 2%) and read
 port skew of 82.4 ps at SS on 4 of 397 port registers.
+
+The late stages were then run again on the same top with the fix (run
+``top-late``, flow of commit 46b1f04). The second ECO round found 36 hold
+misses against the routed lane's views and inserted 39 buffers; the final
+report read setup +13.68 ps and hold +5.16 ps. A sign-off run of parasitics,
+slack, clocks, electrical, corners and ir on it::
+
+    figures: period_ns=1.111 setup_slack_ns=0.00818 hold_slack_ns=0.00507
+    fail port_skew/func/SS/clk_core: 0.082489 ns (at most 0.05555) ...
+
+Slack, electrical, corners, parasitics and ir pass; port skew stays open.
