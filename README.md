@@ -95,22 +95,24 @@ failed in every run from random starts. It changes no logic.
 
 The sign-off rows still open are listed in `signoff/pending`. The main ones:
 
-- Lane detailed route: it does not converge. Holding the lane's pin-dense bins at placement
-  (`runs/lane_pin_spread.rst`) cleared the bank multiplexers' window and halved the bounded route's
-  markers (31,039 after two rounds against 61,204), but the north-west port strip and the bins beside
-  the held ones now carry most of them. The route is still bounded at its second round (`DRT_END_ITER`)
-  and the lane's ECO is off, so its drc, lvs, setup and slew misses follow from that route. Next: a lower
-  pin limit for the held bins, a higher global-route derate on M2 and M3 alone, flop padding, then the
-  route unbounded and the ECO on.
-- Top: port skew of 73.0 ps at SS on 3 of 397 port registers against 55.6. A balancing step in the clock
-  stage (delay buffers on early port registers, late ones moved to earlier leaves) met its aim on the
-  previous tree but not on this pass's, and was taken out again (`runs/top_clock.rst`). VSS drop 8.1% at
-  sign-off: the row on the halo's edge is removed, and the own check reads 1.76% on this pass's top; a
-  sign-off run of this pass's top has not been made (memory: see `runs/clean_signoff.rst`).
-- The top's second ECO round against the routed lane's views is now a stage (5_4_eco_late); it has run
-  once in this pass and is not yet judged by a sign-off run.
-- Lane rtl: synthesis now keeps every array bit's name, which was the cause of the unpartnered and
-  differing registers; not yet judged.
+- Lane detailed route: it does not converge. Padding, hold cells and the M2 and M3 derates
+  (`runs/lane_pad_hold.rst`) took the bounded route from 31,039 to 28,139 markers and the tree stage's
+  setup from -38.7 to -8.1 ps, but the markers now gather north of the bank multiplexers' window
+  (x 100 to 130 um, y 110 to 140 um) and in the window itself, which are dense in wires rather than pins.
+  The route is still bounded at its second round and the lane's ECO is off, so its drc, lvs, setup and
+  slew misses follow from that route. A second `detailed_route` call on the bounded route changed nothing,
+  so the route must run unbounded in one call. Next: hold bins by the global route's congestion there, or
+  spread the context banks' registers and read multiplexers, then the route unbounded and the ECO on.
+- Lane utilization on lane-pad is 55.0% against 56%: with hold cells the lane grows less than the outline
+  allowed for. The outline would have to shrink, which the RTL freeze fixed.
+- Top: port skew of 82.5 ps at SS on 4 of 397 port registers against 55.6. Flat timing at FF finds two
+  top-to-lane-5 port paths 6.3 and 3.2 ps short of hold that the top's timing through the lane's views
+  passes; the second ECO round now repairs hold to 16 ps for this (`flow/top.mk`), and the top built with
+  it has not been judged. The top has not been built on the lane of lane-pad.
+- Top lvs: the sign-off command's lvs traces the eight lanes' layout flat and passed 109 GB without a
+  result, swap included; no own check stands in.
+- Lane rtl: the check pairs every register but finds several thousand next states different, a count
+  that moves between runs, while equivalence of the netlists and gate simulation pass.
 - Throughput: 38.58 cycles a candidate against 30, because `BINS_PER_CYCLE` is 3 by the size rule.
 - Scan: four chains a lane cannot hold the lane's 8,424 flops at 1,500 each.
 - Total cells are 3.58 times the plan's 206,000; the lane's synthesized netlist is over the size bar.
@@ -161,10 +163,11 @@ each level's final netlist, the four-state reset check, flat timing across the h
 both modes, the skew between spine and lane port registers at every corner, the SLVT share, lane
 utilization, channel widths, cell and SRAM counts, and the static drop of each level.
 
-Each flow stage writes `build/<level>/logs/stage_times.txt`. In this pass the lane took 1,335 s (clock
-tree), 2,300 s (global route with repair), 3,523 s (bounded detailed route, two rounds) and 147 s (fill
-and extraction) on eight threads; the top took 101 s (clock tree), 47 s (clock stage), 549 s (global
-route), 3,410 s (detailed route), 2,929 s (ECO) and 52 s (final) on four threads, beside the lane.
+Each flow stage writes `build/<level>/logs/stage_times.txt`. Run lane-pad took 188 s (global placement),
+1,813 s (clock tree with its repair), 1,628 s (global route with repair), 2,607 s (bounded detailed route,
+two rounds) and 137 s (fill and extraction) on eight threads, beside the top's flow and sign-off runs. The
+top of the previous pass took 101 s (clock tree), 47 s (clock stage), 549 s (global route), 3,410 s
+(detailed route), 2,929 s (ECO) and 52 s (final) on four threads.
 
 Tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts in
 `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, Python 3.11,
