@@ -42,11 +42,6 @@ $(foreach stage,$(LATE_STAGES),$(TOP_DIR)/$(stage).sum $(TOP_DIR)/$(stage).odb):
     private STAGE_MAKE += LANE_VIEWS=$(LANE_FINAL_VIEWS)
 $(TOP_DIR)/5_4_eco_late.sum: $(LANE_FINAL_VIEWS)/cre_lane.lef
 
-# The second round repairs hold to a wider margin. Flat timing of run top-late at FF read lane 5's
-# commit_read_valid and result_ack 6.3 and 3.2 ps short, where the top's timing through the lane's
-# views read +5.1 ps at worst: flat hold at the lane ports is about 11 ps worse than through the views.
-$(TOP_DIR)/5_4_eco_late.sum $(TOP_DIR)/5_4_eco_late.odb: private STAGE_MAKE += ECO_HOLD_MARGIN=16
-
 # Synthesis with the lane as a black box
 $(TOP_DIR)/1_synth.sum: $(LANE_VIEWS)/cre_lane.lef FORCE
 	$(call write_stamp,cre_top,$(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/sdc/cre_top.sdc,SYNTH_ CLOCK_GATE_ ABC_,ADDER_MAP_FILE CORNER ASAP7_USE_VT,VERILOG_FILES ADDITIONAL_LIBS)

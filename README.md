@@ -107,8 +107,10 @@ The sign-off rows still open are listed in `signoff/pending`. The main ones:
   allowed for. The outline would have to shrink, which the RTL freeze fixed.
 - Top: port skew of 82.5 ps at SS on 4 of 397 port registers against 55.6. Flat timing at FF finds two
   top-to-lane-5 port paths 6.3 and 3.2 ps short of hold that the top's timing through the lane's views
-  passes; the second ECO round now repairs hold to 16 ps for this (`flow/top.mk`), and the top built with
-  it has not been judged. The top has not been built on the lane of lane-pad.
+  passes. A second ECO round with a hold margin of 16 ps on every endpoint touched 1,323 cells and 20,069
+  nets and was stopped; a margin at the lanes' ports alone is next. Flat clock skew at SS is 241.2 ps
+  between spine and lane port registers against the plan's 30 ps, and the skew script stops in shift
+  mode (a Tcl domain error). The top has not been built on the lane of lane-pad.
 - Top lvs: the sign-off command's lvs traces the eight lanes' layout flat and passed 109 GB without a
   result, swap included; no own check stands in.
 - Lane rtl: the check pairs every register but finds several thousand next states different, a count
