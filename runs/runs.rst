@@ -341,3 +341,13 @@ runs used the lane's views from its clock-tree database.
      - 0
      -
      -
+   * - `top-late-16 <top_eco.rst>`_
+     - cre_top
+     - second ECO round with a 16 ps hold margin; stopped before its route (1,323 cells changed, 20,069 nets unrouted)
+     -
+     -
+     -
+     -
+     -
+     -
+     -

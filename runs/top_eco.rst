@@ -122,3 +122,17 @@ slack, clocks, electrical, corners and ir on it::
     fail port_skew/func/SS/clk_core: 0.082489 ns (at most 0.05555) ...
 
 Slack, electrical, corners, parasitics and ir pass; port skew stays open.
+
+Flat timing of top-late (each level's sign-off netlist and parasitics, the
+lane's read into each instance) then read two hold misses at FF on lane 5's
+ports that the top's timing through the lane's views passes::
+
+    fast func:   hold  -6.3 ps  u_commit_net.cmt_src_valid[5] -> u_lane5/u_port.commit_read_valid
+    fast func:   hold  -3.2 ps  u_collector.lane_res_ack[5]   -> u_lane5/u_port.result_ack
+
+The second ECO round was run once more with a hold margin of 16 ps in place of
+6, for every endpoint. It inserted or resized 1,323 cells and took the wires
+off 20,069 nets, which is a second detailed route of most of the top, and it
+was stopped before routing. The margin is needed at the lanes' ports only,
+where flat timing reads about 11 ps worse than the views; that is the next
+change.
