@@ -51,8 +51,11 @@ and hand-off views from `make`. What is closed and what is open, as of the runs 
   levels' flows to GDS and views, and on to the own checks. The lane reached a verdict there (SIGNOFF
   OPEN); the top's run cannot end on this machine (its lvs).
 
-The function figures are from commit 3f09171 (bench, coverage and mutants, rerun in CI since). The
-layout figures are from the runs in `runs/runs.rst`; each row names its flow commit.
+The function figures are from commit 3f09171 (bench, coverage and mutants, rerun in CI since); the bench
+and the mutation check were run again on the extended `lanes_mbaff` case of commit 46db7c2 (12 of 12
+runs, 28 of 30 and 18 of 20 mutants). The layout figures are from the runs in `runs/runs.rst`; each row
+names its flow commit. `runs/signoff.csv` is written by `signoff run signoff/cre_lane.toml --record` (run
+lane-pad).
 
 ## Targets and measured results
 
