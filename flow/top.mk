@@ -40,6 +40,15 @@ $(eval $(call lane_views,$(LANE_FINAL_VIEWS),$(CRE_LANE_FINAL_DB),5_abstract_fin
 LATE_STAGES := 5_4_eco_late 6_final
 $(foreach stage,$(LATE_STAGES),$(TOP_DIR)/$(stage).sum $(TOP_DIR)/$(stage).odb): \
     private STAGE_MAKE += LANE_VIEWS=$(LANE_FINAL_VIEWS)
+# The second ECO round keeps a hold margin at the lanes' clock pins (see flow/scripts/eco.tcl), and
+# moves late gated branches and late port registers to earlier points of the tree, on the extracted
+# layout (flow/scripts/clock_climb.tcl): the top's sign-off run read port
+# registers of the output stage up to 82.5 ps after the mean at SS, against 55.6 ps allowed, behind a
+# balance buffer that the tree stage put ahead of their clock gate and long-wire buffers that repair
+# put on the branch. Limit, target and stages in ps, ps and buffers.
+LANE_HOLD_MARGIN := 12
+LATE_SETTINGS := LANE_HOLD_MARGIN=$(LANE_HOLD_MARGIN) ECO_CLIMB_LIMIT=40 ECO_CLIMB_TARGET=30 ECO_CLIMB_STAGES=6
+$(TOP_DIR)/5_4_eco_late.sum $(TOP_DIR)/5_4_eco_late.odb: private STAGE_MAKE += $(LATE_SETTINGS)
 $(TOP_DIR)/5_4_eco_late.sum: $(LANE_FINAL_VIEWS)/cre_lane.lef
 
 # Synthesis with the lane as a black box
@@ -86,7 +95,7 @@ $(eval $(call top_stage,4_2_clock,top_clock_ports.tcl,4_1_cts.odb,CLOCK_ CTS_ RE
 $(eval $(call top_stage,5_1_grt,top_global_route.tcl,4_2_clock.odb,REPAIR_ ROUTE_ GRT_,$(TOP_SDC) $(FLOW_DIR)/scripts/top_wrap.tcl $(FLOW_DIR)/scripts/global_route.tcl))
 $(eval $(call top_stage,5_2_route,detail_route.tcl,5_1_grt.odb,ROUTE_ DRT_,))
 $(eval $(call top_stage,5_3_eco,top_eco.tcl,5_2_route.odb,ECO_ ROUTE_ DRT_,$(TOP_SDC) $(FLOW_DIR)/scripts/top_wrap.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl))
-$(eval $(call top_stage,5_4_eco_late,top_eco.tcl,5_3_eco.odb,ECO_ ROUTE_ DRT_,$(TOP_SDC) $(FLOW_DIR)/scripts/top_wrap.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl))
+$(eval $(call top_stage,5_4_eco_late,top_eco.tcl,5_3_eco.odb,ECO_ ROUTE_ DRT_ LANE_HOLD_,$(TOP_SDC) $(FLOW_DIR)/scripts/top_wrap.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/clock_balance.tcl $(FLOW_DIR)/scripts/clock_climb.tcl))
 $(eval $(call top_stage,6_final,final.tcl,5_4_eco_late.odb,FILL_,$(TOP_SDC)))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(BUILD_DIR)/cre_lane/6_final.gds

@@ -13,6 +13,25 @@ if {!$::env(ECO_ENABLE)} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Extra hold margin at the hardened lanes' clock pins (top only, second round)
+# Flat timing of the top with the lanes' netlists and parasitics read two top-to-lane input paths at FF
+# 6.3 and 3.2 ps short of hold, where the top's timing through the lane's views read +5.1 ps, a gap of
+# 11.4 ps. A hold uncertainty on each lane's clock pin adds that margin to the lanes' input hold checks
+# alone, which a margin on every endpoint (16 ps, 1,323 cells changed) did not.
+if {[info exists ::env(LANE_HOLD_MARGIN)] && $::env(LANE_HOLD_MARGIN) > 0} {
+    set lane_clock_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "cre_lane"} {
+            lappend lane_clock_pins [get_pins [$inst getName]/clk_core]
+        }
+    }
+    if {![llength $lane_clock_pins]} {
+        error "eco: LANE_HOLD_MARGIN is set but the block holds no lane"
+    }
+    set_clock_uncertainty -hold $::env(LANE_HOLD_MARGIN) $lane_clock_pins
+    puts "eco: hold uncertainty of $::env(LANE_HOLD_MARGIN) ps on [llength $lane_clock_pins] lane clock pins"
+}
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
 file mkdir $::env(LEVEL_DIR)/reports
 set prefix [file rootname $::env(OUTPUT_DB)]
@@ -59,6 +78,13 @@ foreach net [$block getNets] {
 
 # Repair
 global_route -start_incremental
+
+# Late gated clock branches (top only, second round; see flow/scripts/clock_climb.tcl)
+if {[info exists ::env(ECO_CLIMB_LIMIT)] && $::env(ECO_CLIMB_LIMIT) ne ""} {
+    source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+    source $::env(FLOW_SCRIPTS)/clock_climb.tcl
+    climb_late_branches $::env(ECO_CLIMB_LIMIT) $::env(ECO_CLIMB_TARGET) $::env(ECO_CLIMB_STAGES)
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
     -max_passes $::env(ECO_MAX_PASSES)
