@@ -41,6 +41,10 @@ export CLOCK_GATE_MIN_FLOPS  = 8
 export FLOORPLAN_UTILIZATION  = 56
 export FLOORPLAN_GROWTH       = 16
 export FLOORPLAN_SIDE         =
+# The lane outline fixed at RTL freeze (README, "RTL freeze"): width and height of the core in um.
+# The utilization and growth above sized it from the frozen RTL's synthesis; it is given here so that
+# a change of synthesis settings cannot move it.
+export FLOORPLAN_OUTLINE      = 154.062 155.520
 export FLOORPLAN_WEST_MACRO   = fakeram7_64x256
 export FLOORPLAN_EAST_MACRO   = fakeregfile_128x64
 export FLOORPLAN_WEST_STRIP   = 4.0
@@ -101,14 +105,18 @@ export PLACE_DENSITY        = 0.62
 export PLACE_PAD            = 1
 export PLACE_ROUTABILITY    = 0
 export PLACE_TIMING_DRIVEN  = 1
-# Bins of 10 um with more than 19.5 pins per um2 after placement are held to 60% by partial
-# blockages, and the lane is placed again, in up to two rounds. On the frozen netlist those bins (the bank multiplexers'
-# window at x 100 to 130, y 60 to 90 um, and the north-west port strip) held two thirds of the
-# detailed router's markers, at 20 to 22.5 pins per um2 against 16 to 17 around them.
+# Bins of 10 um with more than 17 pins per um2 after placement are held to 60% by partial
+# blockages, and the lane is placed again, in up to three rounds. On the frozen netlist, before the
+# padding, bins of 20 to 22.5 pins per um2 (the bank multiplexers' window at x 100 to 130, y 60 to 90
+# um, and the north-west port strip) held two thirds of the detailed router's markers, against 16 to
+# 17 around them. With the padding (run lane-pad) no bin passed the old limit of 19.5, but the 39 bins
+# at 17 or more (the window and the area north of it, x 100 to 130, y 110 to 140 um, full of the
+# context banks' five-input AO32, AND5 and OR5 cells) held 18,465 of the 24,655 markers listed after
+# the bounded route; bins of 18 pins per um2 had 275 markers on average, of 19, 1,358, and of 16, 36.
 export PLACE_HOT_BIN        = 10
-export PLACE_HOT_PINS       = 19.5
+export PLACE_HOT_PINS       = 17.0
 export PLACE_HOT_DENSITY    = 60
-export PLACE_HOT_ROUNDS     = 2
+export PLACE_HOT_ROUNDS     = 3
 
 # Scan
 export SCAN_CHAINS     = 4

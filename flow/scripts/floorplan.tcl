@@ -66,7 +66,9 @@ foreach lib [$db getLibs] {
 }
 set row [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-if {$::env(FLOORPLAN_SIDE) ne ""} {
+if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) ne ""} {
+    lassign $::env(FLOORPLAN_OUTLINE) width height
+} elseif {$::env(FLOORPLAN_SIDE) ne ""} {
     set width $::env(FLOORPLAN_SIDE)
     set height $::env(FLOORPLAN_SIDE)
 } else {

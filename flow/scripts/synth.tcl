@@ -17,8 +17,11 @@ memory_collect
 memory_map
 
 # Elaborate and flatten
+# State machines keep the RTL's encoding (-nofsm): the sign-off RTL comparison found the recoded ones
+# (u_store.copy_state, the window sequencers' state_q) only in the netlist, and their partners only in
+# the RTL.
 set synth_args [env_var_or_empty SYNTH_ARGS]
-synth -flatten -nordff -run :fine {*}$synth_args
+synth -flatten -nordff -nofsm -run :fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
