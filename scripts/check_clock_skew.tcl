@@ -35,9 +35,25 @@ proc register_clock {pin} {
     return ""
 }
 
-# Give the mean of the early and late arrival of a clock edge at a pin
+# Shift mode holds scan_en at 1, and with it the test enable of every clock gate. OpenSTA passes no
+# rising edge through a clock gate whose SE is held at 1, so the registers behind the gates would get
+# no clock arrival at all. The clock network is the same in both modes, so the case analysis on
+# scan_en is lifted here: it changes which data paths are timed, not where the clock edges arrive.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    puts "$tag: case analysis on scan_en lifted for the clock arrivals (clock gates' test enable)"
+}
+
+# Give the mean of the early and late arrival of a clock edge at a pin, or nothing where the edge
+# does not arrive (OpenSTA gives an infinite arrival there)
 proc arrival {pin} {
-    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]
+        || abs($early) > 1e9 || abs($late) > 1e9} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
 }
 
 # Find the registers on each side of every lane port
@@ -47,6 +63,7 @@ set worst_skew 0.0
 set worst_lane ""
 set spine_all {}
 set port_all {}
+set unclocked [dict create]
 foreach lane $lanes {
     set name [get_full_name $lane]
     set inputs [get_pins -of_objects $lane -filter "direction == input && name != clk_core && name != scan_en"]
@@ -64,11 +81,19 @@ foreach lane $lanes {
             continue
         }
         set cell_name [get_full_name [get_cells -of_objects $clock_pin]]
-        if {[string first "$name/" $cell_name] == 0} {
-            dict set port $cell_name [arrival $clock_pin]
-        } elseif {[string first / $cell_name] < 0} {
-            dict set spine $cell_name [arrival $clock_pin]
+        set time [arrival $clock_pin]
+        if {$time eq ""} {
+            dict set unclocked $cell_name 1
+            continue
         }
+        if {[string first "$name/" $cell_name] == 0} {
+            dict set port $cell_name $time
+        } elseif {[string first / $cell_name] < 0} {
+            dict set spine $cell_name $time
+        }
+    }
+    if {[dict size $unclocked]} {
+        fail "$name: [dict size $unclocked] port or spine registers get no clock arrival: [lrange [dict keys $unclocked] 0 4]"
     }
     if {![dict size $spine] || ![dict size $port]} {
         fail "$name: found [dict size $spine] spine and [dict size $port] lane port registers"

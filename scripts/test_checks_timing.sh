@@ -94,11 +94,18 @@ for job in $uncertainty $missing_nets $slew_limit; do
   wait $job || failures=$((failures + 1))
 done
 
+# A lane whose clock is stopped at its entry, in shift mode: its port registers get no arrival
+echo "test_checks_timing: clock skew with lane 3's clock stopped"
+expect_failure skew_clock_stopped "registers get no clock arrival" \
+  "$root/scripts/run_flat_sta.sh" skew --lane "$lane_dir" --top "$top_dir" --sdc "$cases/clock_stopped.sdc" \
+  --corners slow --modes shift --work "$work/skew_clock_stopped" \
+  || failures=$((failures + 1))
+
 # Give the verdict
 if [ $failures -ne 0 ]; then
-  echo "test_checks_timing: $failures of 5 bad inputs were not caught"
+  echo "test_checks_timing: $failures of 6 bad inputs were not caught"
   echo "test_checks_timing: FAIL"
   exit 1
 fi
-echo "test_checks_timing: all 5 bad inputs were caught"
+echo "test_checks_timing: all 6 bad inputs were caught"
 echo "test_checks_timing: PASS"
