@@ -63,7 +63,7 @@ $(eval $(call flow_stage,cre_lane,2_1_floorplan,floorplan.tcl,1_synth.v,FLOORPLA
 $(eval $(call flow_stage,cre_lane,2_2_scan_swap,scan_swap.tcl,2_1_floorplan.odb,,))
 $(eval $(call flow_stage,cre_lane,2_3_tapcell,tapcell.tcl,2_2_scan_swap.odb,TAP_,))
 $(eval $(call flow_stage,cre_lane,2_4_pdn,pdn.tcl,2_3_tapcell.odb,PDN_,))
-$(eval $(call flow_stage,cre_lane,3_1_global_place,global_place.tcl,2_4_pdn.odb,PLACE_ ROUTE_,$(FLOW_DIR)/sdc/cre_lane.sdc))
+$(eval $(call flow_stage,cre_lane,3_1_global_place,global_place.tcl,2_4_pdn.odb,PLACE_ ROUTE_,$(FLOW_DIR)/sdc/cre_lane.sdc $(FLOW_DIR)/scripts/hot_bins.tcl))
 $(eval $(call flow_stage,cre_lane,3_2_scan_stitch,scan_stitch.tcl,3_1_global_place.odb,SCAN_,))
 $(eval $(call flow_stage,cre_lane,3_3_detail_place,detail_place.tcl,3_2_scan_stitch.odb,DETAIL_ ROUTE_,$(FLOW_DIR)/sdc/cre_lane.sdc))
 $(eval $(call flow_stage,cre_lane,3_4_repair_timing,repair_timing.tcl,3_3_detail_place.odb,REPAIR_ ROUTE_,$(FLOW_DIR)/sdc/cre_lane.sdc))
@@ -72,7 +72,7 @@ $(BUILD_DIR)/cre_lane/3_place.odb: $(BUILD_DIR)/cre_lane/3_4_repair_timing.odb
 	cp $< $@
 
 $(eval $(call flow_stage,cre_lane,4_1_cts,cts.tcl,3_place.odb,CTS_ DETAIL_ REPAIR_ ROUTE_,$(FLOW_DIR)/sdc/cre_lane.sdc $(FLOW_DIR)/scripts/clock_balance.tcl))
-$(eval $(call flow_stage,cre_lane,5_1_grt,global_route.tcl,4_1_cts.odb,REPAIR_ ROUTE_ GRT_,$(FLOW_DIR)/sdc/cre_lane.sdc))
+$(eval $(call flow_stage,cre_lane,5_1_grt,global_route.tcl,4_1_cts.odb,REPAIR_ ROUTE_ GRT_,$(FLOW_DIR)/sdc/cre_lane.sdc $(FLOW_DIR)/scripts/hot_bins.tcl))
 $(eval $(call flow_stage,cre_lane,5_2_route,lane_detail_route.tcl,5_1_grt.odb,ROUTE_ DRT_,))
 $(eval $(call flow_stage,cre_lane,5_3_eco,eco.tcl,5_2_route.odb,ECO_ ROUTE_ DRT_,$(FLOW_DIR)/sdc/cre_lane.sdc $(FLOW_DIR)/scripts/extract.tcl))
 $(eval $(call flow_stage,cre_lane,6_final,final.tcl,5_3_eco.odb,FILL_,$(FLOW_DIR)/sdc/cre_lane.sdc))

@@ -84,6 +84,13 @@ export ROUTE_ADJUSTMENT    = 0.25
 # layer assignment lifts wires to M4 to M6: demand on M2 fell by 17% and on M3 by 11%, and the
 # bounded route's markers from 31,039 to 28,139 (with the padding and hold cells below).
 export GRT_LAYER_ADJUSTMENTS = M2 0.30 M3 0.25 M4-M6 0.05
+# Bins of densest pins can get less capacity at global route (GRT_HOT_BIN, GRT_HOT_PINS and
+# GRT_HOT_ADJUSTMENTS, see flow/scripts/global_route.tcl). On lane-pad's routed lane, the 26 bins of
+# 17.5 or more pins per um2 held 16,886 of the 24,655 markers listed after the bounded route. Derated
+# to M2 0.55, M3 0.50 and M4 0.35, or to 0.45, 0.40 and 0.20, the 14 such bins of this netlist kept
+# the global router's overflow after 50 extra rounds (runs/lane_hot_grt.rst), so the option is unset.
+# M5 and M6 must stay out of it: under the grid's straps some of their edges have no capacity, and a
+# region adjustment there wraps it round (GRT-0113).
 export GRT_HOLD_MARGIN   = 8
 # Setup repair on the routed estimate: at -412 ps over 2,514 endpoints (0.20, with the old tree) it
 # made no progress in 40 minutes, so only the worst tenth of the failing endpoints is taken here, and
@@ -105,18 +112,17 @@ export PLACE_DENSITY        = 0.62
 export PLACE_PAD            = 1
 export PLACE_ROUTABILITY    = 0
 export PLACE_TIMING_DRIVEN  = 1
-# Bins of 10 um with more than 17 pins per um2 after placement are held to 60% by partial
-# blockages, and the lane is placed again, in up to three rounds. On the frozen netlist, before the
-# padding, bins of 20 to 22.5 pins per um2 (the bank multiplexers' window at x 100 to 130, y 60 to 90
-# um, and the north-west port strip) held two thirds of the detailed router's markers, against 16 to
-# 17 around them. With the padding (run lane-pad) no bin passed the old limit of 19.5, but the 39 bins
-# at 17 or more (the window and the area north of it, x 100 to 130, y 110 to 140 um, full of the
-# context banks' five-input AO32, AND5 and OR5 cells) held 18,465 of the 24,655 markers listed after
-# the bounded route; bins of 18 pins per um2 had 275 markers on average, of 19, 1,358, and of 16, 36.
+# Bins of 10 um with more than 19.5 pins per um2 after placement are held to 60% by partial
+# blockages, and the lane is placed again, in up to two rounds. On the frozen netlist those bins (the
+# bank multiplexers' window at x 100 to 130, y 60 to 90 um, and the north-west port strip) held two
+# thirds of the detailed router's markers, at 20 to 22.5 pins per um2 against 16 to 17 around them.
+# A limit of 17 (three rounds) held 75 bins and left the placement denser elsewhere: 35 bins of 18 or
+# more pins per um2 against 11, and the densest at 20.9 against 19.1, so the bins that the router
+# fails in are left to the global router's derates below.
 export PLACE_HOT_BIN        = 10
-export PLACE_HOT_PINS       = 17.0
+export PLACE_HOT_PINS       = 19.5
 export PLACE_HOT_DENSITY    = 60
-export PLACE_HOT_ROUNDS     = 3
+export PLACE_HOT_ROUNDS     = 2
 
 # Scan
 export SCAN_CHAINS     = 4

@@ -21,27 +21,7 @@ global_placement -density $::env(PLACE_DENSITY) {*}$modes -pad_left $::env(PLACE
 # The detailed router left most of its markers where the placed cells had the most pins per um2 (the
 # bank multiplexers' window and the port strip), although their cell area was no higher than
 # elsewhere. Partial blockages over those bins, and another placement, spread their cells out.
-proc pin_density {block bin} {
-    set dbu [$block getDefUnits]
-    set pins [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                incr count
-            }
-        }
-        set box [$inst getBBox]
-        set x [expr {int(([$box xMin] + [$box xMax]) / 2.0 / $dbu / $bin)}]
-        set y [expr {int(([$box yMin] + [$box yMax]) / 2.0 / $dbu / $bin)}]
-        dict incr pins $x,$y $count
-    }
-    return $pins
-}
+source $::env(FLOW_SCRIPTS)/hot_bins.tcl
 
 # Each round holds the bins that are still over the limit, since the cells pushed out of one bin can
 # crowd its neighbour.

@@ -11,6 +11,63 @@ file mkdir $::env(LEVEL_DIR)/reports
 foreach {layers adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layers $adjustment
 }
+
+# Derate the bins of densest pins further
+# The detailed router leaves its markers where the placed cells have the most pins per um2, where the
+# global router saw no overflow. In bins over GRT_HOT_PINS per um2 the global router gets the
+# capacity of GRT_HOT_ADJUSTMENTS instead, so that wires pass around them and leave their tracks to
+# the pins inside.
+if {[info exists ::env(GRT_HOT_PINS)] && $::env(GRT_HOT_PINS) ne ""} {
+    source $::env(FLOW_SCRIPTS)/hot_bins.tcl
+    set bin $::env(GRT_HOT_BIN)
+    set limit [expr {$::env(GRT_HOT_PINS) * $bin * $bin}]
+    # Bins that touch a macro, its keep-out or a hard blockage are left alone: where their edges have no
+    # capacity left, a region adjustment wraps it round to 65,535 tracks (GRT-0113).
+    set die [$block getDieArea]
+    set keep_outs {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+            set box [$blockage getBBox]
+            lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set margin [expr {round(2.0 * $dbu)}]
+    set hot 0
+    set skipped 0
+    dict for {key count} [pin_density $block $bin] {
+        if {$count <= $limit} {
+            continue
+        }
+        lassign [split $key ,] x y
+        set x0 [expr {$x * $bin}]
+        set y0 [expr {$y * $bin}]
+        set x1 [expr {min(($x + 1) * $bin, double([$die xMax]) / $dbu)}]
+        set y1 [expr {min(($y + 1) * $bin, double([$die yMax]) / $dbu)}]
+        set touches 0
+        foreach box $keep_outs {
+            lassign $box bx0 by0 bx1 by1
+            if {$bx0 - $margin < $x1 * $dbu && $bx1 + $margin > $x0 * $dbu && $by0 - $margin < $y1 * $dbu && $by1 + $margin > $y0 * $dbu} {
+                set touches 1
+                break
+            }
+        }
+        if {$touches} {
+            incr skipped
+            continue
+        }
+        foreach {layer adjustment} $::env(GRT_HOT_ADJUSTMENTS) {
+            set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $adjustment
+        }
+        incr hot
+    }
+    puts "global route: $hot bins over $::env(GRT_HOT_PINS) pins per um2 derated to $::env(GRT_HOT_ADJUSTMENTS), $skipped more left alone beside macros and blockages"
+}
 pin_access
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $::env(LEVEL_DIR)/reports/$::env(STAGE)_congestion.rpt
