@@ -351,3 +351,33 @@ runs used the lane's views from its clock-tree database.
      -
      -
      -
+   * - `lane-pad-unbounded <lane_route_continued.rst>`_
+     - cre_lane
+     - detailed route of lane-pad's global route without a bound, stopped at 70% of round 2
+     -
+     -
+     -
+     - 0
+     - 50,106, 28,139, 28,246 at 70% of round 2
+     -
+     -
+   * - `lane-r6-place <lane_hot_grt.rst>`_
+     - cre_lane
+     - synthesis without state-machine recoding, bins of 17 pins per um2 held (75 bins), global placement; stopped
+     - -123.0 (placement, unbuffered)
+     - -151,477
+     -
+     -
+     -
+     -
+     - 82,270 synthesized
+   * - `lane-r6-grt <lane_hot_grt.rst>`_
+     - cre_lane
+     - bins held at 19.5 (none), tree, global route with the densest 14 bins derated; overflow not cleared in 50 extra rounds, stopped (twice)
+     - -1.6 (tree)
+     - -2.8 (tree)
+     - +8.2 (tree)
+     - not cleared
+     -
+     - 14,225
+     -

@@ -17,39 +17,52 @@ the top (`cre_top`). The specification is `doc/specification.rst`, the ports and
 
 ![Placed lane: coefficient buffers west, context stores east, the window in cyan](runs/cre_lane_place.png)
 
-The pictures show this pass's routed lane (flow c4d2381, bounded route) and top (run top-eco-late),
-drawn by the commands of `make pictures`.
+The pictures show the routed lane of an earlier pass (flow c4d2381, bounded route) and the routed top of
+run top-pad, drawn by the commands of `make pictures`.
 
 The block is **not signed off**. The RTL is frozen (see below). Both levels reach fill, extraction, GDS
 and hand-off views from `make`. What is closed and what is open, as of the runs named here:
 
 - Lane, run lane-pad (flow of commit 46b1f04: cells padded one site a side, hold repair with the
-  platform's hold cells, M2 and M3 derated at global route; `runs/lane_pad_hold.rst`). Its sign-off run
-  (`signoff run signoff/cre_lane.toml --record`) passes 20 checks: equivalence, crossings, structure,
-  gate simulation of both netlists, clock tree (port skew 34.8 ps, clock-pin slew 41.9 ps), power, IR drop
-  (0.56%), placement, macros, grid, parasitics, corners, constraints, exceptions, bench and coverage; the
-  kit has no antenna rules. Open: the detailed route, which still does not converge (bounded at its second
-  round, 28,139 router markers against 31,039 on the previous placement), and with it drc (1,154), lvs
-  (608 shorts), setup (-91.3 ps at SS), hold (-0.4 ps on one scan input) and slew (90 pins at SS); the
-  size bar (74,762 cells against 72,000); the RTL comparison (registers that the check pairs but finds
-  different, a count that moves between runs, while equivalence and gate simulation pass).
-- Top, run top-late (the top of run top-eco-late, whose second ECO round and final stage were run again
-  with the routed lane's views, flow of commit 46b1f04, against lane-spread, the lane of commit c4d2381).
-  The earlier whole sign-off run of this top, run alone with 64 GB of swap beside the machine's 47 GB,
-  passed lock, placement, size, structure, design, equivalence, grid, crossings, macros, parasitics,
-  electrical, power, corners, bench, exceptions, constraints, routing, RTL comparison, gate simulation,
-  coverage and mutants, and read the VSS and VDD drop at 1.66% and 1.73% (2% allowed): the edge-row fix is
-  confirmed. It then found one hold miss (-4.7 ps), which came from the late stages timing the top with
-  the tree-stage views (`runs/top_eco.rst`); with that mended, a sign-off run of slack, clocks,
-  electrical, corners, parasitics and ir passes all but clocks (setup +8.2 ps, hold +5.1 ps). Open: port
-  skew (82.5 ps at SS on 4 of 397 port registers, against 55.6); drc (3,598 deck violations in the 481
-  windows drawn, at the positions checked inside the lanes' layout); lvs, which the sign-off command runs
-  flat over the eight lanes' layout and which passed 109 GB without a result ('tool:' row); the record
-  and levels rows, which follow from those.
-- The top has not yet been built on the lane of lane-pad; its late stages read the previous lane.
+  platform's hold cells, M2 and M3 derated at global route; `runs/lane_pad_hold.rst`), the lane of record.
+  Its sign-off run (`signoff run signoff/cre_lane.toml --record`) passes 20 checks: equivalence,
+  crossings, structure, gate simulation of both netlists, clock tree (port skew 34.8 ps, clock-pin slew
+  41.9 ps), power, IR drop (0.56%), placement, macros, grid, parasitics, corners, constraints, exceptions,
+  bench and coverage; the kit has no antenna rules. Open: the detailed route, which does not converge
+  (bounded at its second round, 28,139 router markers), and with it drc (1,154), lvs (608 shorts), setup
+  (-91.3 ps at SS), hold (-0.4 ps on one scan input) and slew (90 pins at SS); the size bar (74,762 cells
+  against 72,000); the RTL comparison (3,351 registers' next states differ).
+- Lane trials of this pass, none built to layout (`runs/lane_route_continued.rst`,
+  `runs/lane_hot_grt.rst`): the route of lane-pad run on without a bound stood at 28,246 markers at 70% of
+  its third round (28,139 after the second) and was stopped; holding the bins of densest pins at a lower
+  limit made the placement denser in pins elsewhere; derating those bins at global route left overflow
+  that 50 extra rounds did not clear. Synthesis without state-machine recoding (in the flow since commit
+  aaa2105) takes the RTL comparison from 3,351 to 2,399 differing registers on the synthesized netlist.
+  So the flow at the head of this repository builds a lane whose netlist differs from lane-pad's (state
+  machines keep their RTL encoding; the outline is the same, now given rather than computed); the lane of
+  record was built before that change.
+- Top, run top-pad (`runs/top_pad.rst`): placed, clocked and routed against lane-pad's views, flow of
+  commit 7f7108d, whose second ECO round keeps a 12 ps hold margin at the lanes' clock pins and moves late
+  clock branches and port registers to earlier points of the tree. Two sign-off runs with `--only`
+  (every check but bench, coverage, mutants, drc and lvs; bench, coverage and mutants run in CI) pass 21
+  checks: lock, design, size, structure, equivalence, RTL comparison, gate simulation, crossings,
+  placement, macros, grid, routing, power, IR drop (1.72%, 2% allowed), corners, parasitics, slack (setup
+  +9.0 ps at SS, hold +1.9 ps at FF), electrical, constraints (sdc, constrained) and exceptions. Open:
+  clocks (port registers up to 58.2 ps from the mean at SS on 2 of 397, against 55.6, and 88.0 ps of clock
+  slew at TT on the two decoder registers that the clock step moved onto a weak buffer's net, against 60);
+  levels (the lane's run says FAIL); goals (throughput, and the bench figures that a partial run does not
+  measure); drc, not run on this top (3,598 deck violations on the previous one, at positions inside the
+  lanes' layout); lvs ('tool:' row: the command traces the eight lanes' layout flat, past 109 GB).
 - `make signoff` ran once from a clean checkout (commit 3ad38c1, `runs/clean_signoff.rst`) through both
   levels' flows to GDS and views, and on to the own checks. The lane reached a verdict there (SIGNOFF
   OPEN); the top's run cannot end on this machine (its lvs).
+
+Own checks on top-pad with lane-pad (`runs/top_pad.rst`): the scan shift passes all 36 chains; flat
+timing fails only inside the lanes (setup -91.4 ps at SS in func, the lane's own miss; hold -0.4 ps at FF
+on the lane's scan-input path, in every lane), and the top-to-lane port holds that run top-late missed
+flat are gone; flat clock skew between spine and lane port registers is 183.8 ps at SS against the plan's
+30 ps (241.2 ps on top-late), in func and in shift, which the skew script now measures; placed cells
+(714,984) and lane utilization (55.0%) fail; SLVT, channels, SRAM count and the drop pass.
 
 The function figures are from commit 3f09171 (bench, coverage and mutants, rerun in CI since); the bench
 and the mutation check were run again on the extended `lanes_mbaff` case of commit 46db7c2 (12 of 12
@@ -64,21 +77,21 @@ lane-pad).
 | function: four sums, MBAFF context selection, bypass at 1 bit | bit-exact with the reference model | 12 of 12 bench runs pass at both levels; gate simulation of the top's synthesized and routed netlists passes every run from random starts | `make bench`, runs/top_route.rst |
 | throughput, 960-bin candidates | 30 cycles a candidate | 38.58 (`BINS_PER_CYCLE` 3) | bench workload |
 | commit latency | at most 40 cycles | 36, header accepted to result word | bench workload |
-| setup at SS, func, 1.111 ns | WNS >= 0 | top +8.2 ps at sign-off (run top-late, flow 46b1f04, against the routed lane-spread's views); lane -91.3 ps over 2,269 endpoints at sign-off on lane-pad's bounded (dirty) route (flow 46b1f04; -94.2 ps on lane-spread) | runs/top_eco.rst, runs/lane_pad_hold.rst |
-| hold at FF | met | top +5.1 ps at sign-off (run top-late; -4.7 ps before the late stages read the routed lane's views); lane -0.4 ps on one scan input at sign-off on lane-pad (met on lane-spread) | runs/top_eco.rst, runs/lane_pad_hold.rst |
+| setup at SS, func, 1.111 ns | WNS >= 0 | top +9.0 ps at sign-off (run top-pad, flow 7f7108d, against lane-pad's routed views); lane -91.3 ps over 2,269 endpoints at sign-off on lane-pad's bounded (dirty) route (flow 46b1f04); flat, -91.4 ps inside every lane (top-pad with lane-pad) | runs/top_pad.rst, runs/lane_pad_hold.rst |
+| hold at FF | met | top +1.9 ps at sign-off (run top-pad); lane -0.4 ps on one scan input at sign-off on lane-pad; flat, -0.4 ps on that lane path in every lane, and no top-to-lane path among the worst (the two port paths of run top-late read -6.3 and -3.2 ps flat) | runs/top_pad.rst, runs/lane_pad_hold.rst |
 | clock tree, lane | SRAMs about 40 ps ahead of the registers | lane-pad: clock skew 64.4 ps, port registers within 34.8 ps of the mean at sign-off; 2,402 hold cells (HB4xp67) in the final netlist against 4,833 BUFx2 on lane-spread | runs/lane_pad_hold.rst, runs/lane_clock_tree.rst |
-| clock tree, top | lane ports within 30 ps of the spine | port registers up to 82.5 ps from the mean at SS on 4 of 397 at sign-off (run top-late; sign-off allows 55.6); the 64 south scan flops, 78 to 197 ps late, are listed as clocked apart | runs/top_clock.rst |
-| clock-pin slew at TT | at most 60 ps | top 43.5 ps; lane 41.9 ps (lane-pad) | runs/top_clock.rst, runs/lane_pad_hold.rst |
-| routing | no overflow, no DRC marker | top: no overflow, 0 router markers; lane-pad: no overflow at global route, 28,139 router markers after the bounded route's second round (31,039 on lane-spread), 608 shorts in lvs | runs/lane_pad_hold.rst |
+| clock tree, top | lane ports within 30 ps of the spine | port registers up to 58.2 ps from the mean at SS on 2 of 397 at sign-off (run top-pad; sign-off allows 55.6; 82.5 ps on 4 in run top-late); flat skew between spine and lane port registers 183.8 ps at SS (top-pad with lane-pad; 241.2 ps on top-late); the 64 south scan flops, 78 to 197 ps late, are listed as clocked apart | runs/top_pad.rst, runs/top_clock.rst |
+| clock-pin slew at TT | at most 60 ps | top 88.0 ps on 2 of 3,492 pins (run top-pad: the two decoder registers that the late clock step moved onto a BUFx4 net; 43.5 ps before it); lane 41.9 ps (lane-pad) | runs/top_pad.rst, runs/lane_pad_hold.rst |
+| routing | no overflow, no DRC marker | top (top-pad): no overflow, 0 router markers after the second ECO round (the first left 384); lane-pad: no overflow at global route, 28,139 router markers after the bounded route's second round, 608 shorts in lvs | runs/top_pad.rst, runs/lane_pad_hold.rst |
 | lane cells | about 24,000 | 82,102 synthesized, 74,762 of them without buffers and ties against 72,000 allowed; 86,061 placed on lane-pad | runs/lane_pad_hold.rst |
-| top cells | about 14,000 | 27,640 placed, 4,370 um2 | runs/top_eco.rst |
-| total cells | about 206,000 | 737,341 placed in the levels built together (eight lane-spread lanes of 88,738 and the top of 27,437), 3.58 times the plan; a lane-pad lane has 86,061 | scripts/check_physical.tcl cells |
+| top cells | about 14,000 | 26,496 placed (run top-pad), 4,262 um2 | runs/top_pad.rst |
+| total cells | about 206,000 | 714,984 placed in top-pad with eight lane-pad lanes (top 26,496, lane 86,061), 3.47 times the plan; sign-off counts 609,057 (all_levels_cells, without taps and fill) | scripts/check_physical.tcl cells |
 | SRAM macros | 32 | 32 (4 a lane) | |
 | lane utilization | 56% | 55.0% on lane-pad (fewer hold cells on the same outline), 56.1% on lane-spread, by the plan's definition | scripts/check_physical.tcl utilization |
 | channels between lanes | at most 10 um | 9.666 um | scripts/check_physical.tcl, this pass |
-| scan | 36 chains, at most 1,500 flops | 36 chains: 4 a lane of up to 2,108 flops with two stage flops each at the top's south pins, 4 top chains of 857; the shift check passes all 36 on this pass's final netlists (flow c4d2381) | scripts/check_scan_shift.py |
-| SLVT share | at most 25% | lane 15.0% (lane-pad), top 6.7% (flow c4d2381) | scripts/check_physical.tcl slvt |
-| static IR drop | lane 1%, top 2% | top VSS 1.66%, VDD 1.73% at sign-off (this pass's top, spine edge row removed); lane 0.56% at sign-off (lane-pad and lane-spread) | `signoff run` |
+| scan | 36 chains, at most 1,500 flops | 36 chains: 4 a lane of up to 2,108 flops with two stage flops each at the top's south pins, 4 top chains of 857; the shift check passes all 36 on the final netlists of top-pad and lane-pad | scripts/check_scan_shift.py |
+| SLVT share | at most 25% | lane 15.0% (lane-pad), top 5.5% (top-pad) | scripts/check_physical.tcl slvt |
+| static IR drop | lane 1%, top 2% | top 1.72% at sign-off (top-pad; 1.66% and 1.73% on the previous top); lane 0.56% at sign-off (lane-pad), 0.55% by the own check | `signoff run`, scripts/check_ir.tcl |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors cannot reach an output (see Surviving mutants) | `signoff run --only mutants` |
 | coverage | 90% lines and branches | 99.79% lines, 99.21% branches | `signoff run --only coverage` |
 
@@ -98,29 +111,31 @@ failed in every run from random starts. It changes no logic.
 
 The sign-off rows still open are listed in `signoff/pending`. The main ones:
 
-- Lane detailed route: it does not converge. Padding, hold cells and the M2 and M3 derates
-  (`runs/lane_pad_hold.rst`) took the bounded route from 31,039 to 28,139 markers and the tree stage's
-  setup from -38.7 to -8.1 ps, but the markers now gather north of the bank multiplexers' window
-  (x 100 to 130 um, y 110 to 140 um) and in the window itself, which are dense in wires rather than pins.
-  The route is still bounded at its second round and the lane's ECO is off, so its drc, lvs, setup and
-  slew misses follow from that route. A second `detailed_route` call on the bounded route changed nothing,
-  so the route must run unbounded in one call. Next: hold bins by the global route's congestion there, or
-  spread the context banks' registers and read multiplexers, then the route unbounded and the ECO on.
+- Lane detailed route: it does not converge, and the lane's drc, lvs, setup and slew misses follow from
+  it (its ECO is off while the route is bounded). The markers sit in the bins where the placement puts the
+  most pins (18 or more per um2: the context banks' read and write multiplexers, rich in five-input
+  cells). Run on without a bound, the route stood still in its third round; holding those bins harder in
+  placement pushed the pins into the bins around them; derating them at global route left overflow
+  (`runs/lane_hot_grt.rst`). What is left is fewer pins in the banks' multiplexers or more area for them,
+  and the outline is fixed at 56%.
 - Lane utilization on lane-pad is 55.0% against 56%: with hold cells the lane grows less than the outline
   allowed for. The outline would have to shrink, which the RTL freeze fixed.
-- Top: port skew of 82.5 ps at SS on 4 of 397 port registers against 55.6. Flat timing at FF finds two
-  top-to-lane-5 port paths 6.3 and 3.2 ps short of hold that the top's timing through the lane's views
-  passes. A second ECO round with a hold margin of 16 ps on every endpoint touched 1,323 cells and 20,069
-  nets and was stopped; a margin at the lanes' ports alone is next. Flat clock skew at SS is 241.2 ps
-  between spine and lane port registers against the plan's 30 ps, and the skew script stops in shift
-  mode (a Tcl domain error). The top has not been built on the lane of lane-pad.
-- Top lvs: the sign-off command's lvs traces the eight lanes' layout flat and passed 109 GB without a
-  result, swap included; no own check stands in.
-- Lane rtl: the check pairs every register but finds several thousand next states different, a count
-  that moves between runs, while equivalence of the netlists and gate simulation pass.
+- Top clocks (run top-pad): two early port registers 58.2 ps from the mean against 55.6, and 88.0 ps of
+  clock slew on the two decoder registers that the second ECO round's clock step moved onto a balance
+  buffer's BUFx4 net about 80 um away (they were 106 ps late on their own leaf, and no leaf of 8x drive
+  within 60 um arrives near the mean). The step needs to check the new leaf's drive and slew, to move
+  early registers as well as late ones, and to put a buffer of its own beside a register that no leaf
+  serves. Flat clock skew between spine and lane port registers is 183.8 ps at SS against the plan's 30 ps:
+  spine registers arrive over 177 ps among themselves, and each lane's port registers over 62 ps.
+- Top lvs: the sign-off command's lvs traces the eight lanes' layout flat (the lane's own run fails lvs, so
+  its layout is not taken as checked) and passed 109 GB without a result, swap included; no own check
+  stands in. Top drc was not run on top-pad.
+- Lane rtl: 3,351 registers' next states differ on lane-pad; without state-machine recoding 2,399 on the
+  synthesized netlist, most of them unmatched behind registers that synthesis merges or finds constant
+  (`pending_mask`, `read_bank`), while equivalence of the netlists and gate simulation pass.
 - Throughput: 38.58 cycles a candidate against 30, because `BINS_PER_CYCLE` is 3 by the size rule.
 - Scan: four chains a lane cannot hold the lane's 8,424 flops at 1,500 each.
-- Total cells are 3.58 times the plan's 206,000; the lane's synthesized netlist is over the size bar.
+- Total cells are 3.47 times the plan's 206,000; the lane's synthesized netlist is over the size bar.
 
 ## Surviving mutants
 
@@ -170,9 +185,11 @@ utilization, channel widths, cell and SRAM counts, and the static drop of each l
 
 Each flow stage writes `build/<level>/logs/stage_times.txt`. Run lane-pad took 188 s (global placement),
 1,813 s (clock tree with its repair), 1,628 s (global route with repair), 2,607 s (bounded detailed route,
-two rounds) and 137 s (fill and extraction) on eight threads, beside the top's flow and sign-off runs. The
-top of the previous pass took 101 s (clock tree), 47 s (clock stage), 549 s (global route), 3,410 s
-(detailed route), 2,929 s (ECO) and 52 s (final) on four threads.
+two rounds) and 137 s (fill and extraction) on eight threads, beside the top's flow and sign-off runs. Run
+top-pad took 84 s (global placement), 93 s (clock tree), 42 s (clock stage), 298 s (global route), 3,198 s
+(detailed route), 5,377 s (first ECO round, which routed twice), 2,679 s (second ECO round) and 44 s
+(final) on four threads, beside the lane trials. Its sign-off runs took 436 s (every check but the
+function, drc and lvs checks, at four jobs) and 131 s (equivalence, RTL comparison, gate simulation).
 
 Tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts in
 `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, Python 3.11,
