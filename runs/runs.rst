@@ -381,3 +381,13 @@ runs used the lane's views from its clock-tree database.
      -
      - 14,225
      -
+   * - `top-pad <top_pad.rst>`_
+     - cre_top
+     - on lane-pad: route, two ECO rounds (lane-port hold margin, clock climb), final, GDS, views; sign-off with --only (all but function, drc, lvs; then equiv, rtl, gatesim)
+     - +9.0 (flow +15.6)
+     - 0
+     - +1.9 (flow +1.85)
+     - 0
+     - 0 router markers; deck not run
+     - 4,262
+     - 26,496
