@@ -1,5 +1,5 @@
 Top on lane-pad, with the second ECO round's port margin and clock climb
-=======================================================================
+========================================================================
 
 Run ``top-pad``: the top placed, clocked and globally routed against the
 tree-stage views of lane-pad (flow of commit 46b1f04), then routed, repaired
@@ -50,12 +50,13 @@ Stage figures (flow's own timer, SS):
 ================  ========  ========  =========  ==========
 stage             WNS (ps)  TNS (ps)  hold (ps)  time (s)
 ================  ========  ========  =========  ==========
-global route      see log   see log             298
-detailed route                                  3,198
+clock stage       -30.7     -30.7     +9.9       42
+global route      -54.2     -391.7    +5.3       298
+detailed route                                   3,198
 ECO, before       -26.6     -54.5     -11.8
-ECO, after        +12.1     0         +1.45     5,377
-late ECO, after   -0.23     -0.23     +1.71     2,679
-final             +15.6     0         +1.85     44
+ECO, after        +12.1     0         +1.45      5,377
+late ECO, after   -0.23     -0.23     +1.71      2,679
+final             +15.6     0         +1.85      44
 ================  ========  ========  =========  ==========
 
 Sign-off
