@@ -44,8 +44,8 @@ and hand-off views from `make`. What is closed and what is open, as of the runs 
 - Top, run top-pad (`runs/top_pad.rst`): placed, clocked and routed against lane-pad's views, flow of
   commit 7f7108d, whose second ECO round keeps a 12 ps hold margin at the lanes' clock pins and moves late
   clock branches and port registers to earlier points of the tree. Two sign-off runs with `--only`
-  (every check but bench, coverage, mutants, drc and lvs; bench, coverage and mutants run in CI) pass 21
-  checks: lock, design, size, structure, equivalence, RTL comparison, gate simulation, crossings,
+  (every check but bench, coverage and mutants, which run in CI, drc, lvs, and frozen, rebuilt, faults
+  and record) pass 21 checks: lock, design, size, structure, equivalence, RTL comparison, gate simulation, crossings,
   placement, macros, grid, routing, power, IR drop (1.72%, 2% allowed), corners, parasitics, slack (setup
   +9.0 ps at SS, hold +1.9 ps at FF), electrical, constraints (sdc, constrained) and exceptions. Open:
   clocks (port registers up to 58.2 ps from the mean at SS on 2 of 397, against 55.6, and 88.0 ps of clock
