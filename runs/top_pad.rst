@@ -114,3 +114,21 @@ netlist and parasitics)::
 
 The two top-to-lane-5 port holds of run top-late (-6.3 and -3.2 ps flat) are
 no longer among the five worst hold paths at FF.
+
+Top lvs, tried again
+--------------------
+
+The sign-off command's lvs of the top, which in the previous pass passed
+109 GB without a result, was run again alone on top-pad
+(``--only lvs``, with a watch that would have stopped it at 36 GB). With
+this version of the command it traces the lanes to their pins only::
+
+    OPEN  lvs          6 of 7 items passed, 635 s
+        fail shorts: 1 shorts: VDD to VSS
+        note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+        note: traced to their pins, and not checked inside: cre_lane
+
+Peak memory 9.2 GB. Opens (0 of 28,745 nets), ports (465 labelled), wells,
+devices and the GDS against the database pass. The short is not located by
+the report; lane-pad's own lvs has VDD-to-VSS shorts among its 608, which
+the lanes' supply pins would carry into the top's nets.

@@ -51,11 +51,14 @@ and hand-off views from `make`. What is closed and what is open, as of the runs 
   clocks (port registers up to 58.2 ps from the mean at SS on 2 of 397, against 55.6, and 88.0 ps of clock
   slew at TT on the two decoder registers that the clock step moved onto a weak buffer's net, against 60);
   levels (the lane's run says FAIL); goals (throughput, and the bench figures that a partial run does not
-  measure); drc, not run on this top (3,598 deck violations on the previous one, at positions inside the
-  lanes' layout); lvs ('tool:' row: the command traces the eight lanes' layout flat, past 109 GB).
+  measure); drc (3,598 deck violations on the previous top, at positions inside the lanes' layout; a run on this
+  top is below); lvs, which this version of the command ran in 635 s by tracing the lanes to their pins:
+  one short, VDD to VSS, not located, most likely the lane's own VDD-to-VSS shorts carried out through its
+  supply pins (opens, ports, wells and devices pass).
 - `make signoff` ran once from a clean checkout (commit 3ad38c1, `runs/clean_signoff.rst`) through both
   levels' flows to GDS and views, and on to the own checks. The lane reached a verdict there (SIGNOFF
-  OPEN); the top's run cannot end on this machine (its lvs).
+  OPEN). The top's whole run could not end on this machine then (its lvs passed 109 GB); with the
+  command's current version the top's lvs ends in 635 s, so a whole run of the top can now reach a verdict.
 
 Own checks on top-pad with lane-pad (`runs/top_pad.rst`): the scan shift passes all 36 chains; flat
 timing fails only inside the lanes (setup -91.4 ps at SS in func, the lane's own miss; hold -0.4 ps at FF
@@ -127,9 +130,7 @@ The sign-off rows still open are listed in `signoff/pending`. The main ones:
   early registers as well as late ones, and to put a buffer of its own beside a register that no leaf
   serves. Flat clock skew between spine and lane port registers is 183.8 ps at SS against the plan's 30 ps:
   spine registers arrive over 177 ps among themselves, and each lane's port registers over 62 ps.
-- Top lvs: the sign-off command's lvs traces the eight lanes' layout flat (the lane's own run fails lvs, so
-  its layout is not taken as checked) and passed 109 GB without a result, swap included; no own check
-  stands in. Top drc was not run on top-pad.
+- Top lvs: one VDD-to-VSS short on top-pad, not located; the lane's own shorts are the likely source.
 - Lane rtl: 3,351 registers' next states differ on lane-pad; without state-machine recoding 2,399 on the
   synthesized netlist, most of them unmatched behind registers that synthesis merges or finds constant
   (`pending_mask`, `read_bank`), while equivalence of the netlists and gate simulation pass.
