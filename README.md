@@ -17,8 +17,8 @@ the top (`cre_top`). The specification is `doc/specification.rst`, the ports and
 
 ![Placed lane: coefficient buffers west, context stores east, the window in cyan](runs/cre_lane_place.png)
 
-The pictures show the routed lane of an earlier pass (flow c4d2381, bounded route) and the routed top of
-run top-pad, drawn by the commands of `make pictures`.
+The pictures show the routed lane of run lane-pad (bounded route) and the routed top of run top-pad,
+drawn by the commands of `make pictures`; the placed lane is from an earlier pass.
 
 The block is **not signed off**. The RTL is frozen (see below). Both levels reach fill, extraction, GDS
 and hand-off views from `make`. What is closed and what is open, as of the runs named here:
