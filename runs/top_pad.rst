@@ -102,7 +102,8 @@ pass.
 Own checks on top-pad with lane-pad (``scripts/signoff_checks.sh``'s steps,
 run one by one): the scan shift passes all 36 chains; SLVT 5.5% (top) and
 15.0% (lane); channels 9.666 um; 32 SRAMs; placed cells 714,984 (fails, 3.47
-times the plan); lane utilization 55.0% (fails); lane drop 0.55%.
+times the plan); lane utilization 55.0% (fails); lane drop 0.55%; top drop (with the lanes'
+power) VDD 1.90%, VSS 1.73%, against 2%.
 
 Flat timing (``scripts/run_flat_sta.sh timing``, each level's sign-off
 netlist and parasitics)::

@@ -94,7 +94,7 @@ lane-pad).
 | channels between lanes | at most 10 um | 9.666 um | scripts/check_physical.tcl, this pass |
 | scan | 36 chains, at most 1,500 flops | 36 chains: 4 a lane of up to 2,108 flops with two stage flops each at the top's south pins, 4 top chains of 857; the shift check passes all 36 on the final netlists of top-pad and lane-pad | scripts/check_scan_shift.py |
 | SLVT share | at most 25% | lane 15.0% (lane-pad), top 5.5% (top-pad) | scripts/check_physical.tcl slvt |
-| static IR drop | lane 1%, top 2% | top 1.72% at sign-off (top-pad; 1.66% and 1.73% on the previous top); lane 0.56% at sign-off (lane-pad), 0.55% by the own check | `signoff run`, scripts/check_ir.tcl |
+| static IR drop | lane 1%, top 2% | top 1.72% at sign-off (top-pad; 1.66% and 1.73% on the previous top), VDD 1.90% and VSS 1.73% by the own check with the lanes' power (top-pad); lane 0.56% at sign-off (lane-pad), 0.55% by the own check | `signoff run`, scripts/check_ir.tcl |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors cannot reach an output (see Surviving mutants) | `signoff run --only mutants` |
 | coverage | 90% lines and branches | 99.79% lines, 99.21% branches | `signoff run --only coverage` |
 
