@@ -41,8 +41,9 @@ and hand-off views from `make`. What is closed and what is open, as of the runs 
   So the flow at the head of this repository builds a lane whose netlist differs from lane-pad's (state
   machines keep their RTL encoding; the outline is the same, now given rather than computed); the lane of
   record was built before that change.
-- Top, run top-pad (`runs/top_pad.rst`): placed, clocked and routed against lane-pad's views, flow of
-  commit 7f7108d, whose second ECO round keeps a 12 ps hold margin at the lanes' clock pins and moves late
+- Top, run top-pad (`runs/top_pad.rst`): placed, clocked and globally routed against lane-pad's views with
+  the flow of commit 46b1f04, then routed, repaired and finished with that of commit 7f7108d, whose second
+  ECO round keeps a 12 ps hold margin at the lanes' clock pins and moves late
   clock branches and port registers to earlier points of the tree. Two sign-off runs with `--only`
   (every check but bench, coverage and mutants, which run in CI, drc, lvs, and frozen, rebuilt, faults
   and record) pass 21 checks: lock, design, size, structure, equivalence, RTL comparison, gate simulation, crossings,
@@ -62,8 +63,8 @@ and hand-off views from `make`. What is closed and what is open, as of the runs 
 
 Own checks on top-pad with lane-pad (`runs/top_pad.rst`): the scan shift passes all 36 chains; flat
 timing fails only inside the lanes (setup -91.4 ps at SS in func, the lane's own miss; hold -0.4 ps at FF
-on the lane's scan-input path, in every lane), and the top-to-lane port holds that run top-late missed
-flat are gone; flat clock skew between spine and lane port registers is 183.8 ps at SS against the plan's
+on the lane's scan-input path, in every lane), and the two top-to-lane port holds that run top-late missed
+flat no longer appear among the five worst hold paths; flat clock skew between spine and lane port registers is 183.8 ps at SS against the plan's
 30 ps (241.2 ps on top-late), in func and in shift, which the skew script now measures; placed cells
 (714,984) and lane utilization (55.0%) fail; SLVT, channels, SRAM count and the drop pass.
 
