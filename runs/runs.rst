@@ -388,6 +388,6 @@ runs used the lane's views from its clock-tree database.
      - 0
      - +1.9 (flow +1.85)
      - 0
-     - 0 router markers; deck not run
+     - 0 router markers; 3,431 deck violations in 481 windows (inside the lanes)
      - 4,262
      - 26,496

@@ -133,3 +133,21 @@ Peak memory 9.2 GB. Opens (0 of 28,745 nets), ports (465 labelled), wells,
 devices and the GDS against the database pass. The short is not located by
 the report; lane-pad's own lvs has VDD-to-VSS shorts among its 608, which
 the lanes' supply pins would carry into the top's nets.
+
+Top drc
+-------
+
+``signoff run signoff/cre_top.toml -j 8 --only drc`` on top-pad, 3,061 s::
+
+    OPEN  drc          3 of 15 items passed, 3061 s
+        fail rule/M4.S.2: 1344 of 'Min. horizontal spacing between M4 : 40nm' at (222.85, 216.89) in cre_top, (222.87, 216.89) in cre_top, (386.59, 216.89) in cre_top and 1341 more
+        fail rule/M5.S.2: 516 of 'Min. vertical spacing between M5 : 40nm' at (227.05, 216.14) in cre_top, ...
+        note: the deck ran on 481 of the die's 2405 windows; --seed draws others
+        note: 236034 markers lie in 17 rules that stock blocks break too, and are not judged
+
+3,431 violations in 12 rules (M4.S.2 1,344, M5.S.2 516, M4.S.1 444,
+M4.AUX.3 443, V4.S.1-2-3 421, V5.S.1-2-3 144, M6.S.2 56, V3.S.2 28, V3.W.1
+13, V3.S.1 12, M5.AUX.3 8, M3.W.1 2), against 3,598 on top-late. The first
+positions repeat exactly one lane pitch (163.74 um) apart, at lanes 5 and 6
+by their port edge: they lie in the lane's own layout, whose bounded route
+leaves markers there.

@@ -52,14 +52,15 @@ and hand-off views from `make`. What is closed and what is open, as of the runs 
   clocks (port registers up to 58.2 ps from the mean at SS on 2 of 397, against 55.6, and 88.0 ps of clock
   slew at TT on the two decoder registers that the clock step moved onto a weak buffer's net, against 60);
   levels (the lane's run says FAIL); goals (throughput, and the bench figures that a partial run does not
-  measure); drc (3,598 deck violations on the previous top, at positions inside the lanes' layout; a run on this
-  top is below); lvs, which this version of the command ran in 635 s by tracing the lanes to their pins:
+  measure); drc (3,431 deck violations in the 481 windows drawn, 3,061 s at eight jobs; the first positions
+  repeat at the same place in lanes 5 and 6, one lane pitch apart, inside the lane's dirty route); lvs, which this version of the command ran in 635 s by tracing the lanes to their pins:
   one short, VDD to VSS, not located, most likely the lane's own VDD-to-VSS shorts carried out through its
   supply pins (opens, ports, wells and devices pass).
 - `make signoff` ran once from a clean checkout (commit 3ad38c1, `runs/clean_signoff.rst`) through both
   levels' flows to GDS and views, and on to the own checks. The lane reached a verdict there (SIGNOFF
   OPEN). The top's whole run could not end on this machine then (its lvs passed 109 GB); with the
-  command's current version the top's lvs ends in 635 s, so a whole run of the top can now reach a verdict.
+  command's current version the top's lvs ends in 635 s and its drc in 3,061 s at eight jobs, so a whole
+  run of the top can now reach a verdict; none was made in this pass.
 
 Own checks on top-pad with lane-pad (`runs/top_pad.rst`): the scan shift passes all 36 chains; flat
 timing fails only inside the lanes (setup -91.4 ps at SS in func, the lane's own miss; hold -0.4 ps at FF
