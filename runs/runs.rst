@@ -353,7 +353,7 @@ runs used the lane's views from its clock-tree database.
      -
    * - `lane-pad-unbounded <lane_route_continued.rst>`_
      - cre_lane
-     - detailed route of lane-pad's global route without a bound, stopped at 70% of round 2
+     - flow 46b1f04; detailed route of lane-pad's global route without a bound, stopped at 70% of round 2
      -
      -
      -
@@ -363,7 +363,7 @@ runs used the lane's views from its clock-tree database.
      -
    * - `lane-r6-place <lane_hot_grt.rst>`_
      - cre_lane
-     - synthesis without state-machine recoding, bins of 17 pins per um2 held (75 bins), global placement; stopped
+     - flow aaa2105: synthesis without state-machine recoding, bins of 17 pins per um2 held (75 bins), global placement; stopped
      - -123.0 (placement, unbuffered)
      - -151,477
      -
@@ -373,7 +373,7 @@ runs used the lane's views from its clock-tree database.
      - 82,270 synthesized
    * - `lane-r6-grt <lane_hot_grt.rst>`_
      - cre_lane
-     - bins held at 19.5 (none), tree, global route with the densest 14 bins derated; overflow not cleared in 50 extra rounds, stopped (twice)
+     - flow c89ba54 with the hot-bin derate set: bins held at 19.5 (none), tree, global route with the densest 14 bins derated; overflow not cleared in 50 extra rounds, stopped (twice)
      - -1.6 (tree)
      - -2.8 (tree)
      - +8.2 (tree)
@@ -383,7 +383,7 @@ runs used the lane's views from its clock-tree database.
      -
    * - `top-pad <top_pad.rst>`_
      - cre_top
-     - on lane-pad: route, two ECO rounds (lane-port hold margin, clock climb), final, GDS, views; sign-off with --only (all but function, drc, lvs; then equiv, rtl, gatesim)
+     - flow 46b1f04 to global route, 7f7108d after; on lane-pad: route, two ECO rounds (lane-port hold margin, clock climb), final, GDS, views; sign-off with --only (all but function, drc, lvs; then equiv, rtl, gatesim)
      - +9.0 (flow +15.6)
      - 0
      - +1.9 (flow +1.85)
