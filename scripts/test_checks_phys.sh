@@ -52,7 +52,7 @@ expect_fail() {
     echo "test_checks_phys: running $name"
     "$@" > "$work/$name.out" 2>&1
     local status=$?
-    grep -E "^check_(physical|ir): (PASS|FAIL)" "$work/$name.out" | sed 's/^/    /'
+    grep -E "^(check_(physical|ir)|find_supply_contacts): (PASS|FAIL)" "$work/$name.out" | sed 's/^/    /'
     if [ $status -ne 0 ] && grep -Eq "$pattern" "$work/$name.out"; then
         echo "test_checks_phys: PASS $name fails as it should"
         passed=$((passed + 1))
@@ -117,6 +117,11 @@ if [ -n "$bad" ]; then
     judge "ir figure" "$(awk -v b="$bad_figure" -v g="$good_figure" 'BEGIN { print (b != "" && g != "" && b > g) ? 1 : 0 }')" \
         "VDD drop ${bad_figure:-none}% through one pin, ${good_figure:-none}% through all"
 fi
+
+# Supply contacts (a diagnostic for the top's lvs shorts)
+spoil supply_contact "$top_db"
+[ -n "$bad" ] && expect_fail supply_contacts "find_supply_contacts: FAIL 1 contacts" \
+    openroad -python -no_init -exit "$root/scripts/find_supply_contacts.py" "$bad"
 
 echo "test_checks_phys: $passed passed, $failed failed"
 [ $failed -eq 0 ]
