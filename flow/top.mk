@@ -41,13 +41,15 @@ LATE_STAGES := 5_4_eco_late 6_final
 $(foreach stage,$(LATE_STAGES),$(TOP_DIR)/$(stage).sum $(TOP_DIR)/$(stage).odb): \
     private STAGE_MAKE += LANE_VIEWS=$(LANE_FINAL_VIEWS)
 # The second ECO round keeps a hold margin at the lanes' clock pins (see flow/scripts/eco.tcl), and
-# moves late gated branches and late port registers to earlier points of the tree, on the extracted
-# layout (flow/scripts/clock_climb.tcl): the top's sign-off run read port
-# registers of the output stage up to 82.5 ps after the mean at SS, against 55.6 ps allowed, behind a
-# balance buffer that the tree stage put ahead of their clock gate and long-wire buffers that repair
-# put on the branch. Limit, target and stages in ps, ps and buffers.
+# moves late gated branches and port registers to earlier points of the tree, on the extracted layout
+# (flow/scripts/clock_climb.tcl): the top's sign-off run read port registers of the output stage up to
+# 82.5 ps after the mean at SS, against 55.6 ps allowed, behind a balance buffer that the tree stage put
+# ahead of their clock gate and long-wire buffers that repair put on the branch. A port register that
+# no leaf serves gets a buffer of its own, one far before the mean gets one or two in front of its
+# clock pin, and the registers so moved get a hold margin of their own (ECO_CLIMB_HOLD_MARGIN), since
+# this round's timing does not see their new wires. Limit, target and stages in ps, ps and buffers.
 LANE_HOLD_MARGIN := 12
-LATE_SETTINGS := LANE_HOLD_MARGIN=$(LANE_HOLD_MARGIN) ECO_CLIMB_LIMIT=40 ECO_CLIMB_TARGET=30 ECO_CLIMB_STAGES=6
+LATE_SETTINGS := LANE_HOLD_MARGIN=$(LANE_HOLD_MARGIN) ECO_CLIMB_LIMIT=40 ECO_CLIMB_TARGET=30 ECO_CLIMB_STAGES=6 ECO_CLIMB_HOLD_MARGIN=20
 $(TOP_DIR)/5_4_eco_late.sum $(TOP_DIR)/5_4_eco_late.odb: private STAGE_MAKE += $(LATE_SETTINGS)
 $(TOP_DIR)/5_4_eco_late.sum: $(LANE_FINAL_VIEWS)/cre_lane.lef
 

@@ -391,3 +391,23 @@ runs used the lane's views from its clock-tree database.
      - 0 router markers; 3,431 deck violations in 481 windows (inside the lanes)
      - 4,262
      - 26,496
+   * - `top-climb <top_climb.rst>`_
+     - cre_top
+     - top-pad's first ECO round, then the second round with the clock step checking drive and inserting buffers of its own (buffer at the tapped pin); final, GDS; sign-off with --only
+     - +8.4 (flow +14.8)
+     - 0
+     - -2.7 (flow -2.7)
+     - 0
+     - 0 router markers
+     - 4,265
+     - 26,533
+   * - `top-climb2 <top_climb.rst>`_
+     - cre_top
+     - as top-climb, far buffer halfway and shared, 20 ps hold margin on moved registers; final, GDS; sign-off with --only (all but function, drc, lvs; then equiv, rtl, gatesim): clocks closed
+     - +6.4 (flow +15.1)
+     - 0
+     - +2.0 (flow +1.96)
+     - 0
+     - 0 router markers
+     - 4,265
+     - 26,534

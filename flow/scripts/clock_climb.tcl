@@ -3,28 +3,29 @@
 # Uses clock_root from flow/scripts/clock_balance.tcl.
 
 # Registers that take a data input port or drive an output port, as sign-off's port skew counts them
+# The scan stage flops at the south pins are left out: they are clocked apart (see the top's sign-off
+# configuration, [[timing.offset]]). The top chains' first and last flops, which meet the scan ports
+# directly, count (scan_en, held by case analysis in sign-off's modes, does not): on run top-pad sign-off read u_collector.u_order_fifo.entry_q[54], the first flop of
+# the chain from scan_in[35], 58.2 ps before the mean, while this step had left it out with every
+# register behind a scan port.
 proc port_register_clock_pins {} {
-    # The scan ports are left out: their stage flops are clocked apart (see the top's sign-off
-    # configuration, [[timing.offset]]).
     set inputs {}
     foreach port [all_inputs -no_clocks] {
-        if {[get_full_name $port] ne "clk_core" && ![string match scan_* [get_full_name $port]]} {
+        if {[get_full_name $port] ni {clk_core scan_en}} {
             lappend inputs $port
-        }
-    }
-    set outputs {}
-    foreach port [all_outputs] {
-        if {![string match scan_* [get_full_name $port]]} {
-            lappend outputs $port
         }
     }
     set cells [dict create]
     foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] \
-                     [get_fanin -to $outputs -flat -startpoints_only]] {
+                     [get_fanin -to [all_outputs] -flat -startpoints_only]] {
         if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
             continue
         }
-        dict set cells [get_full_name $cell] $cell
+        set name [get_full_name $cell]
+        if {[string match scan_in_stage* $name] || [string match scan_out_stage* $name]} {
+            continue
+        }
+        dict set cells $name $cell
     }
     set pins {}
     dict for {name cell} $cells {
@@ -131,12 +132,15 @@ proc climb_late_branches {limit target max_stages} {
     # Port registers still late move to an earlier leaf of their own branch
     # Only a leaf under the same clock gate (or the same free tree) may take a register, within
     # `reach` um of it and with at most `fanout` loads, at least 10 ps earlier than its own and within
-    # `target` ps of the mean; of those, the one nearest the mean.
+    # `target` ps of the mean; of those, the one nearest the mean. The leaf's driver must be a buffer
+    # of drive 8 or more: on run top-pad this step put two decoder registers on a BUFx4 balance net
+    # about 80 um away, and sign-off read 88.0 ps of clock slew at TT on them against 60.
     # A leaf's arrival at the register is taken as its driver's output arrival plus 0.25 ps a um of
     # distance (about what the extracted leaf wires of the top show at the slow corner).
-    set reach 80.0
+    set reach 60.0
     set per_um 0.25
     set fanout 24
+    set min_drive 8
     set dbu [$block getDefUnits]
     array unset clock_roots
     set leaves [dict create]
@@ -151,10 +155,27 @@ proc climb_late_branches {limit target max_stages} {
         set net [$output getNet]
         dict lappend leaves [clock_root $net] [list $inst $net]
     }
-    set moved 0
+    # Estimated arrival of each port register, updated as registers move
+    set estimates [dict create]
     foreach pin [port_register_clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival] || $arrival - $mean <= $target} {
+        if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+            continue
+        }
+        dict set estimates [get_full_name $pin] [list $pin $arrival]
+    }
+    # The mean again, now that the climbed gates' registers arrive earlier
+    set arrivals {}
+    dict for {name entry} $estimates {
+        lappend arrivals [lindex $entry 1]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "clock climb: mean arrival %.1f ps after the gates moved" $mean]
+    set ::climb_registers {}
+    set moved 0
+    dict for {name entry} $estimates {
+        lassign $entry pin arrival
+        if {$arrival - $mean <= $target} {
             continue
         }
         set iterm [sta::sta_to_db_pin $pin]
@@ -169,6 +190,9 @@ proc climb_late_branches {limit target max_stages} {
         foreach leaf [dict get $leaves $root] {
             lassign $leaf inst net
             if {$net eq [$iterm getNet] || [llength [$net getITerms]] > $fanout} {
+                continue
+            }
+            if {[buffer_drive [[$inst getMaster] getName]] < $min_drive} {
                 continue
             }
             lassign [$inst getLocation] bx by
@@ -187,16 +211,189 @@ proc climb_late_branches {limit target max_stages} {
             set best_arrival $leaf_arrival
         }
         if {$best eq ""} {
-            puts [format "clock climb: %s stays %.1f ps after the mean, no earlier leaf within %g um" \
-                [$register getName] [expr {$arrival - $mean}] $reach]
+            puts [format "clock climb: %s stays %.1f ps after the mean, no earlier leaf of drive %d within %g um" \
+                [$register getName] [expr {$arrival - $mean}] $min_drive $reach]
             continue
         }
         $iterm disconnect
         $iterm connect $best
+        lappend ::climb_registers $pin
+        dict set estimates $name [list $pin $best_arrival]
         incr moved
         puts [format "clock climb: %s from %.1f to about %.1f ps after the mean, on %s" \
             [$register getName] [expr {$arrival - $mean}] [expr {$best_arrival - $mean}] [$best getName]]
     }
     puts "clock climb: $moved port registers moved to an earlier leaf"
-    return [expr {$climbed + $moved}]
+
+    # Port registers that no leaf serves get a buffer of their own
+    # A register still more than `target` ps after the mean takes a new buffer, fed from the clock net
+    # of its own branch (the same clock gate, or the free tree) that has a pin within `far_reach` um
+    # of it and whose arrival there, plus the wire from there and the new buffer's delay, comes nearest
+    # the mean, if within `limit` ps of it. Within `near_reach` um a BUFx4 sits beside the register;
+    # further, a BUFx12f sits halfway between the tapped pin and the register. (The two decoder
+    # registers at the west edge have no clock net of their branch within 60 um that arrives near the
+    # mean; with the BUFx12f at the tapped pin, about 75 um away, sign-off read 74.1 ps of clock slew
+    # at TT on them in run top-climb, against 60.) A register that an earlier one's tap serves shares
+    # its buffer. A register more than `target` ps before the mean takes one or two buffers in front
+    # of its clock pin. A buffer's delay is taken as `buffer_delay` ps at the slow corner.
+    set buffer_delay 20.0
+    set near_reach 40.0
+    set far_reach 120.0
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set far_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    if {$master eq "NULL" || $far_master eq "NULL"} {
+        error "clock climb: buffer masters missing"
+    }
+    # Clock nets by the root of their branch
+    array unset clock_roots
+    set branch_nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+            dict lappend branch_nets [clock_root $net] $net
+        }
+    }
+    set inserted 0
+    set serial 0
+    set far_taps {}
+    dict for {name entry} $estimates {
+        lassign $entry pin arrival
+        set iterm [sta::sta_to_db_pin $pin]
+        set register [$iterm getInst]
+        lassign [$register getLocation] rx ry
+        if {$arrival - $mean > $target} {
+            # Late: feed a new buffer from a clock net of the same branch that passes near
+            set root [clock_root [$iterm getNet]]
+            set best ""
+            set best_arrival $arrival
+            set found [dict create]
+            foreach net [dict get $branch_nets $root] {
+                if {$net eq [$iterm getNet]} {
+                    continue
+                }
+                # The new buffer's wire joins the net at its pin nearest the register, and arrives
+                # there later by `per_um` ps a um
+                set nearest ""
+                foreach pin_term [$net getITerms] {
+                    set pin_inst [$pin_term getInst]
+                    if {[[$pin_inst getMaster] isBlock]} {
+                        continue
+                    }
+                    lassign [$pin_inst getLocation] px py
+                    set pin_distance [expr {hypot($px - $rx, $py - $ry) / $dbu}]
+                    if {$nearest eq "" || $pin_distance < $distance} {
+                        set nearest $pin_term
+                        set distance $pin_distance
+                    }
+                }
+                if {$nearest eq "" || $distance > $far_reach} {
+                    continue
+                }
+                set nearest_inst [$nearest getInst]
+                set nearest_pin [get_pins [$nearest_inst getName]/[[$nearest getMTerm] getName]]
+                set pin_arrival [get_property $nearest_pin arrival_max_rise]
+                if {![string is double -strict $pin_arrival] || abs($pin_arrival) > 1e9} {
+                    continue
+                }
+                set estimate [expr {$pin_arrival + $per_um * $distance + $buffer_delay}]
+                set tier [expr {$distance <= $reach ? "near" : "far"}]
+                if {![dict exists $found $tier] || abs($estimate - $mean) < abs([lindex [dict get $found $tier] 1] - $mean)} {
+                    dict set found $tier [list $net $estimate $distance [$nearest_inst getLocation] \
+                        [format "nearest pin %s/%s %.0f um away" [$nearest_inst getName] [[$nearest getMTerm] getName] $distance] \
+                        [$nearest_inst getName]]
+                }
+            }
+            # A near tap within `target` ps of the mean wins; else the better of the two
+            set pick ""
+            if {[dict exists $found near] && abs([lindex [dict get $found near] 1] - $mean) <= $target} {
+                set pick [dict get $found near]
+            } else {
+                foreach tier {near far} {
+                    if {[dict exists $found $tier] && ($pick eq "" || abs([lindex [dict get $found $tier] 1] - $mean) < abs([lindex $pick 1] - $mean))} {
+                        set pick [dict get $found $tier]
+                    }
+                }
+            }
+            if {$pick ne ""} {
+                lassign $pick best best_arrival best_distance best_place feed best_pin_inst
+            }
+            if {$best eq "" || abs($best_arrival - $mean) > $limit} {
+                puts [format "clock climb: %s stays %.1f ps after the mean, no clock net of its branch within %g um serves a buffer of its own" \
+                    [$register getName] [expr {$arrival - $mean}] $far_reach]
+                continue
+            }
+            # A register whose best tap is an earlier far tap's new buffer, or the same tapped pin,
+            # shares that buffer
+            set shared ""
+            foreach tap $far_taps {
+                lassign $tap tap_net tap_place tap_output tap_buffer
+                lassign $tap_place tx ty
+                lassign $best_place bx by
+                if {$tap_net eq $best && ($best_pin_inst eq $tap_buffer || hypot($tx - $bx, $ty - $by) / $dbu <= 10.0)} {
+                    set shared $tap_output
+                    break
+                }
+            }
+            if {$shared ne ""} {
+                $iterm disconnect
+                $iterm connect $shared
+                lappend ::climb_registers $pin
+                puts [format "clock climb: %s from %.1f to about %.1f ps after the mean, sharing %s" \
+                    [$register getName] [expr {$arrival - $mean}] [expr {$best_arrival - $mean}] [$shared getName]]
+                continue
+            }
+            if {$best_distance > $near_reach} {
+                # A far tap: the strong buffer sits halfway
+                lassign $best_place bx by
+                set place [list [expr {($bx + $rx) / 2}] [expr {($by + $ry) / 2}]]
+                set kind $far_master
+            } else {
+                set place [list $rx $ry]
+                set kind $master
+            }
+            set chain [list $best]
+        } elseif {$mean - $arrival > $target} {
+            # Early: one or two buffers in front of the clock pin
+            set count [expr {int(ceil(($mean - $target - $arrival) / $buffer_delay))}]
+            set count [expr {max(1, min(2, $count))}]
+            set best_arrival [expr {$arrival + $count * $buffer_delay}]
+            set chain [lrepeat $count [$iterm getNet]]
+            set feed "its own leaf"
+            set place [list $rx $ry]
+            set kind $master
+        } else {
+            continue
+        }
+        set source [lindex $chain 0]
+        $iterm disconnect
+        for {set i 0} {$i < [llength $chain]} {incr i} {
+            incr serial
+            set buffer [odb::dbInst_create $block $kind climb_buf_$serial]
+            $buffer setLocation {*}$place
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $block climb_net_$serial]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm Y] connect $output
+            set source $output
+        }
+        $iterm connect $source
+        if {$kind eq $far_master} {
+            lappend far_taps [list [lindex $chain 0] $best_place $source [$buffer getName]]
+        }
+        lappend ::climb_registers $pin
+        incr inserted [llength $chain]
+        puts [format "clock climb: %s from %.1f to about %.1f ps after the mean, behind %d buffer(s) of its own fed from %s (%s)" \
+            [$register getName] [expr {$arrival - $mean}] [expr {$best_arrival - $mean}] [llength $chain] \
+            [[lindex $chain 0] getName] $feed]
+    }
+    puts "clock climb: $inserted buffers inserted for port registers"
+    return [expr {$climbed + $moved + $inserted}]
+}
+
+# Drive strength of a buffer master from its name (BUFx12f_ASAP7_75t_L gives 12), 0 if none
+proc buffer_drive {name} {
+    if {[regexp {^BUFx(\d+)} $name -> drive]} {
+        return $drive
+    }
+    return 0
 }
