@@ -27,3 +27,30 @@ after 8 minutes: it ran beside the sign-off RTL comparison of a trial
 netlist, whose Yosys session holds 13.6 GB, a flat timing session (10 GB) and
 the top's route. The lane's router peaks at 28 to 30 GB, so it runs beside
 nothing larger than the top's flow.
+
+Run ``lane-pad-long``: the same route run on
+------------------------------------------------
+
+The same stage on the same global-route database (``DRT_END_ITER = 0``,
+eight threads, flow of commit 46b1f04), started again in the next pass beside
+the top's second ECO rounds (four threads) and left to run through the
+router's search-and-repair rounds. The router's own counts, one a round::
+
+    [INFO DRT-0199]   Number of violations = 50106.    round 0, 17 min
+    [INFO DRT-0199]   Number of violations = 28139.    round 1, 25 min
+    [INFO DRT-0199]   Number of violations = 29277.    round 2, 21 min
+    [INFO DRT-0199]   Number of violations = 18129.    round 3, 22 min
+    [INFO DRT-0199]   Number of violations = 15017.    round 4, 14 min
+    [INFO DRT-0199]   Number of violations = 13247.    round 5, 12 min
+    [INFO DRT-0199]   Number of violations = 12493.    round 6, 12 min
+    [INFO DRT-0199]   Number of violations = 11755.    round 7
+        Completing 70% with 11472 violations.           round 8
+
+Rounds 0 and 1 repeat the earlier counts again. From round 3 on, where the
+router repairs only around its markers, the count fell by 38%, then 17%,
+12%, 6% and 6% a round: it slows as it goes, and at 6% a round from 11,755
+it would not come near zero within a session. The run ended in round 8,
+after 2 h 26 min, when the kernel's out-of-memory killer took it (23.5 GB
+resident) while the top's whole sign-off run (lvs and drc among its jobs)
+ran beside it; the sign-off run went on. So the lane's route does not
+converge by running longer; its hot bins need fewer pins or more room.

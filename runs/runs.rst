@@ -361,6 +361,16 @@ runs used the lane's views from its clock-tree database.
      - 50,106, 28,139, 28,246 at 70% of round 2
      -
      -
+   * - `lane-pad-long <lane_route_continued.rst>`_
+     - cre_lane
+     - flow 46b1f04; detailed route of lane-pad's global route without a bound, eight rounds and most of a ninth; killed for memory beside the top's sign-off
+     -
+     -
+     -
+     - 0
+     - 50,106, 28,139, 29,277, 18,129, 15,017, 13,247, 12,493, 11,755, 11,472 at 70% of round 8
+     -
+     -
    * - `lane-r6-place <lane_hot_grt.rst>`_
      - cre_lane
      - flow aaa2105: synthesis without state-machine recoding, bins of 17 pins per um2 held (75 bins), global placement; stopped
@@ -403,11 +413,11 @@ runs used the lane's views from its clock-tree database.
      - 26,533
    * - `top-climb2 <top_climb.rst>`_
      - cre_top
-     - as top-climb, far buffer halfway and shared, 20 ps hold margin on moved registers; final, GDS; sign-off with --only (all but function, drc, lvs; then equiv, rtl, gatesim): clocks closed
+     - as top-climb, far buffer halfway and shared, 20 ps hold margin on moved registers; final, GDS; sign-off with --only (all but function, drc, lvs; then equiv, rtl, gatesim): clocks closed; then a whole run with --record: SIGNOFF FAIL, 25 checks pass, drc, lvs, levels and goals open
      - +6.4 (flow +15.1)
      - 0
      - +2.0 (flow +1.96)
      - 0
-     - 0 router markers
+     - 0 router markers; 3,427 deck violations in 481 windows (inside the lanes)
      - 4,265
      - 26,534

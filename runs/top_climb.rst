@@ -132,3 +132,33 @@ The flow's own final report on top-climb2: worst setup +15.08 ps, worst hold
 +1.96 ps, no TNS. The second round's own timing after its route read
 -0.72 ps of setup and -1.79 ps of hold on the fresh extraction; sign-off,
 which extracts again, reads both positive.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/cre_top.toml --record`` on top-climb2 (four jobs, at
+commit f18b9b4, beside the lane's unbounded route until that was killed for
+memory, then beside a lane trial), 6,087 s::
+
+    SIGNOFF FAIL cre_top (not signed off): 25 passed; failed: record; open: drc, lvs, levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+- passed: lock, design, size, structure, equiv, rtl, bench (15 of 15, 376 s),
+  coverage, mutants (2,502 s), gatesim, crossings, placement, macros, grid,
+  routing, power, ir, corners, parasitics, slack, clocks, electrical, sdc,
+  constrained, exceptions;
+- drc (6,082 s): 3,427 deck violations in 12 rules on the 481 windows drawn
+  (M4.S.2 1,344, M5.S.2 516, M4.S.1 442, M4.AUX.3 441, V4.S.1-2-3 421; 3,431
+  on top-pad), at positions inside the lanes that repeat one lane pitch apart;
+- lvs (974 s into the run): one short, VDD to VSS, as on top-pad;
+- levels: the lane's run (lane-pad) says FAIL;
+- goals: 38.58 cycles a candidate against 30;
+- record: the top's 17 figures went to ``runs/signoff.csv``, and the item
+  failed only because the pending row for it had nothing left to cover; the
+  row is removed.
+
+Own checks on top-climb2 with lane-pad (``scripts/run_flat_sta.sh``, on the
+sign-off run's netlists and parasitics): flat timing fails only inside the
+lanes (setup -91.4 ps at SS in func, hold -0.4 ps at FF in func on the
+lane's scan-input path), with no top path among the five worst; flat clock
+skew between spine and lane port registers is 183.9 ps at SS (u_lane6)
+against the plan's 30 ps, 138.0 ps at TT.

@@ -32,48 +32,56 @@ and hand-off views from `make`. What is closed and what is open, as of the runs 
   (bounded at its second round, 28,139 router markers), and with it drc (1,154), lvs (608 shorts), setup
   (-91.3 ps at SS), hold (-0.4 ps on one scan input) and slew (90 pins at SS); the size bar (74,762 cells
   against 72,000); the RTL comparison (3,351 registers' next states differ).
-- Lane trials of this pass, none built to layout (`runs/lane_route_continued.rst`,
-  `runs/lane_hot_grt.rst`): the route of lane-pad run on without a bound stood at 28,246 markers at 70% of
-  its third round (28,139 after the second) and was stopped; holding the bins of densest pins at a lower
-  limit made the placement denser in pins elsewhere; derating those bins at global route left overflow
-  that 50 extra rounds did not clear. Synthesis without state-machine recoding (in the flow since commit
-  aaa2105) takes the RTL comparison from 3,351 to 2,399 differing registers on the synthesized netlist.
-  So the flow at the head of this repository builds a lane whose netlist differs from lane-pad's (state
-  machines keep their RTL encoding; the outline is the same, now given rather than computed); the lane of
-  record was built before that change.
-- Top, run top-pad (`runs/top_pad.rst`): placed, clocked and globally routed against lane-pad's views with
-  the flow of commit 46b1f04, then routed, repaired and finished with that of commit 7f7108d, whose second
-  ECO round keeps a 12 ps hold margin at the lanes' clock pins and moves late
-  clock branches and port registers to earlier points of the tree. Two sign-off runs with `--only`
-  (every check but bench, coverage and mutants, which run in CI, drc, lvs, and frozen, rebuilt, faults
-  and record) pass 21 checks: lock, design, size, structure, equivalence, RTL comparison, gate simulation, crossings,
-  placement, macros, grid, routing, power, IR drop (1.72%, 2% allowed), corners, parasitics, slack (setup
-  +9.0 ps at SS, hold +1.9 ps at FF), electrical, constraints (sdc, constrained) and exceptions. Open:
-  clocks (port registers up to 58.2 ps from the mean at SS on 2 of 397, against 55.6, and 88.0 ps of clock
-  slew at TT on the two decoder registers that the clock step moved onto a weak buffer's net, against 60);
-  levels (the lane's run says FAIL); goals (throughput, and the bench figures that a partial run does not
-  measure); drc (3,431 deck violations in the 481 windows drawn, 3,061 s at eight jobs; the first positions
-  repeat at the same place in lanes 5 and 6, one lane pitch apart, inside the lane's dirty route); lvs, which this version of the command ran in 635 s by tracing the lanes to their pins:
-  one short, VDD to VSS, not located, most likely the lane's own VDD-to-VSS shorts carried out through its
-  supply pins (opens, ports, wells and devices pass).
+- Lane trials, none built to layout (`runs/lane_route_continued.rst`, `runs/lane_hot_grt.rst`): the
+  route of lane-pad run on without a bound (run lane-pad-long) went from 28,139 markers after its second
+  round to 29,277, 18,129, 15,017, 13,247, 12,493 and 11,755 in the next six, 6% a round at the end, and was
+  ended in its ninth round by the out-of-memory killer beside the top's sign-off run: it does not
+  converge by running longer. Holding the bins of densest pins at a lower limit in placement made the
+  placement denser in pins elsewhere; derating those bins at global route left overflow that 50 extra
+  rounds did not clear. In the 17 bins of 18 or more pins per um2 of lane-pad's global route, AO32x1
+  cells carry 22.3% of the pins against 5.3% over the lane, and AND5x1, OR5x1, OR4x1 and OR3x1 are two
+  to six times as frequent as elsewhere: the densest cells in pins per um of width
+  (`scripts/report_hot_bin_cells.py`). Synthesis without
+  state-machine recoding (in the flow since commit aaa2105) takes the RTL comparison from 3,351 to 2,399
+  differing registers on the synthesized netlist. So the flow at the head of this repository builds a
+  lane whose netlist differs from lane-pad's (state machines keep their RTL encoding; the outline is the
+  same, now given rather than computed); the lane of record was built before that change.
+- Top, run top-climb2 (`runs/top_climb.rst`): run top-pad (`runs/top_pad.rst`: placed, clocked and
+  globally routed against lane-pad's views with the flow of commit 46b1f04, routed and given its first
+  ECO round with that of 7f7108d), then the second ECO round, final stage and GDS again with the flow of
+  commit f18b9b4, whose clock step checks its own moves: it counts sign-off's 397 port registers, takes
+  only strong leaves, gives a port register that no leaf serves a buffer of its own and an early one a
+  buffer in front, and holds the moved registers to a hold margin of their own. A whole sign-off run of
+  the top (`signoff run signoff/cre_top.toml --record`, four jobs, 6,087 s) ends SIGNOFF FAIL with 25
+  checks passed: lock, design, size, structure, equivalence, RTL comparison, bench (15 of 15), coverage,
+  mutants, gate simulation, crossings, placement, macros, grid, routing, power, IR drop (1.72%, 2%
+  allowed), corners, parasitics, slack (setup +6.4 ps at SS, hold +2.0 ps at FF), clocks (port
+  registers within 37.2 ps of the mean against 55.6, clock-pin slew 38.0 ps at TT against 60),
+  electrical, sdc, constrained and exceptions. Open: drc (3,427 deck violations in the 481 windows drawn,
+  6,082 s; the first positions repeat one lane pitch apart, inside the lanes' dirty route), lvs (one
+  short, VDD to VSS, not located), levels (the lane's run says FAIL) and goals (38.58 cycles a
+  candidate against 30). Failed: record, only on its pending row, which that run's figures in
+  `runs/signoff.csv` made void and which is removed.
 - `make signoff` ran once from a clean checkout (commit 3ad38c1, `runs/clean_signoff.rst`) through both
   levels' flows to GDS and views, and on to the own checks. The lane reached a verdict there (SIGNOFF
-  OPEN). The top's whole run could not end on this machine then (its lvs passed 109 GB); with the
-  command's current version the top's lvs ends in 635 s and its drc in 3,061 s at eight jobs, so a whole
-  run of the top can now reach a verdict; none was made in this pass.
+  OPEN). The top's whole run could not end on this machine then (its lvs passed 109 GB). With the
+  command's current version a whole run of the top ends (run top-climb2, above), but no `make signoff`
+  from a clean checkout has been run again since: the lane's flow and both levels' sign-off take longer
+  than a session.
 
-Own checks on top-pad with lane-pad (`runs/top_pad.rst`): the scan shift passes all 36 chains; flat
-timing fails only inside the lanes (setup -91.4 ps at SS in func, the lane's own miss; hold -0.4 ps at FF
-on the lane's scan-input path, in every lane), and the two top-to-lane port holds that run top-late missed
-flat no longer appear among the five worst hold paths; flat clock skew between spine and lane port registers is 183.8 ps at SS against the plan's
-30 ps (241.2 ps on top-late), in func and in shift, which the skew script now measures; placed cells
-(714,984) and lane utilization (55.0%) fail; SLVT, channels, SRAM count and the drop pass.
+Own checks on top-climb2 with lane-pad (`runs/top_climb.rst`): flat timing fails only inside the lanes
+(setup -91.4 ps at SS in func, the lane's own miss; hold -0.4 ps at FF on the lane's scan-input path, in
+every lane), with no top path among the five worst of either kind; flat clock skew between spine and lane
+port registers is 183.9 ps at SS against the plan's 30 ps, in func and in shift. On top-pad with lane-pad
+(`runs/top_pad.rst`): the scan shift passes all 36 chains; placed cells (714,984) and lane utilization
+(55.0%) fail; SLVT, channels, SRAM count and the drop pass. Run top-climb2 changes the top by five clock
+buffers and the cells of its second ECO round, so these last figures were not made again.
 
 The function figures are from commit 3f09171 (bench, coverage and mutants, rerun in CI since); the bench
 and the mutation check were run again on the extended `lanes_mbaff` case of commit 46db7c2 (12 of 12
 runs, 28 of 30 and 18 of 20 mutants). The layout figures are from the runs in `runs/runs.rst`; each row
 names its flow commit. `runs/signoff.csv` is written by `signoff run signoff/cre_lane.toml --record` (run
-lane-pad).
+lane-pad) and `signoff run signoff/cre_top.toml --record` (run top-climb2, at commit f18b9b4).
 
 ## Targets and measured results
 
@@ -82,12 +90,12 @@ lane-pad).
 | function: four sums, MBAFF context selection, bypass at 1 bit | bit-exact with the reference model | 12 of 12 bench runs pass at both levels; gate simulation of the top's synthesized and routed netlists passes every run from random starts | `make bench`, runs/top_route.rst |
 | throughput, 960-bin candidates | 30 cycles a candidate | 38.58 (`BINS_PER_CYCLE` 3) | bench workload |
 | commit latency | at most 40 cycles | 36, header accepted to result word | bench workload |
-| setup at SS, func, 1.111 ns | WNS >= 0 | top +9.0 ps at sign-off (run top-pad, flow 7f7108d, against lane-pad's routed views); lane -91.3 ps over 2,269 endpoints at sign-off on lane-pad's bounded (dirty) route (flow 46b1f04); flat, -91.4 ps inside every lane (top-pad with lane-pad) | runs/top_pad.rst, runs/lane_pad_hold.rst |
-| hold at FF | met | top +1.9 ps at sign-off (run top-pad); lane -0.4 ps on one scan input at sign-off on lane-pad; flat, -0.4 ps on that lane path in every lane, and no top-to-lane path among the worst (the two port paths of run top-late read -6.3 and -3.2 ps flat) | runs/top_pad.rst, runs/lane_pad_hold.rst |
+| setup at SS, func, 1.111 ns | WNS >= 0 | top +6.4 ps at sign-off (run top-climb2, second ECO round of flow f18b9b4, against lane-pad's routed views; +9.0 on top-pad); lane -91.3 ps over 2,269 endpoints at sign-off on lane-pad's bounded (dirty) route (flow 46b1f04); flat, -91.4 ps inside every lane (top-climb2 with lane-pad) | runs/top_climb.rst, runs/lane_pad_hold.rst |
+| hold at FF | met | top +2.0 ps at sign-off (run top-climb2; -2.7 on top-climb, before the moved registers' hold margin); lane -0.4 ps on one scan input at sign-off on lane-pad; flat, -0.4 ps on that lane path in every lane, and no top path among the worst (top-climb2 with lane-pad) | runs/top_climb.rst, runs/lane_pad_hold.rst |
 | clock tree, lane | SRAMs about 40 ps ahead of the registers | lane-pad: clock skew 64.4 ps, port registers within 34.8 ps of the mean at sign-off; 2,402 hold cells (HB4xp67) in the final netlist against 4,833 BUFx2 on lane-spread | runs/lane_pad_hold.rst, runs/lane_clock_tree.rst |
-| clock tree, top | lane ports within 30 ps of the spine | port registers up to 58.2 ps from the mean at SS on 2 of 397 at sign-off (run top-pad; sign-off allows 55.6; 82.5 ps on 4 in run top-late); flat skew between spine and lane port registers 183.8 ps at SS (top-pad with lane-pad; 241.2 ps on top-late); the 64 south scan flops, 78 to 197 ps late, are listed as clocked apart | runs/top_pad.rst, runs/top_clock.rst |
-| clock-pin slew at TT | at most 60 ps | top 88.0 ps on 2 of 3,492 pins (run top-pad: the two decoder registers that the late clock step moved onto a BUFx4 net; 43.5 ps before it); lane 41.9 ps (lane-pad) | runs/top_pad.rst, runs/lane_pad_hold.rst |
-| routing | no overflow, no DRC marker | top (top-pad): no overflow, 0 router markers after the second ECO round (the first left 384); lane-pad: no overflow at global route, 28,139 router markers after the bounded route's second round, 608 shorts in lvs | runs/top_pad.rst, runs/lane_pad_hold.rst |
+| clock tree, top | lane ports within 30 ps of the spine | port registers within 37.2 ps of the mean at SS, 27.4 at TT, 24.7 at FF, on all 397 at sign-off (run top-climb2; sign-off allows 55.6; 58.2 ps on top-pad); flat skew between spine and lane port registers 183.9 ps at SS at u_lane6 (top-climb2 with lane-pad; 183.8 ps on top-pad, 241.2 ps on top-late); the 64 south scan flops are listed as clocked apart | runs/top_climb.rst, runs/top_clock.rst |
+| clock-pin slew at TT | at most 60 ps | top 38.0 ps, all 3,492 pins within 60 (run top-climb2; 88.0 ps on top-pad, 74.1 on top-climb); lane 41.9 ps (lane-pad) | runs/top_climb.rst, runs/lane_pad_hold.rst |
+| routing | no overflow, no DRC marker | top (top-climb2): no overflow, 0 router markers after the second ECO round; lane-pad: no overflow at global route, 28,139 router markers after the bounded route's second round (11,755 after its eighth, run on unbounded), 608 shorts in lvs | runs/top_climb.rst, runs/lane_route_continued.rst, runs/lane_pad_hold.rst |
 | lane cells | about 24,000 | 82,102 synthesized, 74,762 of them without buffers and ties against 72,000 allowed; 86,061 placed on lane-pad | runs/lane_pad_hold.rst |
 | top cells | about 14,000 | 26,496 placed (run top-pad), 4,262 um2 | runs/top_pad.rst |
 | total cells | about 206,000 | 714,984 placed in top-pad with eight lane-pad lanes (top 26,496, lane 86,061), 3.47 times the plan; sign-off counts 609,057 (all_levels_cells, without taps and fill) | scripts/check_physical.tcl cells |
@@ -96,7 +104,7 @@ lane-pad).
 | channels between lanes | at most 10 um | 9.666 um | scripts/check_physical.tcl, this pass |
 | scan | 36 chains, at most 1,500 flops | 36 chains: 4 a lane of up to 2,108 flops with two stage flops each at the top's south pins, 4 top chains of 857; the shift check passes all 36 on the final netlists of top-pad and lane-pad | scripts/check_scan_shift.py |
 | SLVT share | at most 25% | lane 15.0% (lane-pad), top 5.5% (top-pad) | scripts/check_physical.tcl slvt |
-| static IR drop | lane 1%, top 2% | top 1.72% at sign-off (top-pad; 1.66% and 1.73% on the previous top), VDD 1.90% and VSS 1.73% by the own check with the lanes' power (top-pad); lane 0.56% at sign-off (lane-pad), 0.55% by the own check | `signoff run`, scripts/check_ir.tcl |
+| static IR drop | lane 1%, top 2% | top 1.72% at sign-off (top-climb2 and top-pad), VDD 1.90% and VSS 1.73% by the own check with the lanes' power (top-pad); lane 0.56% at sign-off (lane-pad), 0.55% by the own check | `signoff run`, scripts/check_ir.tcl |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors cannot reach an output (see Surviving mutants) | `signoff run --only mutants` |
 | coverage | 90% lines and branches | 99.79% lines, 99.21% branches | `signoff run --only coverage` |
 
@@ -125,14 +133,14 @@ The sign-off rows still open are listed in `signoff/pending`. The main ones:
   and the outline is fixed at 56%.
 - Lane utilization on lane-pad is 55.0% against 56%: with hold cells the lane grows less than the outline
   allowed for. The outline would have to shrink, which the RTL freeze fixed.
-- Top clocks (run top-pad): two early port registers 58.2 ps from the mean against 55.6, and 88.0 ps of
-  clock slew on the two decoder registers that the second ECO round's clock step moved onto a balance
-  buffer's BUFx4 net about 80 um away (they were 106 ps late on their own leaf, and no leaf of 8x drive
-  within 60 um arrives near the mean). The step needs to check the new leaf's drive and slew, to move
-  early registers as well as late ones, and to put a buffer of its own beside a register that no leaf
-  serves. Flat clock skew between spine and lane port registers is 183.8 ps at SS against the plan's 30 ps:
-  spine registers arrive over 177 ps among themselves, and each lane's port registers over 62 ps.
-- Top lvs: one VDD-to-VSS short on top-pad, not located; the lane's own shorts are the likely source.
+- Flat clock skew between spine and lane port registers is 183.9 ps at SS against the plan's 30 ps (run
+  top-climb2 with lane-pad): spine registers arrive over 176 ps among themselves (564.8 to 741.1 ps), and
+  each lane's port registers over 62 ps. The top's own sign-off clocks check (port registers against
+  their mean, clock-pin slew) passes since run top-climb2.
+- Top lvs: one VDD-to-VSS short, not located. The database's supply wiring, every cell's and lane's
+  supply pins as placed and the lane's own supply wiring at each lane show no VDD shape touching a VSS
+  shape (`scripts/find_supply_contacts.py`), so the short lies inside a cell's layout beyond its pins or
+  comes from the GDS merge.
 - Lane rtl: 3,351 registers' next states differ on lane-pad; without state-machine recoding 2,399 on the
   synthesized netlist, most of them unmatched behind registers that synthesis merges or finds constant
   (`pending_mask`, `read_bank`), while equivalence of the netlists and gate simulation pass.
@@ -193,6 +201,9 @@ top-pad took 84 s (global placement), 93 s (clock tree), 42 s (clock stage), 298
 (detailed route), 5,377 s (first ECO round, which routed twice), 2,679 s (second ECO round) and 44 s
 (final) on four threads, beside the lane trials. Its sign-off runs took 436 s (every check but the
 function, drc and lvs checks, at four jobs) and 131 s (equivalence, RTL comparison, gate simulation).
+Run top-climb2's second ECO round took 2,956 s and its final stage 57 s on four threads, beside the
+lane's unbounded route; the whole sign-off run of the top took 6,087 s at four jobs (drc 6,082 s,
+mutants 2,502 s, lvs ended 974 s in).
 
 Tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts in
 `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, Python 3.11,
