@@ -421,3 +421,13 @@ runs used the lane's views from its clock-tree database.
      - 0 router markers; 3,427 deck violations in 481 windows (inside the lanes)
      - 4,265
      - 26,534
+   * - `lane-nodense <lane_nodense.rst>`_
+     - cre_lane
+     - flow f18b9b4 with AO32x1, AND5x1 and OR5x1 added to FLOW_DONT_USE on make's command line (synthesis and every stage); synthesis to the bounded route's first round; not adopted
+     - -34.4 (global route)
+     - -10,988 (global route)
+     - +8.0 (global route)
+     - 0
+     - 47,353 after round 0 (lane-pad 50,106)
+     - 12,734 synthesized
+     - 80,180 synthesized

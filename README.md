@@ -43,7 +43,8 @@ and hand-off views from `make`. What is closed and what is open, as of the runs 
   to six times as frequent as elsewhere: the densest cells in pins per um of width
   (`scripts/report_hot_bin_cells.py`). Synthesis without
   state-machine recoding (in the flow since commit aaa2105) takes the RTL comparison from 3,351 to 2,399
-  differing registers on the synthesized netlist. So the flow at the head of this repository builds a
+  differing registers on the synthesized netlist; run lane-nodense kept three cell types out of the lane
+  (`runs/lane_nodense.rst`). So the flow at the head of this repository builds a
   lane whose netlist differs from lane-pad's (state machines keep their RTL encoding; the outline is the
   same, now given rather than computed); the lane of record was built before that change.
 - Top, run top-climb2 (`runs/top_climb.rst`): run top-pad (`runs/top_pad.rst`: placed, clocked and
@@ -129,8 +130,12 @@ The sign-off rows still open are listed in `signoff/pending`. The main ones:
   most pins (18 or more per um2: the context banks' read and write multiplexers, rich in five-input
   cells). Run on without a bound, the route stood still in its third round; holding those bins harder in
   placement pushed the pins into the bins around them; derating them at global route left overflow
-  (`runs/lane_hot_grt.rst`). What is left is fewer pins in the banks' multiplexers or more area for them,
-  and the outline is fixed at 56%.
+  (`runs/lane_hot_grt.rst`); run on to its eighth round it fell by 6% a round at the end
+  (`runs/lane_route_continued.rst`). Keeping AO32x1, AND5x1 and OR5x1 (the cells with the most pins per
+  um of width, a third of the densest bins' pins) out of the lane took the densest bins from 8 to 1 at
+  placement but the router's first-round markers only from 50,106 to 47,353, at a cost in setup, and
+  was not adopted (`runs/lane_nodense.rst`). What is left is fewer wires through the banks'
+  multiplexers' window or more area for it, and the outline is fixed at 56%.
 - Lane utilization on lane-pad is 55.0% against 56%: with hold cells the lane grows less than the outline
   allowed for. The outline would have to shrink, which the RTL freeze fixed.
 - Flat clock skew between spine and lane port registers is 183.9 ps at SS against the plan's 30 ps (run
