@@ -68,7 +68,8 @@ The bounded route (``DRT_END_ITER = 1``), its first round (21 min)::
 against 50,106 for lane-pad's first round on the same outline (and
 19,763 against 22,008 at 70% of the round, 30,774 against 32,958 at 80%).
 By kind, end-of-line keep-out on M2 (12,003) and shorts on M2 (4,430) lead,
-as on lane-pad.
+as on lane-pad. The second round stood at 36,796 at 70% of its tiles
+(lane-pad 39,398 at the same point) when the session had to land.
 
 Decision
 --------
@@ -77,7 +78,7 @@ Keeping the three cells out takes the densest bins from 8 to 1 at placement
 but the first round's markers only from 50,106 to 47,353 (5.5%), and it costs
 setup (-34.4 ps at global route against -24.5 ps). That is not the change
 that makes the lane route, so the flow keeps the cells; the run was taken no
-further than the start of the second round when the session had to land.
+further than 70% of its second round.
 The markers follow the wiring of the bank multiplexers' window more than the
 cells' pin density alone: fewer wires through the window (a different
 structure of the banks' read multiplexers) or more area for it remain.
