@@ -178,15 +178,21 @@ export CTS_BALANCE_ROUNDS    = 2
 export GDS_ALLOW_EMPTY = fake.*
 
 # Timing ECO on the routed database (ps and fF)
-# Off at the lane while its detailed route is bounded: an ECO route would work on every marker that it
-# left. The stage then passes the routed database on unchanged. A mode that only swaps cells for their
-# other-threshold twins (ECO_VT_SWAP_ONLY, flow/scripts/eco.tcl) took setup from -109.3 to -96.2 ps on
-# run lane-v's route, but the resizer's swaps took the wires off the nets of the swapped cells: the
-# sign-off run of lane-k found 5,197 nets open (runs/lane_k.rst). The mode's check now compares every
-# net's wires too and stops the stage on such a loss; the mode stays off until the swaps are made
-# without taking wires off.
-export ECO_ENABLE       = 0
+# The lane's detailed route is bounded, and an ECO route would work on every marker that it left, so
+# the lane's ECO only swaps cells for their other-threshold twins (ECO_VT_SWAP_ONLY, flow/scripts/
+# eco.tcl): no cell moves and no wire changes. The resizer's own swaps took the wires off the swapped
+# cells' nets (run lane-k's first sign-off run: 5,197 nets open, runs/lane_k.rst), so the resizer now
+# only lists the swaps in sessions of its own (flow/scripts/eco_swaps.tcl) and the stage applies them
+# with odb's swapMaster; it stops on a net whose wires changed. On lane-k's route this took setup from
+# -106.4 to -99.8 ps and TNS from -141,674 to -100,339 ps in the stage's own timing (three rounds).
+export ECO_ENABLE       = 1
 export ECO_VT_SWAP_ONLY = 1
+# Clock drivers of pins over this slew at the typical corner go to their SLVT twins in the swap-only
+# mode; sign-off allows 60 ps there on this kit, and 2 ps are kept in hand.
+export ECO_CLOCK_SLEW_LIMIT = 58
+# The resizer times its later swaps on estimated wires; each round starts again from the extraction.
+# A third round took TNS only from -100,423 to -100,339 ps on lane-k.
+export ECO_SWAP_ROUNDS = 2
 # Hold keeps 6 ps in hand, since hold inside a hardened block reads a few ps worse in flat timing
 # than alone.
 export ECO_SLEW_MARGIN  = 0

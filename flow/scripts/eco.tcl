@@ -79,15 +79,68 @@ foreach net [$block getNets] {
 # Threshold-voltage swaps alone (ECO_VT_SWAP_ONLY = 1)
 # A cell and its other-threshold twin share their outline and pins in this kit, so a swap leaves every
 # cell in its place and every wire as it is: no placement, no route. This serves a block whose route
-# is bounded and dirty (the lane), where an ECO route would work on every marker that is left. Only
-# setup is repaired; any change other than a same-outline swap stops the stage, and so does a net
-# whose wires changed: the resizer's swaps took the wires off 5,197 nets of run lane-k.
+# is bounded and dirty (the lane), where an ECO route would work on every marker that is left. The
+# resizer's own swaps took the wires off 5,197 nets of run lane-k, so it runs in sessions of its own
+# that only list the swaps (flow/scripts/eco_swaps.tcl): first the clock drivers over the clock-pin
+# slew limit at the typical corner, then setup at the slow and fast corners. This session applies the
+# list with odb's swapMaster, which keeps the wires, and stops on any change other than a same-outline
+# swap and on any net whose wires changed.
 if {[info exists ::env(ECO_VT_SWAP_ONLY)] && $::env(ECO_VT_SWAP_ONLY)} {
     source $::env(FLOW_SCRIPTS)/vt_swap_check.tcl
     set before_wires [record_wires $block]
-    repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) \
-        -repair_tns $::env(ECO_REPAIR_TNS) -max_passes $::env(ECO_MAX_PASSES) -skip_pin_swap \
-        -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+    proc swap_step {step list preset} {
+        set ::env(ECO_SWAP_STEP) $step
+        set ::env(ECO_SWAP_LIST) $list
+        set ::env(ECO_SWAP_PRESET) $preset
+        file delete $list
+        exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(FLOW_SCRIPTS)/eco_swaps.tcl \
+            >@ stdout 2>@ stderr
+        if {![file exists $list]} {
+            error "eco: the $step step wrote no list of swaps"
+        }
+        set source [open $list]
+        set count [llength [lsearch -all -inline -not [split [read $source] "\n"] ""]]
+        close $source
+        return $count
+    }
+    set ::env(ECO_SPEF) ${prefix}_before.spef
+    swap_step clock ${prefix}_clock_swaps.txt ""
+    set preset ${prefix}_clock_swaps.txt
+    set listed -1
+    for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
+        set list ${prefix}_vt_swaps_$round.txt
+        set count [swap_step data $list $preset]
+        puts "eco: swap round $round lists $count cells"
+        set preset $list
+        if {$count == $listed} {
+            break
+        }
+        set listed $count
+    }
+    file copy -force $preset ${prefix}_vt_swaps.txt
+    set db [ord::get_db]
+    set source [open ${prefix}_vt_swaps.txt]
+    set applied 0
+    foreach line [split [read $source] "\n"] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[llength $line] != 2} {
+            error "eco: unparsed line in the list of swaps: $line"
+        }
+        lassign $line name master_name
+        set inst [$block findInst $name]
+        set master [$db findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            error "eco: the list of swaps names an unknown cell or master: $line"
+        }
+        if {![$inst swapMaster $master]} {
+            error "eco: swapMaster refused $line"
+        }
+        incr applied
+    }
+    close $source
+    puts "eco: $applied swaps applied with swapMaster"
     if {[catch {check_vt_swaps $block $before_cells} result]} {
         error "eco: $result"
     }
@@ -95,6 +148,9 @@ if {[info exists ::env(ECO_VT_SWAP_ONLY)] && $::env(ECO_VT_SWAP_ONLY)} {
         error "eco: $message"
     }
     lassign $result swapped cells slvt
+    if {$swapped != $applied} {
+        error "eco: $applied swaps applied, but $swapped cells differ from their masters before"
+    }
     puts [format "eco: %d cells swapped to their other-threshold twins; placement and wires unchanged; %.1f%% of %d core cells SLVT" \
         $swapped [expr {100.0 * $slvt / max($cells, 1)}] $cells]
     write_db $::env(OUTPUT_DB)
