@@ -461,3 +461,13 @@ runs used the lane's views from its clock-tree database.
      - 56,508 after round 0, 33,618 after round 1
      - 14,870
      - 84,350 synthesized
+   * - `lane-ks <lane_swap_eco.rst>`_
+     - cre_lane
+     - lane-k's route with the threshold-voltage-swap ECO of flow f4265f7 (3,960 cells swapped by swapMaster, no wire changed), final, GDS, whole sign-off run (SIGNOFF OPEN, 20 passed)
+     - -99.8
+     - -100,423
+     - -0.5
+     - 0
+     - 33,618 after round 1 (unchanged)
+     - 14,870
+     - 84,350 synthesized

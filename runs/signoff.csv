@@ -11,8 +11,8 @@ cre_lane,excepted_endpoints,0
 cre_lane,exceptions,2
 cre_lane,hold_slack_ns,-0.00052
 cre_lane,period_ns,1.111
-cre_lane,power_mw,40.3331
-cre_lane,setup_slack_ns,-0.106356
+cre_lane,power_mw,40.4357
+cre_lane,setup_slack_ns,-0.099815
 cre_lane,synth_cells,84346
 cre_lane,timed_endpoints,37348
 cre_lane,wire_length_um,798184
