@@ -153,14 +153,19 @@ tree and hold buffers, and 55.1% after them. The frozen RTL synthesized to
 now maps the register arrays word by word, so that every flop keeps its
 register's name, and the frozen RTL then gives 82,106 cells and an outline
 of 154.062 x 155.520 um (23,960 um2). The routed lane on that outline is at
-56.1%.
+56.1%. Since the lane's synthesis keeps every RTL register (84,350 cells),
+the lane's core is 154.062 x 155.520 um, inside an outline of 154.062 x
+156.600 um (24,126 um2), and the routed lane is at 56.8% (sign-off runs of
+lane-ks and top-ks).
 
 RTL freeze
 ----------
 
 The RTL is frozen with ``BINS_PER_CYCLE`` = 3. With the lane outline of the
 frozen RTL above (154.062 x 155.520 um), the die is 646.110 x 367.200 um
-(237,252 um2), with channels of 9.666 um between the lanes. After freeze, an RTL change needs a
+(237,252 um2), with channels of 9.666 um between the lanes. With the lane
+outline of 154.062 x 156.600 um that keeping every register gives, the die is
+646.110 x 369.360 um (238,647 um2), with the same channels. After freeze, an RTL change needs a
 reason from a report, a review or a failing test, and the commit names it.
 The first such change guards the context store's snapshot assertion until
 reset has been seen, because the top's gate simulation failed in every run

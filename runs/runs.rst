@@ -471,3 +471,13 @@ runs used the lane's views from its clock-tree database.
      - 33,618 after round 1 (unchanged)
      - 14,870
      - 84,350 synthesized
+   * - `top-ks <top_ks.rst>`_
+     - cre_top
+     - flow 7eda442 against lane-k's tree views and lane-ks's routed views: both ECO rounds, final, GDS, views, whole sign-off run (SIGNOFF FAIL, 23 passed: crossings on a stale entry, electrical at FF)
+     - +21.5
+     - 0
+     - +0.6
+     - 0
+     - 0 router markers; 3,283 deck violations at sign-off
+     - 4,351
+     - 27,266 placed

@@ -34,12 +34,6 @@ sdc = ["flow/sdc/cre_top.sdc"]
 name = "shift"
 sdc = ["flow/sdc/cre_top.sdc"]
 
-# Result bits that the lane drives constant
-[[crossing]]
-scheme = "static"
-from = ["u_lane*.res_data[112]", "u_lane*.res_data[113]", "u_lane*.res_data[117]", "u_lane*.res_data[118]", "u_lane*.res_data[119]", "u_lane*.res_data[125]", "u_lane*.res_data[126]", "u_lane*.res_data[127]"]
-reason = "the lane result word carries kind 0 (candidate) in bits 112 and 113; bit 117 (commit miss) is set only in the status words that the top's collector builds, and bits 118, 119 and 125 to 127 are reserved; the lane drives all eight low from reset on, synthesis ties them, and the lane's timing view has no arc for a constant output"
-
 # The south scan stage flops
 [[timing.offset]]
 name = ["scan_in_stage*", "scan_out_stage*"]

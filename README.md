@@ -17,79 +17,83 @@ the top (`cre_top`). The specification is `doc/specification.rst`, the ports and
 
 ![Placed lane: coefficient buffers west, context stores east, the window in cyan](runs/cre_lane_place.png)
 
-The pictures show the routed lane of run lane-k (bounded route) and the routed top of run top-pad,
-drawn by the commands of `make pictures`; the placed lane is from an earlier pass.
+The pictures show the routed lane of run lane-k (bounded route; lane-ks changes no wire) and the routed
+top of run top-ks, drawn by the commands of `make pictures`; the placed lane is from an earlier pass.
 
 The block is **not signed off**. The RTL is frozen (see below). Both levels reach fill, extraction, GDS
 and hand-off views from `make`. What is closed and what is open, as of the runs named here:
 
-- Lane, run lane-k (flow of commit 49a2707: every RTL register kept in synthesis, the M5 straps on the
-  M3 track grid, the ECO off; `runs/lane_k.rst`), the lane of record. Its sign-off run (`signoff run
-  signoff/cre_lane.toml --record`, 12 jobs) passes 19 checks: lock, design, bench, coverage, mutants,
+- Lane, run lane-ks (`runs/lane_swap_eco.rst`), the lane of record: run lane-k's layout (flow of commit
+  49a2707: every RTL register kept in synthesis, the M5 straps on the M3 track grid; `runs/lane_k.rst`)
+  with the ECO of commit f4265f7, which swaps 3,960 cells for their other-threshold twins by odb's
+  swapMaster and changes no wire. Its sign-off run (`signoff run signoff/cre_lane.toml --record`, eight
+  jobs, 1,288 s) ends SIGNOFF OPEN with 20 checks passed: lock, design, bench, coverage, mutants,
   equivalence, gate simulation of both netlists, structure, crossings, placement, macros, grid,
-  parasitics, corners, power, IR drop (0.56%), sdc, constrained and exceptions; the kit has no antenna
-  rules. It ends SIGNOFF FAIL on clocks, whose pending row was written after the run. Open: the
-  detailed route, which does not converge (bounded at its second round, 33,618 router markers), and
-  with it drc (1,472), lvs (596
-  shorts), setup (-106.4 ps at SS), hold (-0.5 ps at FF on three scan inputs) and slew (81 pins at SS);
-  clock-pin slew (60.7 ps at TT on 3 of 8,793 pins against 60, not analysed); the size bar (76,941 cells
-  against 72,000); the RTL comparison, now down to one register (`u_result.setup_pointer`) on the final
-  netlist, while the same synthesis passes it whole and the two netlists are proved equal. Lane
-  utilization is 56.8% (target 56%, passes).
-- Lane trials and fixes of this pass: the lane's lvs short between VDD and VSS runs through two signal
+  parasitics, corners, power, IR drop (0.56%), clocks (clock-pin slew 59.3 ps at TT against 60; 60.7 on
+  lane-k), sdc, constrained and exceptions; the kit has no antenna rules. Open: the detailed route,
+  which does not converge (bounded at its second round, 33,618 router markers), and with it drc
+  (1,472), lvs (596 shorts), setup (-99.8 ps at SS over 2,234 endpoints; -106.4 ps on lane-k), output
+  setup (-6.4 ps on 3 commit outputs), hold (-0.5 ps at FF on three scan inputs) and slew (61 pins at
+  SS); the size bar (76,941 cells against 72,000); the RTL comparison, down to one register
+  (`u_result.setup_pointer`, whose bit 2 the RTL never reads) on the final netlist, while the same
+  synthesis passes it whole and the two netlists are proved equal. Lane utilization is 56.8% (target
+  56%, passes). The scan shift check passes the lane's four chains on its final netlist (longest 2,199).
+- Lane trials and fixes: the lane's lvs short between VDD and VSS runs through two signal
   nets that the dirty route shorted, and 183 signal nets lay on the VDD via stacks, which stood 15 nm
   off the M3 track grid (`runs/supply_short.rst`); with the straps on the grid, run lane-v's bounded
   route left 21,641 markers against lane-pad's 28,139 (`runs/lane_via_grid.rst`). Keeping every RTL
   register in synthesis, which the RTL comparison needs (2,399 registers unproved before, none on the
   synthesized netlist after; `runs/lane_rtl_keep.rst`), adds 2,244 cells and 6.6% of wire, and lane-k's
-  route left 33,618. An ECO of threshold-voltage swaps alone was tried and withdrawn: the resizer's
-  swaps took the wires off 5,197 nets, which the ECO's own check now catches. Earlier trials
+  route left 33,618. An ECO of threshold-voltage swaps alone by the resizer was withdrawn: its swaps
+  took the wires off 5,197 nets, which the ECO's own check now catches; the resizer now only lists the
+  swaps in sessions of its own, and odb's swapMaster applies them (run lane-ks). Earlier trials
   (`runs/lane_route_continued.rst`, `runs/lane_hot_grt.rst`, `runs/lane_nodense.rst`): run on without a
   bound, lane-pad's route fell by 6% a round at its eighth (11,755 markers); holding or derating the
   bins of densest pins, or keeping AO32x1, AND5x1 and OR5x1 out, did not make it converge. What is left
   is fewer wires through the banks' multiplexers' window or more area for it, and the outline is fixed.
-- Top, run top-climb2 (`runs/top_climb.rst`), built against lane-pad, the lane of record before lane-k,
-  and not yet built again against lane-k: run top-pad (`runs/top_pad.rst`: placed, clocked and
-  globally routed against lane-pad's views with the flow of commit 46b1f04, routed and given its first
-  ECO round with that of 7f7108d), then the second ECO round, final stage and GDS again with the flow of
-  commit f18b9b4, whose clock step checks its own moves: it counts sign-off's 397 port registers, takes
-  only strong leaves, gives a port register that no leaf serves a buffer of its own and an early one a
-  buffer in front, and holds the moved registers to a hold margin of their own. A whole sign-off run of
-  the top (`signoff run signoff/cre_top.toml --record`, four jobs, 6,087 s) ends SIGNOFF FAIL with 25
-  checks passed: lock, design, size, structure, equivalence, RTL comparison, bench (15 of 15), coverage,
-  mutants, gate simulation, crossings, placement, macros, grid, routing, power, IR drop (1.72%, 2%
-  allowed), corners, parasitics, slack (setup +6.4 ps at SS, hold +2.0 ps at FF), clocks (port
-  registers within 37.2 ps of the mean against 55.6, clock-pin slew 38.0 ps at TT against 60),
-  electrical, sdc, constrained and exceptions. Open: drc (3,427 deck violations in the 481 windows drawn,
-  6,082 s; the first positions repeat one lane pitch apart, inside the lanes' dirty route), lvs (one
-  short, VDD to VSS, which lies in the lanes' dirty route: `runs/supply_short.rst`), levels (the lane's
-  run says FAIL) and goals (38.58 cycles a
-  candidate against 30). Failed: record, only on its pending row, which that run's figures in
-  `runs/signoff.csv` made void and which is removed.
+- Top, run top-ks (`runs/top_ks.rst`), the top of record, built again against the lane of record with
+  the top's flow of commit f18b9b4 (unchanged at 7eda442): placed, clocked, routed and given its first
+  ECO round against lane-k's tree-stage views, then its second ECO round (with the clock step that
+  moves late port registers), final stage, GDS and views against lane-ks's routed views. Its route
+  ends with no router marker. A whole sign-off run of the top (`signoff run signoff/cre_top.toml
+  --record`, eight jobs, 3,180 s) ends SIGNOFF FAIL with 23 checks passed: lock, design, size,
+  structure, equivalence, RTL comparison, bench (15 of 15), coverage, mutants, gate simulation,
+  placement, macros, grid, routing, power, IR drop (1.75%, 2% allowed), corners, parasitics, slack
+  (setup +23.6 ps at SS, hold +0.6 ps at FF), clocks (port registers within 39.5 ps of the mean against
+  55.6, clock-pin slew 56.9 ps at TT against 60), sdc, constrained and exceptions. Failed: crossings, on
+  a static entry for eight lane result bits that the lane now registers (kept registers), removed after
+  the run (`--only crossings` then passes); electrical, on 35 pins of one net over the slew limit at FF
+  only (335.4 ps against 320), whose pending row was written after the run. Open: drc (3,283 deck
+  violations, the first positions inside the lanes' dirty route), lvs (one short, VDD to VSS, which
+  the top's own database does not hold: `runs/top_ks.rst`), levels (the lane's run says OPEN) and goals
+  (38.58 cycles a candidate against 30). The earlier top of record, top-climb2 against lane-pad
+  (`runs/top_climb.rst`), passed crossings and electrical and read setup +6.4 ps.
 - `make signoff` ran once from a clean checkout (commit 3ad38c1, `runs/clean_signoff.rst`) through both
   levels' flows to GDS and views, and on to the own checks. The lane reached a verdict there (SIGNOFF
   OPEN). The top's whole run could not end on this machine then (its lvs passed 109 GB). With the
-  command's current version a whole run of the top ends (run top-climb2, above), but no `make signoff`
-  from a clean checkout has been run again since: the lane's flow and both levels' sign-off take longer
-  than a session.
+  command's current version a whole run of the top ends (runs top-climb2 and top-ks), but no `make
+  signoff` from a clean checkout has been run again since: the lane's flow and both levels' sign-off
+  take longer than a session. Runs lane-ks and top-ks were made by `make` in one checkout whose lane
+  stages up to the bounded route were those of run lane-k; its lane ECO stamp was written by the
+  Makefile of 7eda442, which does not yet list `flow/scripts/eco_swaps.tcl` among the ECO's inputs.
 
-Own checks on lane-k (this pass, `scripts/check_physical.tcl` with top-climb2): lane utilization 56.8%
-passes; SLVT 14.0% in the lane and 5.5% in the top pass; placed cells over all levels 741,302 (3.60 times
-the plan) fail. Flat timing, flat skew and the scan shift were not run with lane-k.
-
-Own checks on top-climb2 with lane-pad (`runs/top_climb.rst`): flat timing fails only inside the lanes
-(setup -91.4 ps at SS in func, the lane's own miss; hold -0.4 ps at FF on the lane's scan-input path, in
-every lane), with no top path among the five worst of either kind; flat clock skew between spine and lane
-port registers is 183.9 ps at SS against the plan's 30 ps, in func and in shift. On top-pad with lane-pad
-(`runs/top_pad.rst`): the scan shift passes all 36 chains; placed cells (714,984) and lane utilization
-(55.0%) fail; SLVT, channels, SRAM count and the drop pass. Run top-climb2 changes the top by five clock
-buffers and the cells of its second ECO round, so these last figures were not made again.
+Own checks on top-ks with lane-ks (`runs/top_ks.rst`, on the sign-off runs' netlists and parasitics):
+flat timing fails, with setup -145.1 ps at SS in func on a top-to-lane path (bit 54 of the candidate bus,
+one buffer driving four lanes over 327 um, which the lane's views read as met) and then the lane's own
+-99.8 ps in every lane, and hold -4.3 ps at FF on one top-to-lane path (u_lane6's result acknowledge) and
+-0.5 ps on the lane's own scan-input path in every lane; shift passes at SS. Flat clock skew between
+spine and lane port registers is 186.3 ps at SS against the plan's 30 ps (each lane's own port registers
+spread over 51.8 ps). SLVT is 18.4% in the lane and 8.5% in the top; lane utilization 56.8%, channels
+9.666 um, 32 SRAMs and the drop (lane 0.56%, top 1.98% with the lanes' power) pass; placed cells over all
+levels, 742,034 (3.60 times the plan), fail; the reset check passes. The scan shift check passes all 36 chains of the
+top's final netlist with lane-ks (longest 2,201 flops, 147 s).
 
 The function figures are from commit 3f09171 (bench, coverage and mutants, rerun in CI since); the bench
 and the mutation check were run again on the extended `lanes_mbaff` case of commit 46db7c2 (12 of 12
 runs, 28 of 30 and 18 of 20 mutants). The layout figures are from the runs in `runs/runs.rst`; each row
 names its flow commit. `runs/signoff.csv` is written by `signoff run signoff/cre_lane.toml --record` (run
-lane-k, at commit 49a2707) and `signoff run signoff/cre_top.toml --record` (run top-climb2, at commit f18b9b4).
+lane-ks, at commit f4265f7) and `signoff run signoff/cre_top.toml --record` (run top-ks, at commit
+f4265f7, whose top flow is that of f18b9b4).
 
 ## Targets and measured results
 
@@ -98,21 +102,21 @@ lane-k, at commit 49a2707) and `signoff run signoff/cre_top.toml --record` (run 
 | function: four sums, MBAFF context selection, bypass at 1 bit | bit-exact with the reference model | 12 of 12 bench runs pass at both levels; gate simulation of the top's synthesized and routed netlists passes every run from random starts | `make bench`, runs/top_route.rst |
 | throughput, 960-bin candidates | 30 cycles a candidate | 38.58 (`BINS_PER_CYCLE` 3) | bench workload |
 | commit latency | at most 40 cycles | 36, header accepted to result word | bench workload |
-| setup at SS, func, 1.111 ns | WNS >= 0 | top +6.4 ps at sign-off (run top-climb2, second ECO round of flow f18b9b4, against lane-pad's routed views; +9.0 on top-pad); lane -106.4 ps over 2,269 endpoints at sign-off on lane-k's bounded (dirty) route (flow 49a2707; -91.3 ps on lane-pad); flat, -91.4 ps inside every lane (top-climb2 with lane-pad) | runs/top_climb.rst, runs/lane_k.rst |
-| hold at FF | met | top +2.0 ps at sign-off (run top-climb2; -2.7 on top-climb, before the moved registers' hold margin); lane -0.5 ps on three scan inputs at sign-off on lane-k (-0.4 ps on one on lane-pad); flat, -0.4 ps on that lane path in every lane, and no top path among the worst (top-climb2 with lane-pad) | runs/top_climb.rst, runs/lane_pad_hold.rst |
-| clock tree, lane | SRAMs about 40 ps ahead of the registers | lane-k: port registers within 28.8 ps of the mean at SS at sign-off; lane-pad: clock skew 64.4 ps, port registers within 34.8 ps; 2,402 hold cells (HB4xp67) in the final netlist against 4,833 BUFx2 on lane-spread | runs/lane_pad_hold.rst, runs/lane_clock_tree.rst |
-| clock tree, top | lane ports within 30 ps of the spine | port registers within 37.2 ps of the mean at SS, 27.4 at TT, 24.7 at FF, on all 397 at sign-off (run top-climb2; sign-off allows 55.6; 58.2 ps on top-pad); flat skew between spine and lane port registers 183.9 ps at SS at u_lane6 (top-climb2 with lane-pad; 183.8 ps on top-pad, 241.2 ps on top-late); the 64 south scan flops are listed as clocked apart | runs/top_climb.rst, runs/top_clock.rst |
-| clock-pin slew at TT | at most 60 ps | top 38.0 ps, all 3,492 pins within 60 (run top-climb2; 88.0 ps on top-pad, 74.1 on top-climb); lane 60.7 ps on 3 of 8,793 pins (lane-k; 41.9 ps on lane-pad) | runs/top_climb.rst, runs/lane_pad_hold.rst |
-| routing | no overflow, no DRC marker | top (top-climb2): no overflow, 0 router markers after the second ECO round; lane-k: no overflow at global route, 33,618 router markers after the bounded route's second round, 596 shorts in lvs (lane-v 21,641, lane-pad 28,139; lane-pad run on unbounded 11,755 after its eighth) | runs/top_climb.rst, runs/lane_route_continued.rst, runs/lane_pad_hold.rst |
-| lane cells | about 24,000 | 84,350 synthesized, 76,941 without buffers and ties against 72,000 allowed; 89,346 placed on lane-k (82,102 and 86,061 on lane-pad) | runs/lane_pad_hold.rst |
-| top cells | about 14,000 | 26,496 placed (run top-pad), 4,262 um2 | runs/top_pad.rst |
-| total cells | about 206,000 | 741,302 placed with top-climb2 and eight lane-k lanes (top 26,534, lane 89,346), 3.60 times the plan; 714,984 with top-pad and lane-pad; sign-off counts 609,057 (all_levels_cells, without taps and fill) | scripts/check_physical.tcl cells |
+| setup at SS, func, 1.111 ns | WNS >= 0 | top +23.6 ps at sign-off (run top-ks against lane-ks's routed views; +6.4 on top-climb2 with lane-pad); lane -99.8 ps over 2,234 endpoints at sign-off on lane-ks (lane-k's bounded, dirty route with the swap ECO of f4265f7; -106.4 ps on lane-k); flat, -145.1 ps on a top-to-lane path and -99.8 ps inside every lane (top-ks with lane-ks) | runs/top_ks.rst, runs/lane_swap_eco.rst |
+| hold at FF | met | top +0.6 ps at sign-off (run top-ks); lane -0.5 ps on three scan inputs at sign-off on lane-ks; flat, -4.3 ps on one top-to-lane path (u_lane6's result acknowledge) and -0.5 ps on the lane's scan-input path in every lane (top-ks with lane-ks) | runs/top_ks.rst, runs/lane_swap_eco.rst |
+| clock tree, lane | SRAMs about 40 ps ahead of the registers | lane-ks: port registers within 28.7 ps of the mean at SS at sign-off, clock skew 87.2 ps; lane-pad: clock skew 64.4 ps, port registers within 34.8 ps; 2,402 hold cells (HB4xp67) in lane-pad's final netlist against 4,833 BUFx2 on lane-spread | runs/lane_swap_eco.rst, runs/lane_pad_hold.rst, runs/lane_clock_tree.rst |
+| clock tree, top | lane ports within 30 ps of the spine | port registers within 39.5 ps of the mean at SS at sign-off (run top-ks; sign-off allows 55.6; 37.2 ps on top-climb2); flat skew between spine and lane port registers 186.3 ps at SS at u_lane6 (top-ks with lane-ks; 183.9 ps on top-climb2 with lane-pad); the 64 south scan flops are listed as clocked apart | runs/top_ks.rst, runs/top_clock.rst |
+| clock-pin slew at TT | at most 60 ps | top 56.9 ps (run top-ks; 38.0 on top-climb2); lane 59.3 ps, all 8,793 pins within 60 (lane-ks, after the ECO put two BUFx12 leaves on SLVT; 60.7 ps on lane-k) | runs/top_ks.rst, runs/lane_swap_eco.rst |
+| routing | no overflow, no DRC marker | top (top-ks): no overflow, 0 router markers after the second ECO round; lane-k and lane-ks: no overflow at global route, 33,618 router markers after the bounded route's second round, 596 shorts in lvs (lane-v 21,641, lane-pad 28,139; lane-pad run on unbounded 11,755 after its eighth) | runs/top_ks.rst, runs/lane_route_continued.rst, runs/lane_k.rst |
+| lane cells | about 24,000 | 84,350 synthesized, 76,941 without buffers and ties against 72,000 allowed; 89,346 placed on lane-k and lane-ks (82,102 and 86,061 on lane-pad) | runs/lane_k.rst |
+| top cells | about 14,000 | 27,266 placed (run top-ks), 4,351 um2 | runs/top_ks.rst |
+| total cells | about 206,000 | 742,034 placed with top-ks and eight lane-ks lanes (top 27,266, lane 89,346), 3.60 times the plan; sign-off counts 626,489 (all_levels_cells, without taps and fill) | scripts/check_physical.tcl cells |
 | SRAM macros | 32 | 32 (4 a lane) | |
 | lane utilization | 56% | 56.8% on lane-k, by the plan's definition (55.0% on lane-pad) | scripts/check_physical.tcl utilization |
 | channels between lanes | at most 10 um | 9.666 um | scripts/check_physical.tcl, this pass |
-| scan | 36 chains, at most 1,500 flops | 36 chains: 4 a lane of up to 2,199 flops on lane-k (2,108 on lane-pad) with two stage flops each at the top's south pins, 4 top chains of 857; the shift check passes all 36 on the final netlists of top-pad and lane-pad | scripts/check_scan_shift.py |
-| SLVT share | at most 25% | lane 14.0% (lane-k), top 5.5% (top-climb2) | scripts/check_physical.tcl slvt |
-| static IR drop | lane 1%, top 2% | top 1.72% at sign-off (top-climb2 and top-pad), VDD 1.90% and VSS 1.73% by the own check with the lanes' power (top-pad); lane 0.56% at sign-off (lane-k and lane-pad), 0.55% by the own check | `signoff run`, scripts/check_ir.tcl |
+| scan | 36 chains, at most 1,500 flops | 36 chains: 4 a lane of up to 2,199 flops on lane-ks (2,108 on lane-pad) with two stage flops each at the top's south pins, 4 top chains of 857; the shift check passes all 36 on the final netlists of top-ks and lane-ks (longest 2,201 with the stage flops) | scripts/check_scan_shift.py |
+| SLVT share | at most 25% | lane 18.4% (lane-ks), top 8.5% (top-ks) | scripts/check_physical.tcl slvt |
+| static IR drop | lane 1%, top 2% | top 1.75% at sign-off (top-ks), VDD 1.98% and VSS 1.80% by the own check with the lanes' power (top-ks); lane 0.56% at sign-off (lane-ks), 0.56% by the own check | `signoff run`, scripts/check_ir.tcl |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors cannot reach an output (see Surviving mutants) | `signoff run --only mutants` |
 | coverage | 90% lines and branches | 99.79% lines, 99.21% branches | `signoff run --only coverage` |
 
@@ -128,7 +132,11 @@ or a failing test, named in its commit. The freezing commit itself carries the f
 context store's snapshot assertion waits until reset has been seen, because the top's gate simulation
 failed in every run from random starts. It changes no logic. Since commit feff26d the lane's synthesis
 keeps every RTL register, so that sign-off's RTL comparison can pair them (`runs/lane_rtl_keep.rst`):
-the frozen RTL then gives 84,350 cells on the same outline. No RTL file changed.
+the frozen RTL then gives 84,350 cells, a lane core of 154.062 x 155.520 um inside a lane outline of
+154.062 x 156.600 um (24,126 um2), and a die of 646.110 x 369.360 um (238,647 um2), as sign-off reads
+lane-ks and top-ks; the routed lane is at 56.8% by the plan's definition. No RTL file changed. One RTL
+change is called for and not made: `u_result.setup_pointer` has a bit that nothing reads (see Open
+items).
 
 ## Open items
 
@@ -144,24 +152,34 @@ The sign-off rows still open are listed in `signoff/pending`. The main ones:
   the synthesis that keeps every RTL register, which the RTL comparison needs, brought it back to 33,618
   (lane-k, `runs/lane_k.rst`). What is left is fewer wires through the banks' multiplexers' window or
   more area for it, and the outline is fixed.
-- Lane ECO: while the route is bounded only a change that leaves every wire could run. Threshold-voltage
-  swaps by the resizer took the wires off the swapped cells' nets; the swaps would have to be made with
-  the database's own swapMaster, which keeps them (tried on one cell).
-- Lane clock-pin slew: 60.7 ps at TT on 3 of 8,793 pins against 60 on lane-k's tree, not analysed.
-- Lane rtl: on lane-k one register (`u_result.setup_pointer`) of 8,791 differs from the RTL on the final
-  netlist, while the synthesized netlist passes every item and equivalence of the two netlists passes.
-- Flat clock skew between spine and lane port registers is 183.9 ps at SS against the plan's 30 ps (run
-  top-climb2 with lane-pad): each lane's port registers spread over 62 ps, the eight lanes' means lie at
-  654.3 to 719.0 ps, and the spine's units at 611 to 631 ps (bus stage), 603 to 718 ps (collector) and
-  565 to 717 ps (commit network). The top's own sign-off clocks check (port registers against their
-  mean, clock-pin slew) passes since run top-climb2.
+- Lane ECO: while the route is bounded it only swaps cells for their other-threshold twins with
+  odb's swapMaster (run lane-ks): setup -106.4 to -99.8 ps, and the clock-pin slew within 60 ps. The
+  worst paths are all SLVT already; the rest needs shorter wires. Output setup (-6.4 ps on three commit
+  outputs) is left: the flops that launch them are scan flops, none of the 3,960 swaps is a flop, and
+  the flow keeps SDF* cells dont_use, which likely keeps the resizer off them. Hold (-0.5 ps) sits on a direct QN-to-SI wire
+  with no cell to swap.
+- Lane rtl: on lane-k and lane-ks one register (`u_result.setup_pointer`) of 8,791 differs from the RTL
+  on the final netlist, while the synthesized netlist passes every item and equivalence of the two
+  netlists passes. Bit 2 of `setup_pointer` is never read in the RTL (bits 1:0 index the entries);
+  synthesis keeps it, and in the final netlist its output also feeds the next flop's scan input. That
+  is the likely cause, not confirmed; narrowing the pointer to two bits is an RTL change that needs the
+  lane's flow from synthesis, and was not made.
+- Top-to-lane wires: flat timing of top-ks with lane-ks reads -145.1 ps at SS on bit 54 of the candidate
+  bus, which one BUFx12f drives into four lanes over a net of 327 by 55 um; the lane's first cell behind
+  the pin takes 587.6 ps from the ramp, and the top's timing through the lane's views reads the path as
+  met. Hold at FF misses by 4.3 ps flat on one top-to-lane path (u_lane6's result acknowledge), inside
+  the 12 ps margin that the late ECO keeps at the lanes' clock pins. Neither is repaired.
+- Top slew at FF: 35 pins of one net (net20189, driven by a BUFx24 long-wire buffer) over 320 ps at FF
+  only (335.4 ps); the late ECO's repair_design left the net as it was.
+- Flat clock skew between spine and lane port registers is 186.3 ps at SS against the plan's 30 ps (run
+  top-ks with lane-ks; 183.9 ps on top-climb2 with lane-pad): each lane's port registers spread over
+  51.8 ps, and the spine's registers over 146 ps. The top's own sign-off clocks check (port registers
+  against their mean, clock-pin slew) passes.
 - Top lvs: one VDD-to-VSS short. The top's own wiring touches nothing it should not
-  (`scripts/find_supply_contacts.py --trace` on top-climb2: no two of its 28,757 routed nets in contact),
-  while lane-pad's dirty route joins VDD to VSS through two shorted signal nets (a chain of three contacts
-  at x 119 to 125 um, y 119 to 125 um of the lane), and the lane's layout is part of the top's GDS; the
-  short goes with the lane's route.
-- The top of record (top-climb2) was built against lane-pad; it has not been built against lane-k, and
-  the flat checks, the scan shift and the top's sign-off were not run with lane-k.
+  (`scripts/find_supply_contacts.py`: on top-climb2 no two of its 28,757 routed nets in contact; on
+  top-ks no contact through the two nets that the short names), while the lane's dirty route joins VDD
+  to VSS (on lane-pad through two shorted signal nets at x 119 to 125 um, y 119 to 125 um of the lane),
+  and the lane's layout is part of the top's GDS; the short goes with the lane's route.
 - Throughput: 38.58 cycles a candidate against 30, because `BINS_PER_CYCLE` is 3 by the size rule.
 - Scan: four chains a lane cannot hold the lane's 8,793 flops at 1,500 each.
 - Total cells are 3.60 times the plan's 206,000; the lane's synthesized netlist is over the size bar.
