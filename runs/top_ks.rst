@@ -90,8 +90,12 @@ Run in the same checkout on the sign-off run's netlists and parasitics.
   One BUFx12f drives bit 54 of the candidate bus into lanes 2, 3, 6 and 7
   over a net of 327 by 55 um; the lane's first cell behind the pin takes
   587.6 ps from that ramp. The top's timing through the lane's views reads
-  the path as met (+23.6 ps overall at sign-off): the views do not carry the
-  slow ramp into the lane. On top-climb2 with lane-pad no top path was among
+  the path as met (+23.6 ps overall at sign-off): a session with the flow's
+  final database, the routed lane's slow view and the top's extraction reads
+  a ramp of 920.9 ps at ``u_lane7/cand_data[54]`` and +80.8 ps of slack,
+  with a library setup time of 201.8 ps; the view's setup constraint on each
+  input is a single value, and it sets no max_transition on the inputs, so
+  neither the flow's repair nor the slew checks hold the lane pins. On top-climb2 with lane-pad no top path was among
   the five worst.
 - Flat clock skew (``scripts/run_flat_sta.sh skew``): FAIL, 186.3 ps at SS
   at u_lane6 against 30 ps, in func and shift; each lane's own port

@@ -167,7 +167,10 @@ The sign-off rows still open are listed in `signoff/pending`. The main ones:
 - Top-to-lane wires: flat timing of top-ks with lane-ks reads -145.1 ps at SS on bit 54 of the candidate
   bus, which one BUFx12f drives into four lanes over a net of 327 by 55 um; the lane's first cell behind
   the pin takes 587.6 ps from the ramp, and the top's timing through the lane's views reads the path as
-  met. Hold at FF misses by 4.3 ps flat on one top-to-lane path (u_lane6's result acknowledge), inside
+  met: it sees a 920.9 ps ramp at the lane pin, but the view gives each lane input one setup value,
+  whatever the ramp, and no max transition, so neither the flow's repair nor sign-off's slew check
+  holds the pin. A max transition on the lanes' input pins in the top's constraints would; it needs the
+  top's flow again. Hold at FF misses by 4.3 ps flat on one top-to-lane path (u_lane6's result acknowledge), inside
   the 12 ps margin that the late ECO keeps at the lanes' clock pins. Neither is repaired.
 - Top slew at FF: 35 pins of one net (net20189, driven by a BUFx24 long-wire buffer) over 320 ps at FF
   only (335.4 ps); the late ECO's repair_design left the net as it was.
