@@ -473,7 +473,7 @@ runs used the lane's views from its clock-tree database.
      - 84,350 synthesized
    * - `top-ks <top_ks.rst>`_
      - cre_top
-     - flow 7eda442 against lane-k's tree views and lane-ks's routed views: both ECO rounds, final, GDS, views, whole sign-off run (SIGNOFF FAIL, 23 passed: crossings on a stale entry, electrical at FF)
+     - flow f4265f7 (top part as in f18b9b4) against lane-k's tree views and lane-ks's routed views: both ECO rounds, final, GDS, views, whole sign-off run (SIGNOFF FAIL, 23 passed: crossings on a stale entry, electrical at FF)
      - +21.5
      - 0
      - +0.6

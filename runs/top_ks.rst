@@ -1,8 +1,9 @@
 Top run top-ks: the top built again against lane-ks
 ====================================================
 
-Run ``top-ks``: ``make cre_top-final`` with the flow of commit 7eda442 (the
-top's flow unchanged since f18b9b4, run top-climb2), four threads, against the
+Run ``top-ks``: ``make cre_top-final`` with the flow of commit f4265f7 (the
+top's part as in f18b9b4, run top-climb2; the ECO script changed only in the
+lane's swap mode, and was in place before the top's ECO stages), four threads, against the
 lane of record: placed, clocked, routed and given its first ECO round against
 lane-k's tree-stage views, then its second ECO round, final stage, GDS and
 views against the routed lane's views, which the make wrote from lane-ks's

@@ -52,7 +52,8 @@ and hand-off views from `make`. What is closed and what is open, as of the runs 
   bins of densest pins, or keeping AO32x1, AND5x1 and OR5x1 out, did not make it converge. What is left
   is fewer wires through the banks' multiplexers' window or more area for it, and the outline is fixed.
 - Top, run top-ks (`runs/top_ks.rst`), the top of record, built again against the lane of record with
-  the top's flow of commit f18b9b4 (unchanged at 7eda442): placed, clocked, routed and given its first
+  the flow of commit f4265f7, whose top part is that of f18b9b4 (its ECO script changed only in the
+  lane's swap mode): placed, clocked, routed and given its first
   ECO round against lane-k's tree-stage views, then its second ECO round (with the clock step that
   moves late port registers), final stage, GDS and views against lane-ks's routed views. Its route
   ends with no router marker. A whole sign-off run of the top (`signoff run signoff/cre_top.toml
@@ -85,8 +86,8 @@ one buffer driving four lanes over 327 um, which the lane's views read as met) a
 spine and lane port registers is 186.3 ps at SS against the plan's 30 ps (each lane's own port registers
 spread over 51.8 ps). SLVT is 18.4% in the lane and 8.5% in the top; lane utilization 56.8%, channels
 9.666 um, 32 SRAMs and the drop (lane 0.56%, top 1.98% with the lanes' power) pass; placed cells over all
-levels, 742,034 (3.60 times the plan), fail; the reset check passes. The scan shift check passes all 36 chains of the
-top's final netlist with lane-ks (longest 2,201 flops, 147 s).
+levels, 742,034 (3.60 times the plan), fail; the reset check passes. The scan shift check passes all
+36 chains of the top's final netlist with lane-ks (longest 2,201 flops, 147 s).
 
 The function figures are from commit 3f09171 (bench, coverage and mutants, rerun in CI since); the bench
 and the mutation check were run again on the extended `lanes_mbaff` case of commit 46db7c2 (12 of 12
