@@ -23,7 +23,7 @@ LANE_FINAL_VIEWS := $(TOP_DIR)/lane_final
 # Views of one lane database. Arguments: folder, database, log prefix.
 define lane_views
 $(1)/abstract.sum: $(2) FORCE
-	$$(call write_stamp,cre_lane,$(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/sdc/cre_lane.sdc $(2) $$(wildcard $(2:.odb=.spef)),,SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES,)
+	$$(call write_stamp,cre_lane,$(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/sdc/cre_lane.sdc $(2) $$(wildcard $(2:.odb=.spef)),,SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES VIEW_INPUT_MAX_TRANSITION,)
 
 $(1)/cre_lane.lef: $(1)/abstract.sum
 	@echo "flow: cre_lane abstract from $(2)"

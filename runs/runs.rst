@@ -481,3 +481,13 @@ runs used the lane's views from its clock-tree database.
      - 0 router markers; 3,283 deck violations at sign-off
      - 4,351
      - 27,266 placed
+   * - `top-ramp <top_view_ramp.rst>`_
+     - cre_top
+     - trial: flow 61d0b6d with a max_transition of 80 ps on the lane view's data inputs, against lane-k's tree-stage views; global route (lane inputs over 80 ps: 24 of 3,208, against 1,207 on top-ks)
+     - -85.7
+     - -2,657
+     - -4.9
+     - 0
+     -
+     -
+     -

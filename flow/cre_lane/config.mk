@@ -173,6 +173,14 @@ export CTS_BALANCE_STEP      = 24
 export CTS_BALANCE_TOLERANCE = 10
 export CTS_BALANCE_ROUNDS    = 2
 
+# Timing views (ps)
+# The views give each lane input one setup and one hold value, whatever the ramp at the pin, and the
+# top's flow and sign-off then held no lane pin to a ramp limit: run top-ks carried a 920.9 ps ramp
+# into a lane pin that its own timing read as met and flat timing missed by 145.1 ps. Each data input
+# of the views gets this max_transition (flow/scripts/views.tcl); at the top's global route of the
+# trial (runs/top_view_ramp.rst) the lane inputs over 80 ps fell from 1,207 to 24 of 3,208.
+export VIEW_INPUT_MAX_TRANSITION = 80
+
 # GDS
 # The SRAM views are abstracts with no layout, so their cells stream empty.
 export GDS_ALLOW_EMPTY = fake.*

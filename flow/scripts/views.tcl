@@ -81,6 +81,37 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_$corner -cell_name $name $::env(ABSTRACT_DIR)/${name}_$corner.lib
 puts "abstract: wrote ${name}_$corner.lib"
 
+# A ramp limit on every data input
+# The model gives each input one setup and one hold value, whatever the ramp at the pin, so a slow ramp
+# into the block reads as met at the level above while the block's first cell behind the pin takes
+# hundreds of ps from it (flat timing of run top-ks: 920.9 ps at a lane pin, -145.1 ps). A
+# max_transition on each data input lets the level above repair and check the ramp there.
+if {[info exists ::env(VIEW_INPUT_MAX_TRANSITION)] && $::env(VIEW_INPUT_MAX_TRANSITION) ne ""} {
+    set lib_file $::env(ABSTRACT_DIR)/${name}_$corner.lib
+    set source [open $lib_file]
+    set lines [split [read $source] "\n"]
+    close $source
+    set out {}
+    set limited 0
+    set count [llength $lines]
+    for {set i 0} {$i < $count} {incr i} {
+        set line [lindex $lines $i]
+        lappend out $line
+        if {[regexp {^(\s*)direction : input;} $line -> indent]
+            && ![regexp {clock : true;} [lindex $lines [expr {$i + 1}]]]} {
+            lappend out "${indent}max_transition : $::env(VIEW_INPUT_MAX_TRANSITION);"
+            incr limited
+        }
+    }
+    if {!$limited} {
+        error "abstract: no data input found in $lib_file to limit"
+    }
+    set sink [open $lib_file w]
+    puts -nonewline $sink [join $out "\n"]
+    close $sink
+    puts "abstract: max_transition $::env(VIEW_INPUT_MAX_TRANSITION) on $limited data inputs"
+}
+
 # Write the physical view once
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$name.lef
