@@ -171,7 +171,7 @@ The sign-off rows still open are listed in `signoff/pending`. The main ones:
   met: it sees a 920.9 ps ramp at the lane pin, but the view gives each lane input one setup value,
   whatever the ramp, and no max transition, so neither the flow's repair nor sign-off's slew check
   holds the pin. The flow now writes a max_transition of 80 ps on every data input of the lane's views
-  (commit after 61d0b6d): in trial top-ramp, to global route only, the lane inputs over 80 ps fell
+  (commit a3c3e6f): in trial top-ramp, to global route only, the lane inputs over 80 ps fell
   from 1,207 to 24 of 3,208 (920.9 ps to 49.0 ps at that pin) for 4,714 more top cells, setup at
   global route unchanged (`runs/top_view_ramp.rst`). No top has been built with it to sign-off; top-ks
   was made without it. Hold at FF misses by 4.3 ps flat on one top-to-lane path (u_lane6's result acknowledge), inside
