@@ -144,7 +144,7 @@ items).
 The sign-off rows still open are listed in `signoff/pending`. The main ones:
 
 - Lane detailed route: it does not converge, and the lane's drc, lvs, setup and slew misses follow from
-  it (its ECO is off while the route is bounded). The markers sit in the bins where the placement puts the
+  it (while the route is bounded its ECO only swaps threshold voltages). The markers sit in the bins where the placement puts the
   most pins (18 or more per um2: the context banks' read and write multiplexers, rich in five-input
   cells). Run on without a bound, lane-pad's route fell by 6% a round at its eighth
   (`runs/lane_route_continued.rst`); holding or derating the densest bins, or keeping AO32x1, AND5x1 and
@@ -157,8 +157,8 @@ The sign-off rows still open are listed in `signoff/pending`. The main ones:
   odb's swapMaster (run lane-ks): setup -106.4 to -99.8 ps, and the clock-pin slew within 60 ps. The
   worst paths are all SLVT already; the rest needs shorter wires. Output setup (-6.4 ps on three commit
   outputs) is left: the flops that launch them are scan flops, none of the 3,960 swaps is a flop, and
-  the flow keeps SDF* cells dont_use, which likely keeps the resizer off them. Hold (-0.5 ps) sits on a direct QN-to-SI wire
-  with no cell to swap.
+  the flow keeps SDF* cells dont_use, which likely keeps the resizer off them. Hold (-0.5 ps) sits on a
+  direct QN-to-SI wire with no cell to swap.
 - Lane rtl: on lane-k and lane-ks one register (`u_result.setup_pointer`) of 8,791 differs from the RTL
   on the final netlist, while the synthesized netlist passes every item and equivalence of the two
   netlists passes. Bit 2 of `setup_pointer` is never read in the RTL (bits 1:0 index the entries);
@@ -174,8 +174,8 @@ The sign-off rows still open are listed in `signoff/pending`. The main ones:
   (commit a3c3e6f): in trial top-ramp, to global route only, the lane inputs over 80 ps fell
   from 1,207 to 24 of 3,208 (920.9 ps to 49.0 ps at that pin) for 4,714 more top cells, setup at
   global route unchanged (`runs/top_view_ramp.rst`). No top has been built with it to sign-off; top-ks
-  was made without it. Hold at FF misses by 4.3 ps flat on one top-to-lane path (u_lane6's result acknowledge), inside
-  the 12 ps margin that the late ECO keeps at the lanes' clock pins. Neither is repaired.
+  was made without it. Hold at FF misses by 4.3 ps flat on one top-to-lane path (u_lane6's result
+  acknowledge), inside the 12 ps margin that the late ECO keeps at the lanes' clock pins; not repaired.
 - Top slew at FF: 35 pins of one net (net20189, driven by a BUFx24 long-wire buffer) over 320 ps at FF
   only (335.4 ps); the late ECO's repair_design left the net as it was.
 - Flat clock skew between spine and lane port registers is 186.3 ps at SS against the plan's 30 ps (run
