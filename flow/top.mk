@@ -48,7 +48,7 @@ $(foreach stage,$(LATE_STAGES),$(TOP_DIR)/$(stage).sum $(TOP_DIR)/$(stage).odb):
 # no leaf serves gets a buffer of its own, one far before the mean gets one or two in front of its
 # clock pin, and the registers so moved get a hold margin of their own (ECO_CLIMB_HOLD_MARGIN), since
 # this round's timing does not see their new wires. Limit, target and stages in ps, ps and buffers.
-LANE_HOLD_MARGIN := 12
+LANE_HOLD_MARGIN := 20
 LATE_SETTINGS := LANE_HOLD_MARGIN=$(LANE_HOLD_MARGIN) ECO_CLIMB_LIMIT=40 ECO_CLIMB_TARGET=30 ECO_CLIMB_STAGES=6 ECO_CLIMB_HOLD_MARGIN=20
 $(TOP_DIR)/5_4_eco_late.sum $(TOP_DIR)/5_4_eco_late.odb: private STAGE_MAKE += $(LATE_SETTINGS)
 $(TOP_DIR)/5_4_eco_late.sum: $(LANE_FINAL_VIEWS)/cre_lane.lef

@@ -53,7 +53,7 @@ module cre_lane_result
   logic [3:0][2:0]  entry_bank_done;
   logic [3:0]       entry_copy_done;
   logic [3:0]       entry_cost_done;
-  logic [2:0]       setup_pointer;
+  logic [1:0]       setup_pointer;
   logic             setup_held;
   logic             setup_capture;
   logic [1:0]       setup_luma_set;
@@ -74,12 +74,12 @@ module cre_lane_result
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       push_pointer <= 3'd0;
-      setup_pointer <= 3'd0;
+      setup_pointer <= 2'd0;
       setup_held <= 1'b0;
       result_pointer <= 3'd0;
     end else begin
       push_pointer <= push_pointer + {2'd0, record_push};
-      setup_pointer <= setup_pointer + {2'd0, setup_capture};
+      setup_pointer <= setup_pointer + {1'b0, setup_capture};
       if (setup_valid && setup_ready) begin
         setup_held <= 1'b0;
       end else if (setup_capture) begin
@@ -102,7 +102,7 @@ module cre_lane_result
         entry_copy_done[e] <= 1'b0;
         entry_cost_done[e] <= 1'b0;
       end else begin
-        if (setup_capture && setup_pointer[1:0] == 2'(e)) begin
+        if (setup_capture && setup_pointer == 2'(e)) begin
           entry_setup_seen[e] <= 1'b1;
           entry_setup_error[e] <= setup_error;
           entry_luma_set[e] <= setup_luma_set;
