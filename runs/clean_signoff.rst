@@ -120,3 +120,116 @@ To find which check needs the memory, ``signoff run signoff/cre_top.toml
 process grew to 22.4 GB after 11 minutes, 41.5 GB after 20 and 45 GB after
 24, with no result, and the limit ended it. The top's lvs, which traces the
 eight lanes' layout with the top's, is what does not fit in 47 GB.
+
+Run clean-2
+===========
+
+``make -j2 signoff`` in a fresh clone of commit 4bb1616 (the two-bit
+``setup_pointer`` and a 20 ps hold margin at the lanes' clock pins in the
+top's second ECO round), with ``build/`` empty, on this machine, started at
+00:02. Eight threads for the lane, four for the top, as the flow pins them;
+CI of the same commit ran beside the lane's synthesis and placement.
+
+Stage times
+-----------
+
+From ``build/<level>/logs/stage_times.txt`` and the time stamps of the make's
+own lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - cre_lane (s)
+     - cre_top (s)
+   * - synthesis
+     - 313
+     - 15
+   * - floorplan, scan swap, taps, grid (lane pins at the top)
+     - 49
+     - 53
+   * - lane views from the tree stage
+     -
+     - 54
+   * - global placement, stitching, detailed placement, repair
+     - 930
+     - 166
+   * - clock tree (and clock stage at the top)
+     - 1,362
+     - 323
+   * - global route and repair
+     - 1,588
+     - 971
+   * - detailed route
+     - 3,059 (bounded at round 1)
+     - 4,612 (beside the lane's route)
+   * - ECO
+     - 700 (threshold-voltage swaps)
+     - TOP_ECO1
+   * - final (fill, extraction, reports) and GDS
+     - 171
+     - TOP_FINAL
+   * - lane views from the routed lane
+     -
+     - 133
+   * - second ECO round
+     -
+     - TOP_ECO2
+   * - sign-off run
+     - 1,357 (beside the top's route and ECO)
+     - TOP_SIGNOFF
+
+The lane's flow ended at 02:18 (GDS written), 2 h 16 min after the start.
+
+Lane
+----
+
+Flow's own timer, SS, func: -23.6 ps after global route and its repair;
+the bounded route left 47,075 and then 22,677 router markers; the ECO listed
+2,918 and 3,617 swaps in its two rounds and applied 3,617 (setup -104.8 to
+-82.4 ps on the route's extraction, 18.5% of 89,336 core cells SLVT).
+
+The make's sign-off run of the lane (``signoff run signoff/cre_lane.toml
+-j 8``, 1,357 s)::
+
+    SIGNOFF FAIL cre_lane (not signed off): 20 passed; failed: rtl, record; open: size, routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+- rtl failed on its pending row alone: "nothing fails under the pending row
+  cre_lane:rtl: remove the row". With the two-bit pointer every register's
+  next state, clock and reset matches the RTL (8 of 27,441 compare points
+  rest on 20,000 random cycles).
+- record failed on the wire length, 775,196 um against the 798,184 um that
+  lane-ks recorded (allowed 16,000 either way).
+- Open, with the figures now in ``signoff/pending``: setup -82.4 ps at SS
+  (2,222 of 18,409 endpoints, 72.9 ns in all; -99.8 ps on lane-ks), slew 65
+  pins at SS (47 at TT, 59 at FF), 670 lvs shorts, 1,205 deck violations,
+  22,264 router violations (4,462 shorts), 77,490 cells against 72,000.
+- Hold (+5.5 ps at FF) and output setup now pass; they missed by 0.5 and
+  6.4 ps on lane-ks.
+
+The rtl pending row was then removed (commit 54997a1) and the lane's whole
+run repeated in the same checkout with ``--record`` (1,569 s), beside the
+top's first ECO round. Its Yosys session of the rtl check was ended by the
+kernel's out-of-memory killer (15.3 GB resident)::
+
+    Out of memory: Killed process 17418 (yosys.bin) total-vm:17025028kB, anon-rss:15283172kB
+
+so that run's verdict reads ``SIGNOFF FAIL ... failed: rtl`` with the check
+in error (``yosys exited with -9``); every other check gave the figures
+above, and it wrote them to ``runs/signoff.csv``. ``signoff run
+signoff/cre_lane.toml -j 2 --only rtl`` on the same layout then passed
+(7 of 7 items, 1,187 s). The whole lane run with the row removed has not
+been repeated with the machine to itself.
+
+The lane's own checks, run by hand in the same checkout on the final
+database (the make runs them only once the top is done)::
+
+    check_scan_shift: cre_lane: 4 chains, longest 2198, 134 s
+    check_scan_shift: PASS
+    check_physical: PASS utilization: 56.6% on the routed lane, target 56%
+    check_physical: PASS slvt cre_lane: 18.5% SLVT (16,524 of 89,420 cells; 2,539 taps, 138,861 fill and 0 decap not counted), limit 25%
+    check_ir: PASS VDD: worst drop 3.9 mV (0.56%) at u_store.u_store0.u_macro (149.88, 17.52 um), 0 of 230824 terminals beyond the limit; limit 1.0%
+    check_ir: PASS VSS: worst drop 3.9 mV (0.55%) at u_store.u_store0.u_macro (149.88, 17.14 um), 0 of 230824 terminals beyond the limit; limit 1.0%
+
+(``check_physical.tcl slvt`` also failed its top half there, "no top
+database", since the top had not reached its final stage.)

@@ -17,27 +17,35 @@ the top (`cre_top`). The specification is `doc/specification.rst`, the ports and
 
 ![Placed lane: coefficient buffers west, context stores east, the window in cyan](runs/cre_lane_place.png)
 
-The pictures show the routed lane of run lane-k (bounded route; lane-ks changes no wire) and the routed
-top of run top-ks, drawn by the commands of `make pictures`; the placed lane is from an earlier pass.
+The pictures show the routed lane of run clean-2 (bounded route) and the routed top of run top-ks,
+drawn by the commands of `make pictures` (the lane's alone for clean-2, whose top was not finished); the
+placed lane is from an earlier pass.
 
 The block is **not signed off**. The RTL is frozen (see below). Both levels reach fill, extraction, GDS
 and hand-off views from `make`. What is closed and what is open, as of the runs named here:
 
-- Lane, run lane-ks (`runs/lane_swap_eco.rst`), the lane of record: run lane-k's layout (flow of commit
-  49a2707: every RTL register kept in synthesis, the M5 straps on the M3 track grid; `runs/lane_k.rst`)
-  with the ECO of commit f4265f7, which swaps 3,960 cells for their other-threshold twins by odb's
-  swapMaster and changes no wire. Its sign-off run (`signoff run signoff/cre_lane.toml --record`, eight
-  jobs, 1,288 s) ends SIGNOFF OPEN with 20 checks passed: lock, design, bench, coverage, mutants,
-  equivalence, gate simulation of both netlists, structure, crossings, placement, macros, grid,
-  parasitics, corners, power, IR drop (0.56%), clocks (clock-pin slew 59.3 ps at TT against 60; 60.7 on
-  lane-k), sdc, constrained and exceptions; the kit has no antenna rules. Open: the detailed route,
-  which does not converge (bounded at its second round, 33,618 router markers), and with it drc
-  (1,472), lvs (596 shorts), setup (-99.8 ps at SS over 2,234 endpoints; -106.4 ps on lane-k), output
-  setup (-6.4 ps on 3 commit outputs), hold (-0.5 ps at FF on three scan inputs) and slew (61 pins at
-  SS); the size bar (76,941 cells against 72,000); the RTL comparison, down to one register
-  (`u_result.setup_pointer`, whose bit 2 the RTL never reads) on the final netlist, while the same
-  synthesis passes it whole and the two netlists are proved equal. Lane utilization is 56.8% (target
-  56%, passes). The scan shift check passes the lane's four chains on its final netlist (longest 2,199).
+- Lane, run clean-2 (`runs/clean_signoff.rst`), the lane of record: `make -j2 signoff` in a fresh clone
+  of commit 4bb1616, whose lane flow is that of lane-ks (every RTL register kept in synthesis, M5 straps
+  on the M3 track grid, detailed route bounded at its second round, the ECO of threshold-voltage swaps by
+  odb's swapMaster) on the RTL with a two-bit `u_result.setup_pointer`. The make's sign-off run of the
+  lane (eight jobs, 1,357 s) passed 20 checks and failed rtl only on its stale pending row ("nothing
+  fails under the pending row cre_lane:rtl") and record on the wire length (775,196 um against lane-ks's
+  798,184); the row was removed (commit 54997a1) and `signoff run --only rtl` on the same layout passes
+  (7 of 7). Open there: the detailed route, which does not converge (22,677 router markers after the
+  bounded route's second round, against 33,618 on lane-k), and with it drc (1,205), lvs (670 shorts),
+  setup (-82.4 ps at SS over 2,222 endpoints; -99.8 ps on lane-ks) and slew (65 pins at SS); the size bar
+  (77,490 cells against 72,000). Hold (+5.5 ps at FF) and output setup now pass (-0.5 and -6.4 ps on
+  lane-ks); clock-pin slew 52.8 ps at TT, IR drop 0.56%, SLVT 18.5% of core cells. A repeat of the whole
+  run with `--record` and the row removed lost its rtl check to the out-of-memory killer beside the top's
+  ECO (runs/clean_signoff.rst); LANE_RECORD2
+- Lane-ks (`runs/lane_swap_eco.rst`), the lane that the top of record was built against: run lane-k's
+  layout (flow of commit 49a2707; `runs/lane_k.rst`) with the ECO of commit f4265f7, which swaps 3,960
+  cells for their other-threshold twins and changes no wire. Its sign-off run (`--record`, eight jobs,
+  1,288 s) ended SIGNOFF OPEN with 20 checks passed; open were routing (33,618 router markers), drc
+  (1,472), lvs (596 shorts), setup (-99.8 ps), output setup (-6.4 ps), hold (-0.5 ps), slew (61 pins at
+  SS), size (76,941 cells) and the RTL comparison (one register, `u_result.setup_pointer`, whose bit 2
+  the RTL never read). The scan shift check passes the lane's four chains on its final netlist (longest
+  2,199).
 - Lane trials and fixes: the lane's lvs short between VDD and VSS runs through two signal
   nets that the dirty route shorted, and 183 signal nets lay on the VDD via stacks, which stood 15 nm
   off the M3 track grid (`runs/supply_short.rst`); with the straps on the grid, run lane-v's bounded
@@ -69,22 +77,21 @@ and hand-off views from `make`. What is closed and what is open, as of the runs 
   the top's own database does not hold: `runs/top_ks.rst`), levels (the lane's run says OPEN) and goals
   (38.58 cycles a candidate against 30). The earlier top of record, top-climb2 against lane-pad
   (`runs/top_climb.rst`), passed crossings and electrical and read setup +6.4 ps.
-- `make signoff` ran once from a clean checkout (commit 3ad38c1, `runs/clean_signoff.rst`) through both
-  levels' flows to GDS and views, and on to the own checks. The lane reached a verdict there (SIGNOFF
-  OPEN). The top's whole run could not end on this machine then (its lvs passed 109 GB). With the
-  command's current version a whole run of the top ends (runs top-climb2 and top-ks), but no `make
-  signoff` from a clean checkout has been run again since: the lane's flow and both levels' sign-off
-  take longer than a session. Runs lane-ks and top-ks were made by `make` in one checkout whose lane
-  stages up to the bounded route were those of run lane-k; its lane ECO stamp was written by the
-  Makefile of 7eda442, which does not yet list `flow/scripts/eco_swaps.tcl` among the ECO's inputs.
+- `make signoff` from a clean checkout: run clean-1 (commit 3ad38c1) reached the lane's verdict, and
+  the top's whole run did not fit in memory then. Run clean-2 (commit 4bb1616, `runs/clean_signoff.rst`)
+  built the lane from synthesis to GDS in 2 h 16 min and reached its verdict (above); CLEAN2_TOP
+  The top of record therefore stays top-ks, built against lane-ks in one checkout whose lane stages up
+  to the bounded route were those of run lane-k.
 
 Own checks on top-ks with lane-ks (`runs/top_ks.rst`, on the sign-off runs' netlists and parasitics):
 flat timing fails, with setup -145.1 ps at SS in func on a top-to-lane path (bit 54 of the candidate bus,
 one buffer driving four lanes over 327 um, which the lane's views read as met) and then the lane's own
 -99.8 ps in every lane, and hold -4.3 ps at FF on one top-to-lane path (u_lane6's result acknowledge) and
 -0.5 ps on the lane's own scan-input path in every lane; shift passes at SS. Flat clock skew between
-spine and lane port registers is 186.3 ps at SS against the plan's 30 ps (each lane's own port registers
-spread over 51.8 ps). SLVT is 18.4% in the lane and 8.5% in the top; lane utilization 56.8%, channels
+spine and lane port registers is 186.3 ps at SS against the plan's 30 ps; `runs/flat_skew.rst` takes it
+apart: each lane's own port registers spread over 51.8 ps (the result registers 34 ps after the packet
+port's), the lanes' clock pins are reached 43.8 ps apart, the spine lies 54 ps ahead of the lanes on
+average, and a few spine registers 70 ps ahead of the rest. SLVT is 18.4% in the lane and 8.5% in the top; lane utilization 56.8%, channels
 9.666 um, 32 SRAMs and the drop (lane 0.56%, top 1.98% with the lanes' power) pass; placed cells over all
 levels, 742,034 (3.60 times the plan), fail; the reset check passes. The scan shift check passes all
 36 chains of the top's final netlist with lane-ks (longest 2,201 flops, 147 s).
@@ -103,21 +110,21 @@ f4265f7, whose top flow is that of f18b9b4).
 | function: four sums, MBAFF context selection, bypass at 1 bit | bit-exact with the reference model | 12 of 12 bench runs pass at both levels; gate simulation of the top's synthesized and routed netlists passes every run from random starts | `make bench`, runs/top_route.rst |
 | throughput, 960-bin candidates | 30 cycles a candidate | 38.58 (`BINS_PER_CYCLE` 3) | bench workload |
 | commit latency | at most 40 cycles | 36, header accepted to result word | bench workload |
-| setup at SS, func, 1.111 ns | WNS >= 0 | top +23.6 ps at sign-off (run top-ks against lane-ks's routed views; +6.4 on top-climb2 with lane-pad); lane -99.8 ps over 2,234 endpoints at sign-off on lane-ks (lane-k's bounded, dirty route with the swap ECO of f4265f7; -106.4 ps on lane-k); flat, -145.1 ps on a top-to-lane path and -99.8 ps inside every lane (top-ks with lane-ks) | runs/top_ks.rst, runs/lane_swap_eco.rst |
-| hold at FF | met | top +0.6 ps at sign-off (run top-ks); lane -0.5 ps on three scan inputs at sign-off on lane-ks; flat, -4.3 ps on one top-to-lane path (u_lane6's result acknowledge) and -0.5 ps on the lane's scan-input path in every lane (top-ks with lane-ks) | runs/top_ks.rst, runs/lane_swap_eco.rst |
+| setup at SS, func, 1.111 ns | WNS >= 0 | top +23.6 ps at sign-off (run top-ks against lane-ks's routed views; +6.4 on top-climb2 with lane-pad); lane -82.4 ps over 2,222 endpoints at sign-off on clean-2 (bounded, dirty route with the swap ECO; -99.8 ps on lane-ks, -106.4 ps on lane-k); flat, -145.1 ps on a top-to-lane path and -99.8 ps inside every lane (top-ks with lane-ks) | runs/top_ks.rst, runs/clean_signoff.rst |
+| hold at FF | met | top +0.6 ps at sign-off (run top-ks); lane +5.5 ps at sign-off on clean-2 (-0.5 ps on three scan inputs on lane-ks); flat, -4.3 ps on one top-to-lane path (u_lane6's result acknowledge) and -0.5 ps on the lane's scan-input path in every lane (top-ks with lane-ks) | runs/top_ks.rst, runs/clean_signoff.rst |
 | clock tree, lane | SRAMs about 40 ps ahead of the registers | lane-ks: port registers within 28.7 ps of the mean at SS at sign-off, clock skew 87.2 ps; lane-pad: clock skew 64.4 ps, port registers within 34.8 ps; 2,402 hold cells (HB4xp67) in lane-pad's final netlist against 4,833 BUFx2 on lane-spread | runs/lane_swap_eco.rst, runs/lane_pad_hold.rst, runs/lane_clock_tree.rst |
 | clock tree, top | lane ports within 30 ps of the spine | port registers within 39.5 ps of the mean at SS at sign-off (run top-ks; sign-off allows 55.6; 37.2 ps on top-climb2); flat skew between spine and lane port registers 186.3 ps at SS at u_lane6 (top-ks with lane-ks; 183.9 ps on top-climb2 with lane-pad); the 64 south scan flops are listed as clocked apart | runs/top_ks.rst, runs/top_clock.rst |
-| clock-pin slew at TT | at most 60 ps | top 56.9 ps (run top-ks; 38.0 on top-climb2); lane 59.3 ps, all 8,793 pins within 60 (lane-ks, after the ECO put two BUFx12 leaves on SLVT; 60.7 ps on lane-k) | runs/top_ks.rst, runs/lane_swap_eco.rst |
-| routing | no overflow, no DRC marker | top (top-ks): no overflow, 0 router markers after the second ECO round; lane-k and lane-ks: no overflow at global route, 33,618 router markers after the bounded route's second round, 596 shorts in lvs (lane-v 21,641, lane-pad 28,139; lane-pad run on unbounded 11,755 after its eighth) | runs/top_ks.rst, runs/lane_route_continued.rst, runs/lane_k.rst |
-| lane cells | about 24,000 | 84,350 synthesized, 76,941 without buffers and ties against 72,000 allowed; 89,346 placed on lane-k and lane-ks (82,102 and 86,061 on lane-pad) | runs/lane_k.rst |
+| clock-pin slew at TT | at most 60 ps | top 56.9 ps (run top-ks; 38.0 on top-climb2); lane 52.8 ps at sign-off on clean-2; 59.3 ps on lane-ks, all 8,793 pins within 60 (lane-ks, after the ECO put two BUFx12 leaves on SLVT; 60.7 ps on lane-k) | runs/top_ks.rst, runs/lane_swap_eco.rst |
+| routing | no overflow, no DRC marker | top (top-ks): no overflow, 0 router markers after the second ECO round; clean-2: no overflow at global route, 22,677 router markers after the bounded route's second round, 670 shorts in lvs; lane-k and lane-ks 33,618 and 596 (lane-v 21,641, lane-pad 28,139; lane-pad run on unbounded 11,755 after its eighth) | runs/top_ks.rst, runs/clean_signoff.rst, runs/lane_route_continued.rst, runs/lane_k.rst |
+| lane cells | about 24,000 | 85,052 synthesized, 77,490 without buffers and ties against 72,000 allowed, 89,420 placed (clean-2); 84,350, 76,941 and 89,346 on lane-k and lane-ks | runs/clean_signoff.rst, runs/lane_k.rst |
 | top cells | about 14,000 | 27,266 placed (run top-ks), 4,351 um2 | runs/top_ks.rst |
 | total cells | about 206,000 | 742,034 placed with top-ks and eight lane-ks lanes (top 27,266, lane 89,346), 3.60 times the plan; sign-off counts 626,489 (all_levels_cells, without taps and fill) | scripts/check_physical.tcl cells |
 | SRAM macros | 32 | 32 (4 a lane) | |
-| lane utilization | 56% | 56.8% on lane-k, by the plan's definition (55.0% on lane-pad) | scripts/check_physical.tcl utilization |
+| lane utilization | 56% | 56.6% on clean-2 and 56.8% on lane-k, by the plan's definition (55.0% on lane-pad) | scripts/check_physical.tcl utilization |
 | channels between lanes | at most 10 um | 9.666 um | scripts/check_physical.tcl, this pass |
-| scan | 36 chains, at most 1,500 flops | 36 chains: 4 a lane of up to 2,199 flops on lane-ks (2,108 on lane-pad) with two stage flops each at the top's south pins, 4 top chains of 857; the shift check passes all 36 on the final netlists of top-ks and lane-ks (longest 2,201 with the stage flops) | scripts/check_scan_shift.py |
-| SLVT share | at most 25% | lane 18.4% (lane-ks), top 8.5% (top-ks) | scripts/check_physical.tcl slvt |
-| static IR drop | lane 1%, top 2% | top 1.75% at sign-off (top-ks), VDD 1.98% and VSS 1.80% by the own check with the lanes' power (top-ks); lane 0.56% at sign-off (lane-ks), 0.56% by the own check | `signoff run`, scripts/check_ir.tcl |
+| scan | 36 chains, at most 1,500 flops | 36 chains: 4 a lane of up to 2,199 flops on lane-ks (2,108 on lane-pad) with two stage flops each at the top's south pins, 4 top chains of 857; the shift check passes all 36 on the final netlists of top-ks and lane-ks (longest 2,201 with the stage flops), and the lane's 4 on clean-2 (longest 2,198) | scripts/check_scan_shift.py |
+| SLVT share | at most 25% | lane 18.5% (clean-2, 16,524 of 89,420 cells), 18.4% on lane-ks; top 8.5% (top-ks) | scripts/check_physical.tcl slvt |
+| static IR drop | lane 1%, top 2% | top 1.75% at sign-off (top-ks), VDD 1.98% and VSS 1.80% by the own check with the lanes' power (top-ks); lane 0.56% at sign-off (clean-2 and lane-ks), 0.56% by the own check (clean-2 and lane-ks) | `signoff run`, scripts/check_ir.tcl |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors cannot reach an output (see Surviving mutants) | `signoff run --only mutants` |
 | coverage | 90% lines and branches | 99.79% lines, 99.21% branches | `signoff run --only coverage` |
 
@@ -135,9 +142,11 @@ failed in every run from random starts. It changes no logic. Since commit feff26
 keeps every RTL register, so that sign-off's RTL comparison can pair them (`runs/lane_rtl_keep.rst`):
 the frozen RTL then gives 84,350 cells, a lane core of 154.062 x 155.520 um inside a lane outline of
 154.062 x 156.600 um (24,126 um2), and a die of 646.110 x 369.360 um (238,647 um2), as sign-off reads
-lane-ks and top-ks; the routed lane is at 56.8% by the plan's definition. No RTL file changed. One RTL
-change is called for and not made: `u_result.setup_pointer` has a bit that nothing reads (see Open
-items).
+lane-ks and top-ks; the routed lane is at 56.8% by the plan's definition. No RTL file changed then.
+Commit 4bb1616 narrows `u_result.setup_pointer` to two bits, since the sign-off run of lane-ks found
+its next state different from the RTL ("1 of 8791 registers' next states differ from the RTL:
+u_result.setup_pointer") and its bit 2 was never read; on run clean-2 the RTL comparison passes, and the
+lane synthesizes to 85,052 cells on the same outline.
 
 ## Open items
 
@@ -154,17 +163,10 @@ The sign-off rows still open are listed in `signoff/pending`. The main ones:
   (lane-k, `runs/lane_k.rst`). What is left is fewer wires through the banks' multiplexers' window or
   more area for it, and the outline is fixed.
 - Lane ECO: while the route is bounded it only swaps cells for their other-threshold twins with
-  odb's swapMaster (run lane-ks): setup -106.4 to -99.8 ps, and the clock-pin slew within 60 ps. The
-  worst paths are all SLVT already; the rest needs shorter wires. Output setup (-6.4 ps on three commit
-  outputs) is left: the flops that launch them are scan flops, none of the 3,960 swaps is a flop, and
-  the flow keeps SDF* cells dont_use, which likely keeps the resizer off them. Hold (-0.5 ps) sits on a
-  direct QN-to-SI wire with no cell to swap.
-- Lane rtl: on lane-k and lane-ks one register (`u_result.setup_pointer`) of 8,791 differs from the RTL
-  on the final netlist, while the synthesized netlist passes every item and equivalence of the two
-  netlists passes. Bit 2 of `setup_pointer` is never read in the RTL (bits 1:0 index the entries);
-  synthesis keeps it, and in the final netlist its output also feeds the next flop's scan input. That
-  is the likely cause, not confirmed; narrowing the pointer to two bits is an RTL change that needs the
-  lane's flow from synthesis, and was not made.
+  odb's swapMaster: setup -106.4 to -99.8 ps on lane-ks, -104.8 to -82.4 ps on clean-2 (3,617 swaps),
+  and the clock-pin slew within 60 ps. The worst paths are all SLVT already; the rest needs shorter
+  wires. Output setup and hold pass on clean-2; on lane-ks they missed by 6.4 ps (scan flops, which the
+  flow keeps dont_use, so the resizer does not swap them) and 0.5 ps (a direct QN-to-SI wire).
 - Top-to-lane wires: flat timing of top-ks with lane-ks reads -145.1 ps at SS on bit 54 of the candidate
   bus, which one BUFx12f drives into four lanes over a net of 327 by 55 um; the lane's first cell behind
   the pin takes 587.6 ps from the ramp, and the top's timing through the lane's views reads the path as
@@ -175,12 +177,16 @@ The sign-off rows still open are listed in `signoff/pending`. The main ones:
   from 1,207 to 24 of 3,208 (920.9 ps to 49.0 ps at that pin) for 4,714 more top cells, setup at
   global route unchanged (`runs/top_view_ramp.rst`). No top has been built with it to sign-off; top-ks
   was made without it. Hold at FF misses by 4.3 ps flat on one top-to-lane path (u_lane6's result
-  acknowledge), inside the 12 ps margin that the late ECO keeps at the lanes' clock pins; not repaired.
+  acknowledge), inside the 12 ps margin that the late ECO kept at the lanes' clock pins; its launching
+  register lies 70 ps ahead of the spine's mean (`runs/flat_skew.rst`). The margin is 20 ps from commit
+  4bb1616 on; no top of record has been built with it.
 - Top slew at FF: 35 pins of one net (net20189, driven by a BUFx24 long-wire buffer) over 320 ps at FF
   only (335.4 ps); the late ECO's repair_design left the net as it was.
 - Flat clock skew between spine and lane port registers is 186.3 ps at SS against the plan's 30 ps (run
   top-ks with lane-ks; 183.9 ps on top-climb2 with lane-pad): each lane's port registers spread over
-  51.8 ps, and the spine's registers over 146 ps. The top's own sign-off clocks check (port registers
+  51.8 ps, the lanes' clock pins 43.8 ps apart, and the spine's registers over 146 ps, 54 ps ahead of
+  the lanes on average (`runs/flat_skew.rst`). Closing it needs a tree group of the lane's port
+  registers inside the lane and a delay per lane clock pin and later spine leaves at the top; not done. The top's own sign-off clocks check (port registers
   against their mean, clock-pin slew) passes.
 - Top lvs: one VDD-to-VSS short. The top's own wiring touches nothing it should not
   (`scripts/find_supply_contacts.py`: on top-climb2 no two of its 28,757 routed nets in contact; on
