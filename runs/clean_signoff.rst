@@ -233,3 +233,8 @@ database (the make runs them only once the top is done)::
 
 (``check_physical.tcl slvt`` also failed its top half there, "no top
 database", since the top had not reached its final stage.)
+
+A third whole run of the lane, at three jobs (``--record``), was stopped by
+hand after 30 minutes, before its rtl check: its own process held 18.5 GB
+beside the top's ECO (12.6 GB), and the rtl check's Yosys session needs
+another 15 GB, which is what the kernel had ended in the second run.

@@ -491,3 +491,13 @@ runs used the lane's views from its clock-tree database.
      -
      -
      -
+   * - `clean-2 <clean_signoff.rst>`_
+     - cre_lane
+     - make signoff from a clean checkout of 4bb1616 (two-bit setup_pointer; lane flow as lane-ks): synthesis to GDS in 2 h 16 min, threshold-voltage-swap ECO (3,617 cells), whole sign-off run (20 passed; rtl failed on its stale pending row alone, and passes alone without it)
+     - -82.4
+     - -72,880
+     - +5.5
+     - 0
+     - 47,075 after round 0, 22,677 after round 1; 1,205 deck violations at sign-off
+     - 11,089
+     - 85,052 synthesized, 89,420 placed

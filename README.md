@@ -37,7 +37,9 @@ and hand-off views from `make`. What is closed and what is open, as of the runs 
   (77,490 cells against 72,000). Hold (+5.5 ps at FF) and output setup now pass (-0.5 and -6.4 ps on
   lane-ks); clock-pin slew 52.8 ps at TT, IR drop 0.56%, SLVT 18.5% of core cells. A repeat of the whole
   run with `--record` and the row removed lost its rtl check to the out-of-memory killer beside the top's
-  ECO (runs/clean_signoff.rst); LANE_RECORD2
+  ECO (runs/clean_signoff.rst), and a third, at three jobs, was stopped after 30 minutes when its own
+  process held 18.5 GB beside the top's ECO; so the lane's whole run without the row has not yet ended
+  in one piece.
 - Lane-ks (`runs/lane_swap_eco.rst`), the lane that the top of record was built against: run lane-k's
   layout (flow of commit 49a2707; `runs/lane_k.rst`) with the ECO of commit f4265f7, which swaps 3,960
   cells for their other-threshold twins and changes no wire. Its sign-off run (`--record`, eight jobs,
@@ -100,7 +102,8 @@ The function figures are from commit 3f09171 (bench, coverage and mutants, rerun
 and the mutation check were run again on the extended `lanes_mbaff` case of commit 46db7c2 (12 of 12
 runs, 28 of 30 and 18 of 20 mutants). The layout figures are from the runs in `runs/runs.rst`; each row
 names its flow commit. `runs/signoff.csv` is written by `signoff run signoff/cre_lane.toml --record` (run
-lane-ks, at commit f4265f7) and `signoff run signoff/cre_top.toml --record` (run top-ks, at commit
+clean-2, at commit 54997a1 on the layout of 4bb1616; its rtl check was killed for memory, the other
+figures stand) and `signoff run signoff/cre_top.toml --record` (run top-ks, at commit
 f4265f7, whose top flow is that of f18b9b4).
 
 ## Targets and measured results
