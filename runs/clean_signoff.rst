@@ -165,19 +165,19 @@ own lines.
      - 4,612 (beside the lane's route)
    * - ECO
      - 700 (threshold-voltage swaps)
-     - TOP_ECO1
+     - not finished: about 8,900 s by 05:00, routing twice (see below)
    * - final (fill, extraction, reports) and GDS
      - 171
-     - TOP_FINAL
+     - not reached
    * - lane views from the routed lane
      -
      - 133
    * - second ECO round
      -
-     - TOP_ECO2
+     - not reached
    * - sign-off run
      - 1,357 (beside the top's route and ECO)
-     - TOP_SIGNOFF
+     - not reached
 
 The lane's flow ended at 02:18 (GDS written), 2 h 16 min after the start.
 
@@ -238,3 +238,20 @@ A third whole run of the lane, at three jobs (``--record``), was stopped by
 hand after 30 minutes, before its rtl check: its own process held 18.5 GB
 beside the top's ECO (12.6 GB), and the rtl check's Yosys session needs
 another 15 GB, which is what the kernel had ended in the second run.
+
+Top
+---
+
+The top's flow started at 00:47, once the lane's tree-stage database existed.
+Global route and repair took 971 s; detailed route 4,612 s, beside the
+lane's (2,961 s on top-ks). The first ECO round (02:31) read -88.8 ps of
+setup and -14.8 ps of hold against the lane's tree-stage views, changed 327
+cells and routed 11,093 nets again; its detailed route stopped on DRT-1231
+(a pin without access point), and the round took the wires off 6,249 more
+nets within 6 um and routed again. At 05:00 that second route stood at 723
+router markers, unchanged from its fifth to its 22nd iteration, and the
+session's time ran out before the round ended. The second ECO round, the
+final stage, the top's sign-off run and the own checks of both levels
+together were not reached, so the top has no verdict from clean-2. Top-ks
+(``runs/top_ks.rst``) stays the top of record.
+
