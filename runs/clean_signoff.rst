@@ -165,7 +165,7 @@ own lines.
      - 4,612 (beside the lane's route)
    * - ECO
      - 700 (threshold-voltage swaps)
-     - not finished: about 8,900 s by 05:00, routing twice (see below)
+     - 9,405 (routing twice, see below)
    * - final (fill, extraction, reports) and GDS
      - 171
      - not reached
@@ -174,7 +174,7 @@ own lines.
      - 133
    * - second ECO round
      -
-     - not reached
+     - not finished (stopped)
    * - sign-off run
      - 1,357 (beside the top's route and ECO)
      - not reached
@@ -248,10 +248,13 @@ lane's (2,961 s on top-ks). The first ECO round (02:31) read -88.8 ps of
 setup and -14.8 ps of hold against the lane's tree-stage views, changed 327
 cells and routed 11,093 nets again; its detailed route stopped on DRT-1231
 (a pin without access point), and the round took the wires off 6,249 more
-nets within 6 um and routed again. At 05:00 that second route stood at 723
-router markers, unchanged from its fifth to its 22nd iteration, and the
-session's time ran out before the round ended. The second ECO round, the
-final stage, the top's sign-off run and the own checks of both levels
-together were not reached, so the top has no verdict from clean-2. Top-ks
+nets within 6 um and routed again. That second route stood at 723 router
+markers from its fifth iteration on, and the round ended at 05:08 after
+9,405 s with 722 left. The second ECO round then read +11.7 ps of setup and
++3.5 ps of hold against the routed lane's views (with its 20 ps at the lane
+clock pins), changed 181 cells, removed 5, and was routing 4,489 nets again
+when the session's time ran out and the make was stopped. Its final stage,
+the top's sign-off run and the own checks of both levels together were not
+reached, so the top has no verdict from clean-2. Top-ks
 (``runs/top_ks.rst``) stays the top of record.
 

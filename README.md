@@ -83,8 +83,8 @@ and hand-off views from `make`. What is closed and what is open, as of the runs 
   the top's whole run did not fit in memory then. Run clean-2 (commit 4bb1616, `runs/clean_signoff.rst`)
   built the lane from synthesis to GDS in 2 h 16 min and reached its verdict (above); the top's flow
   ran beside it (detailed route 4,612 s beside the lane's; its first ECO round routed twice after
-  DRT-1231) and had not reached its final stage and sign-off run when the session's time ran out, so
-  the top has no verdict from clean-2 (runs/clean_signoff.rst says how far it got).
+  DRT-1231, took 9,405 s and left 722 router markers) and was in its second ECO round when the
+  session's time ran out, so the top has no verdict from clean-2 (runs/clean_signoff.rst).
   The top of record therefore stays top-ks, built against lane-ks in one checkout whose lane stages up
   to the bounded route were those of run lane-k.
 
