@@ -11,10 +11,11 @@ TOP_ORFS_MAKE  = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f Makefile NU
 # Lane abstracts
 # The top is placed, clocked, routed and repaired (ECO) against the lane's views from its tree-stage
 # database, so that it runs while the lane routes. The routed lane's clock latency differs from the
-# tree stage's by some tens of ps, so a second ECO round (5_4_eco_late), the final reports, the views
-# and the sign-off read the views of the routed lane. A placed lane without a clock tree gets a
-# provisional one inside the abstract session, which is never written back. The views are written one
-# corner a session.
+# tree stage's (on run clean-2 the views' shortest insertion delay read 109 ps at FF and 184 ps at SS
+# from the tree stage, 194 and 328 ps from the routed lane), so a second ECO round (5_4_eco_late),
+# the final reports, the views and the sign-off read the views of the routed lane. A placed lane
+# without a clock tree gets a provisional one inside the abstract session, which is never written
+# back. The views are written one corner a session.
 CRE_LANE_ABSTRACT_DB ?= $(BUILD_DIR)/cre_lane/4_1_cts.odb
 CRE_LANE_FINAL_DB    ?= $(BUILD_DIR)/cre_lane/6_final.odb
 LANE_VIEWS       := $(TOP_DIR)/lane

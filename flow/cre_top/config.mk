@@ -152,6 +152,13 @@ export CTS_BALANCE_ROUNDS    = 2
 export DETAIL_PAD       = 0
 export REPAIR_TNS       = 100
 export REPAIR_HOLD_BUFFER_PERCENT = 60
+# Hold repair may use the platform's hold cells, as the lane's does. Run clean-2's top (BUFx2 alone)
+# held 7,816 hold buffers at global route and 82% cell area in one 10 um bin of the spine, where its
+# first ECO round's route stalled at 722 router markers. Against the routed lane of clean-2, trial
+# top-hb (with these cells) put 3,841 hold cells into the top up to global route and trial top-fv
+# (BUFx2 alone) 9,430; the densest bin held 77% against 88%, and setup at global route read -66.7 ps
+# against -87.4 ps (runs/top_hold_cells.rst).
+export REPAIR_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # GDS
 export GDS_ALLOW_EMPTY = fake.*
@@ -168,5 +175,6 @@ export ECO_HOLD_MARGIN  = 6
 export ECO_REPAIR_TNS   = 100
 export ECO_MAX_PASSES   = 200
 export ECO_HOLD_BUFFER_PERCENT = 60
+export ECO_HOLD_CELLS = $(REPAIR_HOLD_CELLS)
 # Nets of cells within this many um of a new, resized or moved cell are routed again too.
 export ECO_REROUTE_RADIUS = 3

@@ -76,7 +76,14 @@ report_clock_slew "after upsizing $upsized clock drivers to $::env(CLOCK_STRONG_
 # Legalize, then repair hold and setup again
 detailed_placement
 estimate_parasitics -placement
+# REPAIR_HOLD_CELLS are allowed for hold repair alone (see cts.tcl)
+if {[info exists ::env(REPAIR_HOLD_CELLS)] && $::env(REPAIR_HOLD_CELLS) ne ""} {
+    unset_dont_use [get_lib_cells $::env(REPAIR_HOLD_CELLS)]
+}
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin 0
+if {[info exists ::env(REPAIR_HOLD_CELLS)] && $::env(REPAIR_HOLD_CELLS) ne ""} {
+    set_dont_use [get_lib_cells $::env(REPAIR_HOLD_CELLS)]
+}
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS)
 detailed_placement
 check_placement -verbose
