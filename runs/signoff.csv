@@ -21,15 +21,15 @@ cre_top,bench_cycles,3461
 cre_top,bench_cycles_per_candidate,38.58
 cre_top,bench_workload_from_ns,847.1
 cre_top,bench_workload_to_ns,3204.7
-cre_top,cell_area_um2,4350.92
+cre_top,cell_area_um2,4615.43
 cre_top,core_area_um2,237631
 cre_top,die_area_um2,238647
 cre_top,excepted_endpoints,0
 cre_top,exceptions,2
-cre_top,hold_slack_ns,0.000617
+cre_top,hold_slack_ns,0.001165
 cre_top,period_ns,1.111
-cre_top,power_mw,334.456
-cre_top,setup_slack_ns,0.023636
+cre_top,power_mw,332.349
+cre_top,setup_slack_ns,0.039262
 cre_top,synth_cells,11609
 cre_top,timed_endpoints,20580
-cre_top,wire_length_um,907030
+cre_top,wire_length_um,917518
