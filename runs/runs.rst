@@ -501,3 +501,33 @@ runs used the lane's views from its clock-tree database.
      - 47,075 after round 0, 22,677 after round 1; 1,205 deck violations at sign-off
      - 11,089
      - 85,052 synthesized, 89,420 placed
+   * - `clean-2 <clean_signoff.rst>`_
+     - cre_top
+     - make signoff from a clean checkout of 4bb1616 (resumed in the next session): against clean-2's tree-stage and routed lane views; both ECO rounds (722 router markers after the first, 0 after the second), final, GDS, views, whole sign-off run (SIGNOFF FAIL, 24 passed: record on cell area, then recorded; setup +42.4 ps there); own checks 5 of 10
+     - +9.1
+     - 0
+     - +1.2
+     - 0
+     - 0 router markers; 3,368 deck violations at sign-off, all inside the lanes
+     - 4,615
+     - 31,499 placed
+   * - `top-fv <top_hold_cells.rst>`_
+     - cre_top
+     - trial: flow 8ed7a9c against clean-2's routed lane views from synthesis on; global route (9,430 BUFx2 hold buffers up to there, densest 10 um bin 88%)
+     - -87.4
+     - -1,271
+     - -0.8
+     - 0
+     -
+     -
+     -
+   * - `top-hb <top_hold_cells.rst>`_
+     - cre_top
+     - trial: as top-fv with the platform's hold cells in the top's hold repair (flow of cbca386); global route (3,841 hold cells, densest bin 77%), detailed route at eight threads (0 router markers after its fourth iteration)
+     - -66.7
+     - -1,241
+     - +1.9
+     - 0
+     - 0 router markers
+     -
+     -

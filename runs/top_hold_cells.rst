@@ -123,6 +123,18 @@ count (top-fv against clean-2): most hold chains are between spine flops.
 
 The flow now allows the hold cells in the top (``flow/cre_top/config.mk``,
 ``flow/scripts/top_clock_ports.tcl``). The top still reads the lane's
-tree-stage views up to its first ECO round. No top was built with the
-hold cells to sign-off in this pass; the detailed route of top-hb is
-below.
+tree-stage views up to its first ECO round.
+
+Detailed route of top-hb
+------------------------
+
+Top-hb's detailed route (``make <build>/cre_top/5_2_route.odb`` at eight
+threads, so its figures need not repeat at the flow's four) took 2,635 s
+with a peak of 14.2 GB and left no router marker after its fourth
+iteration (8,168, 1,387, 960, 33, 0 markers). Clean-2's took 4,612 s beside
+the lane's route (9,560 to 0 in nine iterations) and top-ks's 2,961 s
+(8,346 to 0 in five).
+
+Neither ECO round of top-hb was run in this pass: the sign-off runs of
+clean-2 needed the machine's memory. No top with the hold cells has been
+built to its final stage or signed off.

@@ -17,9 +17,9 @@ the top (`cre_top`). The specification is `doc/specification.rst`, the ports and
 
 ![Placed lane: coefficient buffers west, context stores east, the window in cyan](runs/cre_lane_place.png)
 
-The pictures show the routed lane of run clean-2 (bounded route) and the routed top of run top-ks,
-drawn by the commands of `make pictures` (the lane's alone for clean-2, whose top was not finished); the
-placed lane is from an earlier pass.
+The pictures show the routed lane and the routed top of run clean-2 (the lane's route bounded), drawn
+by the commands of `make pictures` on clean-2's final databases; the placed lane is from an earlier
+pass.
 
 The block is **not signed off**. The RTL is frozen (see below). Both levels reach fill, extraction, GDS
 and hand-off views from `make`. What is closed and what is open, as of the runs named here:
@@ -28,19 +28,18 @@ and hand-off views from `make`. What is closed and what is open, as of the runs 
   of commit 4bb1616, whose lane flow is that of lane-ks (every RTL register kept in synthesis, M5 straps
   on the M3 track grid, detailed route bounded at its second round, the ECO of threshold-voltage swaps by
   odb's swapMaster) on the RTL with a two-bit `u_result.setup_pointer`. The make's sign-off run of the
-  lane (eight jobs, 1,357 s) passed 20 checks and failed rtl only on its stale pending row ("nothing
-  fails under the pending row cre_lane:rtl") and record on the wire length (775,196 um against lane-ks's
-  798,184); the row was removed (commit 54997a1) and `signoff run --only rtl` on the same layout passes
-  (7 of 7). Open there: the detailed route, which does not converge (22,677 router markers after the
+  lane, repeated with the machine to itself after the stale rtl row was removed (commit 54997a1; eight
+  jobs, 1,782 s), ends SIGNOFF OPEN with 22 checks passed, the RTL comparison (7 of 7) and the record
+  among them. Open there: the detailed route, which does not converge (22,677 router markers after the
   bounded route's second round, against 33,618 on lane-k), and with it drc (1,205), lvs (670 shorts),
   setup (-82.4 ps at SS over 2,222 endpoints; -99.8 ps on lane-ks) and slew (65 pins at SS); the size bar
-  (77,490 cells against 72,000). Hold (+5.5 ps at FF) and output setup now pass (-0.5 and -6.4 ps on
-  lane-ks); clock-pin slew 52.8 ps at TT, IR drop 0.56%, SLVT 18.5% of core cells. A repeat of the whole
-  run with `--record` and the row removed lost its rtl check to the out-of-memory killer beside the top's
-  ECO (runs/clean_signoff.rst), and a third, at three jobs, was stopped after 30 minutes when its own
-  process held 18.5 GB beside the top's ECO; so the lane's whole run without the row has not yet ended
-  in one piece.
-- Lane-ks (`runs/lane_swap_eco.rst`), the lane that the top of record was built against: run lane-k's
+  (77,490 cells against 72,000). Hold (+5.5 ps at FF) and output setup pass (-0.5 and -6.4 ps on
+  lane-ks); clock-pin slew 52.8 ps at TT, IR drop 0.56%, SLVT 18.5% of core cells. The first sign-off
+  run of the lane, beside the top's route (1,357 s), had passed 20 checks and failed rtl on the stale
+  row alone and record on the wire length (775,196 um against lane-ks's 798,184), and a repeat with
+  `--record` beside the top's ECO lost its rtl check to the out-of-memory killer
+  (runs/clean_signoff.rst); its other figures are the lane's rows in `runs/signoff.csv`.
+- Lane-ks (`runs/lane_swap_eco.rst`), the lane that top-ks was built against: run lane-k's
   layout (flow of commit 49a2707; `runs/lane_k.rst`) with the ECO of commit f4265f7, which swaps 3,960
   cells for their other-threshold twins and changes no wire. Its sign-off run (`--record`, eight jobs,
   1,288 s) ended SIGNOFF OPEN with 20 checks passed; open were routing (33,618 router markers), drc
@@ -61,53 +60,63 @@ and hand-off views from `make`. What is closed and what is open, as of the runs 
   bound, lane-pad's route fell by 6% a round at its eighth (11,755 markers); holding or derating the
   bins of densest pins, or keeping AO32x1, AND5x1 and OR5x1 out, did not make it converge. What is left
   is fewer wires through the banks' multiplexers' window or more area for it, and the outline is fixed.
-- Top, run top-ks (`runs/top_ks.rst`), the top of record, built again against the lane of record with
-  the flow of commit f4265f7, whose top part is that of f18b9b4 (its ECO script changed only in the
-  lane's swap mode): placed, clocked, routed and given its first
-  ECO round against lane-k's tree-stage views, then its second ECO round (with the clock step that
-  moves late port registers), final stage, GDS and views against lane-ks's routed views. Its route
-  ends with no router marker. A whole sign-off run of the top (`signoff run signoff/cre_top.toml
-  --record`, eight jobs, 3,180 s) ends SIGNOFF FAIL with 23 checks passed: lock, design, size,
-  structure, equivalence, RTL comparison, bench (15 of 15), coverage, mutants, gate simulation,
-  placement, macros, grid, routing, power, IR drop (1.75%, 2% allowed), corners, parasitics, slack
-  (setup +23.6 ps at SS, hold +0.6 ps at FF), clocks (port registers within 39.5 ps of the mean against
-  55.6, clock-pin slew 56.9 ps at TT against 60), sdc, constrained and exceptions. Failed: crossings, on
-  a static entry for eight lane result bits that the lane now registers (kept registers), removed after
-  the run (`--only crossings` then passes); electrical, on 35 pins of one net over the slew limit at FF
-  only (335.4 ps against 320), whose pending row was written after the run. Open: drc (3,283 deck
-  violations, the first positions inside the lanes' dirty route), lvs (one short, VDD to VSS, which
-  the top's own database does not hold: `runs/top_ks.rst`), levels (the lane's run says OPEN) and goals
-  (38.58 cycles a candidate against 30). The earlier top of record, top-climb2 against lane-pad
-  (`runs/top_climb.rst`), passed crossings and electrical and read setup +6.4 ps.
+- Top, run clean-2 (`runs/clean_signoff.rst`), the top of record: `make signoff` from the same clean
+  checkout of 4bb1616, against clean-2's lane (tree-stage views up to its first ECO round, routed
+  lane's views from its second). Its first ECO round stalled at 722 router markers over a clump of
+  1,031 BUFx2 hold buffers in the spine (`runs/top_hold_cells.rst`); the second ECO round (4,217 s,
+  run again from its start in the next session) routed to no router marker. Its whole sign-off run (the
+  make's, eight jobs, 4,147 s, the machine alone) ends SIGNOFF FAIL with 24 checks passed: lock, design,
+  size, structure, equivalence, RTL comparison, bench (15 of 15), coverage, mutants, gate simulation,
+  placement, macros, grid, routing, power (332.3 mW), IR drop (VDD 1.74%, VSS 1.59%, 2% allowed),
+  corners, parasitics, slack (setup +42.4 ps at SS, output setup +39.3 ps, hold +1.2 ps at FF),
+  crossings, clocks (port registers within 52.5 ps of the mean against 55.6, clock-pin slew 58.0 ps at
+  TT against 60), sdc, constrained and exceptions. Failed: record, on cell area (4,615.4 um2 against
+  top-ks's 4,350.9); `signoff run --only bench,size,design,placement,power,slack,exceptions,routing
+  --record` on the same layout then wrote clean-2's figures to `runs/signoff.csv`. Open: drc (3,368 deck
+  violations, every one inside a lane's outline), lvs (41 shorts; the top's own routing joins no two
+  nets), electrical (7 pins over the slew limit, worst 374.9 ps at FF on a clock gate's scan enable),
+  levels (the lane's run says OPEN) and goals (38.58 cycles a candidate against 30).
+- Top-ks (`runs/top_ks.rst`), the earlier top of record, against lane-ks: 23 checks passed, setup +23.6
+  ps, hold +0.6 ps; failed crossings (a stale entry, since removed) and electrical (35 pins of one net at
+  FF); open drc (3,283), lvs (one short, in the lanes' layout), levels and goals. Before it, top-climb2
+  against lane-pad (`runs/top_climb.rst`) read setup +6.4 ps.
 - `make signoff` from a clean checkout: run clean-1 (commit 3ad38c1) reached the lane's verdict, and
   the top's whole run did not fit in memory then. Run clean-2 (commit 4bb1616, `runs/clean_signoff.rst`)
-  built the lane from synthesis to GDS in 2 h 16 min and reached its verdict (above); the top's flow
-  ran beside it (detailed route 4,612 s beside the lane's; its first ECO round routed twice after
-  DRT-1231, took 9,405 s and left 722 router markers) and was in its second ECO round when the
-  session's time ran out, so the top has no verdict from clean-2 (runs/clean_signoff.rst).
-  The top of record therefore stays top-ks, built against lane-ks in one checkout whose lane stages up
-  to the bounded route were those of run lane-k.
+  reached a verdict at both levels: the lane's flow from synthesis to GDS took 2 h 16 min; the top's
+  ran beside it and its second ECO round was stopped by the end of a session and run again from its
+  start in the next (the make resumed in the same clone, after a `git pull` of commits that changed no
+  build input); the make's sign-off runs of both levels and `scripts/signoff_checks.sh` then ran with
+  the machine to themselves. The lane's whole run without the rtl row now ended in one piece (1,782 s,
+  SIGNOFF OPEN, 22 passed).
+- Trials after clean-2 (`runs/top_hold_cells.rst`): the top's hold repair now may use the platform's
+  hold cells (commit cbca386). Against clean-2's routed lane, trial top-hb put 3,841 hold cells into the
+  top up to global route where BUFx2 alone put 9,430, its densest 10 um bin fell from 88% to 77% of cell
+  area, setup at global route from -87.4 to -66.7 ps, and its detailed route (eight threads) left no
+  router marker after four iterations. No top with the hold cells has been signed off.
 
-Own checks on top-ks with lane-ks (`runs/top_ks.rst`, on the sign-off runs' netlists and parasitics):
-flat timing fails, with setup -145.1 ps at SS in func on a top-to-lane path (bit 54 of the candidate bus,
-one buffer driving four lanes over 327 um, which the lane's views read as met) and then the lane's own
--99.8 ps in every lane, and hold -4.3 ps at FF on one top-to-lane path (u_lane6's result acknowledge) and
--0.5 ps on the lane's own scan-input path in every lane; shift passes at SS. Flat clock skew between
-spine and lane port registers is 186.3 ps at SS against the plan's 30 ps; `runs/flat_skew.rst` takes it
-apart: each lane's own port registers spread over 51.8 ps (the result registers 34 ps after the packet
-port's), the lanes' clock pins are reached 43.8 ps apart, the spine lies 54 ps ahead of the lanes on
-average, and a few spine registers 70 ps ahead of the rest. SLVT is 18.4% in the lane and 8.5% in the top; lane utilization 56.8%, channels
-9.666 um, 32 SRAMs and the drop (lane 0.56%, top 1.98% with the lanes' power) pass; placed cells over all
-levels, 742,034 (3.60 times the plan), fail; the reset check passes. The scan shift check passes all
-36 chains of the top's final netlist with lane-ks (longest 2,201 flops, 147 s).
+Own checks on clean-2 (`scripts/signoff_checks.sh` in the make, on the sign-off runs' netlists and
+parasitics, 5 passed, 5 failed; `runs/clean_signoff.rst`): flat timing fails on setup alone, -82.4 ps at
+SS in func on the lane's own path in every lane (the five worst paths are inside lanes; -145.1 ps on a
+top-to-lane path of top-ks), while hold now passes at FF (+0.4 ps, u_bus_stage to u_lane6's candidate
+valid register; -4.3 ps on top-ks) and shift passes at SS and FF. Flat clock skew between spine and lane
+port registers is 148.7 ps at SS against the plan's 30 ps (186.3 ps on top-ks): each lane's port
+registers spread over 54.6 ps, the spine registers over 172.5 ps, and the spine's mean lies 36.3 ps ahead
+of the lanes' (`runs/flat_skew.rst` takes top-ks's apart). Placed cells over all levels, 746,859 (top
+31,499 and eight lanes of 89,420; 3.63 times the plan), fail. The scan shift check passes all 36 chains of
+the top's final netlist (longest 2,200 flops with the stage flops) and the lane's four (2,198); the reset
+check passes; SLVT is 18.5% in the lane and 9.9% in the top; lane utilization 56.6%, channels 9.666 um,
+32 SRAMs and the drop (lane 0.56%, top VDD 1.97% and VSS 1.79% with the lanes' power) pass. The two
+verdict checks fail because neither level's run says PASS.
 
 The function figures are from commit 3f09171 (bench, coverage and mutants, rerun in CI since); the bench
 and the mutation check were run again on the extended `lanes_mbaff` case of commit 46db7c2 (12 of 12
-runs, 28 of 30 and 18 of 20 mutants). The layout figures are from the runs in `runs/runs.rst`; each row
-names its flow commit. `runs/signoff.csv` is written by `signoff run signoff/cre_lane.toml --record` (run
-clean-2, at commit 54997a1 on the layout of 4bb1616; its rtl check was killed for memory, the other
-figures stand) and `signoff run signoff/cre_top.toml --record` (run top-ks, at commit
-f4265f7, whose top flow is that of f18b9b4).
+runs, 28 of 30 and 18 of 20 mutants), and in both sign-off runs of clean-2. The layout figures are from
+the runs in `runs/runs.rst`; each row names its flow commit. Those of clean-2 come from the flow of commit
+4bb1616; the flow has changed since only in the top's hold repair (commit cbca386, trials only).
+`runs/signoff.csv` is written by `signoff run signoff/cre_lane.toml --record` (run clean-2, at commit
+54997a1 on the layout of 4bb1616; its rtl check was killed for memory, the other figures stand) and
+`signoff run signoff/cre_top.toml --only bench,size,design,placement,power,slack,exceptions,routing
+--record` (clean-2's top, on the layout of 4bb1616).
 
 ## Targets and measured results
 
@@ -116,21 +125,21 @@ f4265f7, whose top flow is that of f18b9b4).
 | function: four sums, MBAFF context selection, bypass at 1 bit | bit-exact with the reference model | 12 of 12 bench runs pass at both levels; gate simulation of the top's synthesized and routed netlists passes every run from random starts | `make bench`, runs/top_route.rst |
 | throughput, 960-bin candidates | 30 cycles a candidate | 38.58 (`BINS_PER_CYCLE` 3) | bench workload |
 | commit latency | at most 40 cycles | 36, header accepted to result word | bench workload |
-| setup at SS, func, 1.111 ns | WNS >= 0 | top +23.6 ps at sign-off (run top-ks against lane-ks's routed views; +6.4 on top-climb2 with lane-pad); lane -82.4 ps over 2,222 endpoints at sign-off on clean-2 (bounded, dirty route with the swap ECO; -99.8 ps on lane-ks, -106.4 ps on lane-k); flat, -145.1 ps on a top-to-lane path and -99.8 ps inside every lane (top-ks with lane-ks) | runs/top_ks.rst, runs/clean_signoff.rst |
-| hold at FF | met | top +0.6 ps at sign-off (run top-ks); lane +5.5 ps at sign-off on clean-2 (-0.5 ps on three scan inputs on lane-ks); flat, -4.3 ps on one top-to-lane path (u_lane6's result acknowledge) and -0.5 ps on the lane's scan-input path in every lane (top-ks with lane-ks) | runs/top_ks.rst, runs/clean_signoff.rst |
+| setup at SS, func, 1.111 ns | WNS >= 0 | top +42.4 ps at sign-off, output setup +39.3 ps (clean-2's top against clean-2's routed lane views; +23.6 on top-ks); lane -82.4 ps over 2,222 endpoints at sign-off on clean-2 (bounded, dirty route with the swap ECO; -99.8 ps on lane-ks, -106.4 ps on lane-k); flat, -82.4 ps inside every lane, the five worst paths all lane-internal (clean-2; -145.1 ps on a top-to-lane path of top-ks with lane-ks) | runs/clean_signoff.rst, runs/top_ks.rst |
+| hold at FF | met | top +1.2 ps at sign-off (clean-2; +0.6 on top-ks); lane +5.5 ps at sign-off on clean-2 (-0.5 ps on three scan inputs on lane-ks); flat, +0.4 ps at FF on a top-to-lane path and +12.4 at SS (clean-2; -4.3 ps on top-ks with lane-ks) | runs/clean_signoff.rst, runs/top_ks.rst |
 | clock tree, lane | SRAMs about 40 ps ahead of the registers | lane-ks: port registers within 28.7 ps of the mean at SS at sign-off, clock skew 87.2 ps; lane-pad: clock skew 64.4 ps, port registers within 34.8 ps; 2,402 hold cells (HB4xp67) in lane-pad's final netlist against 4,833 BUFx2 on lane-spread | runs/lane_swap_eco.rst, runs/lane_pad_hold.rst, runs/lane_clock_tree.rst |
-| clock tree, top | lane ports within 30 ps of the spine | port registers within 39.5 ps of the mean at SS at sign-off (run top-ks; sign-off allows 55.6; 37.2 ps on top-climb2); flat skew between spine and lane port registers 186.3 ps at SS at u_lane6 (top-ks with lane-ks; 183.9 ps on top-climb2 with lane-pad); the 64 south scan flops are listed as clocked apart | runs/top_ks.rst, runs/top_clock.rst |
-| clock-pin slew at TT | at most 60 ps | top 56.9 ps (run top-ks; 38.0 on top-climb2); lane 52.8 ps at sign-off on clean-2; 59.3 ps on lane-ks, all 8,793 pins within 60 (lane-ks, after the ECO put two BUFx12 leaves on SLVT; 60.7 ps on lane-k) | runs/top_ks.rst, runs/lane_swap_eco.rst |
-| routing | no overflow, no DRC marker | top (top-ks): no overflow, 0 router markers after the second ECO round; clean-2: no overflow at global route, 22,677 router markers after the bounded route's second round, 670 shorts in lvs; lane-k and lane-ks 33,618 and 596 (lane-v 21,641, lane-pad 28,139; lane-pad run on unbounded 11,755 after its eighth) | runs/top_ks.rst, runs/clean_signoff.rst, runs/lane_route_continued.rst, runs/lane_k.rst |
+| clock tree, top | lane ports within 30 ps of the spine | port registers within 52.5 ps of the mean at SS at sign-off (clean-2; sign-off allows 55.6; 39.5 ps on top-ks); flat skew between spine and lane port registers 148.7 ps at SS at u_lane6 (clean-2; 186.3 ps on top-ks with lane-ks); the 64 south scan flops are listed as clocked apart | runs/clean_signoff.rst, runs/flat_skew.rst, runs/top_clock.rst |
+| clock-pin slew at TT | at most 60 ps | top 58.0 ps (clean-2; 56.9 on top-ks); lane 52.8 ps at sign-off on clean-2; 59.3 ps on lane-ks (after the ECO put two BUFx12 leaves on SLVT; 60.7 ps on lane-k) | runs/clean_signoff.rst, runs/lane_swap_eco.rst |
+| routing | no overflow, no DRC marker | top (clean-2): no overflow, 0 router markers after the second ECO round (722 after the first), routing check passes at sign-off; lane (clean-2): no overflow at global route, 22,677 router markers after the bounded route's second round, 670 shorts in lvs; lane-k and lane-ks 33,618 and 596 (lane-v 21,641, lane-pad 28,139; lane-pad run on unbounded 11,755 after its eighth) | runs/clean_signoff.rst, runs/top_hold_cells.rst, runs/lane_route_continued.rst, runs/lane_k.rst |
 | lane cells | about 24,000 | 85,052 synthesized, 77,490 without buffers and ties against 72,000 allowed, 89,420 placed (clean-2); 84,350, 76,941 and 89,346 on lane-k and lane-ks | runs/clean_signoff.rst, runs/lane_k.rst |
-| top cells | about 14,000 | 27,266 placed (run top-ks), 4,351 um2 | runs/top_ks.rst |
-| total cells | about 206,000 | 742,034 placed with top-ks and eight lane-ks lanes (top 27,266, lane 89,346), 3.60 times the plan; sign-off counts 626,489 (all_levels_cells, without taps and fill) | scripts/check_physical.tcl cells |
+| top cells | about 14,000 | 31,499 placed (clean-2's top; 27,266 on top-ks), 4,615 um2 | runs/clean_signoff.rst |
+| total cells | about 206,000 | 746,859 placed with clean-2's top and eight clean-2 lanes (top 31,499, lane 89,420), 3.63 times the plan (742,034 with top-ks and lane-ks) | scripts/check_physical.tcl cells |
 | SRAM macros | 32 | 32 (4 a lane) | |
 | lane utilization | 56% | 56.6% on clean-2 and 56.8% on lane-k, by the plan's definition (55.0% on lane-pad) | scripts/check_physical.tcl utilization |
-| channels between lanes | at most 10 um | 9.666 um | scripts/check_physical.tcl, this pass |
-| scan | 36 chains, at most 1,500 flops | 36 chains: 4 a lane of up to 2,199 flops on lane-ks (2,108 on lane-pad) with two stage flops each at the top's south pins, 4 top chains of 857; the shift check passes all 36 on the final netlists of top-ks and lane-ks (longest 2,201 with the stage flops), and the lane's 4 on clean-2 (longest 2,198) | scripts/check_scan_shift.py |
-| SLVT share | at most 25% | lane 18.5% (clean-2, 16,524 of 89,420 cells), 18.4% on lane-ks; top 8.5% (top-ks) | scripts/check_physical.tcl slvt |
-| static IR drop | lane 1%, top 2% | top 1.75% at sign-off (top-ks), VDD 1.98% and VSS 1.80% by the own check with the lanes' power (top-ks); lane 0.56% at sign-off (clean-2 and lane-ks), 0.56% by the own check (clean-2 and lane-ks) | `signoff run`, scripts/check_ir.tcl |
+| channels between lanes | at most 10 um | 9.666 um | scripts/check_physical.tcl (clean-2) |
+| scan | 36 chains, at most 1,500 flops | 36 chains: 4 a lane of 2,198 flops on clean-2 (up to 2,199 on lane-ks) with two stage flops each at the top's south pins, 4 top chains of 857; the shift check passes all 36 on clean-2's final netlists (longest 2,200 with the stage flops) and the lane's 4 (longest 2,198) | scripts/check_scan_shift.py |
+| SLVT share | at most 25% | lane 18.5% (clean-2, 16,524 of 89,420 cells), 18.4% on lane-ks; top 9.9% (clean-2, 3,129 of 31,499; 8.5% on top-ks) | scripts/check_physical.tcl slvt |
+| static IR drop | lane 1%, top 2% | top VDD 1.74% and VSS 1.59% at sign-off (clean-2), VDD 1.97% and VSS 1.79% by the own check with the lanes' power (clean-2); lane 0.56% at sign-off and by the own check (clean-2) | `signoff run`, scripts/check_ir.tcl |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors cannot reach an output (see Surviving mutants) | `signoff run --only mutants` |
 | coverage | 90% lines and branches | 99.79% lines, 99.21% branches | `signoff run --only coverage` |
 
@@ -173,35 +182,38 @@ The sign-off rows still open are listed in `signoff/pending`. The main ones:
   and the clock-pin slew within 60 ps. The worst paths are all SLVT already; the rest needs shorter
   wires. Output setup and hold pass on clean-2; on lane-ks they missed by 6.4 ps (scan flops, which the
   flow keeps dont_use, so the resizer does not swap them) and 0.5 ps (a direct QN-to-SI wire).
-- Top-to-lane wires: flat timing of top-ks with lane-ks reads -145.1 ps at SS on bit 54 of the candidate
-  bus, which one BUFx12f drives into four lanes over a net of 327 by 55 um; the lane's first cell behind
-  the pin takes 587.6 ps from the ramp, and the top's timing through the lane's views reads the path as
-  met: it sees a 920.9 ps ramp at the lane pin, but the view gives each lane input one setup value,
-  whatever the ramp, and no max transition, so neither the flow's repair nor sign-off's slew check
-  holds the pin. The flow now writes a max_transition of 80 ps on every data input of the lane's views
-  (commit a3c3e6f): in trial top-ramp, to global route only, the lane inputs over 80 ps fell
-  from 1,207 to 24 of 3,208 (920.9 ps to 49.0 ps at that pin) for 4,714 more top cells, setup at
-  global route unchanged (`runs/top_view_ramp.rst`). No top has been built with it to sign-off; top-ks
-  was made without it. Hold at FF misses by 4.3 ps flat on one top-to-lane path (u_lane6's result
-  acknowledge), inside the 12 ps margin that the late ECO kept at the lanes' clock pins; its launching
-  register lies 70 ps ahead of the spine's mean (`runs/flat_skew.rst`). The margin is 20 ps from commit
-  4bb1616 on; no top of record has been built with it.
-- Top slew at FF: 35 pins of one net (net20189, driven by a BUFx24 long-wire buffer) over 320 ps at FF
-  only (335.4 ps); the late ECO's repair_design left the net as it was.
-- Flat clock skew between spine and lane port registers is 186.3 ps at SS against the plan's 30 ps (run
-  top-ks with lane-ks; 183.9 ps on top-climb2 with lane-pad): each lane's port registers spread over
-  51.8 ps, the lanes' clock pins 43.8 ps apart, and the spine's registers over 146 ps, 54 ps ahead of
-  the lanes on average (`runs/flat_skew.rst`). Closing it needs a tree group of the lane's port
-  registers inside the lane and a delay per lane clock pin and later spine leaves at the top; not done. The top's own sign-off clocks check (port registers
+- Top-to-lane wires: on top-ks, flat timing read -145.1 ps at SS on bit 54 of the candidate bus, which
+  one BUFx12f drove into four lanes over 327 by 55 um while the lane's views, with one setup value per
+  input whatever the ramp, read it as met. The flow writes a max_transition of 80 ps on every data input
+  of the lane's views since commit a3c3e6f, and a hold margin of 20 ps at the lanes' clock pins in the
+  top's second ECO round since 4bb1616. Clean-2's top is the first built with both: its flat timing has
+  no top-to-lane path among the five worst at SS (all -82.4 ps, inside the lanes) and passes hold (+0.4
+  ps at FF on a top-to-lane path).
+- Top slew: 7 pins over 320 ps on clean-2's top (worst 374.9 ps at FF on the scan enable of the clock
+  gate _17410_, then six long-wire buffers' inputs); the second ECO round's repair_design left them.
+  They need an ECO round that splits or re-buffers those nets; not done.
+- Top hold buffers: clean-2's top held 7,816 BUFx2 hold buffers at global route, most between spine
+  flops clocked far apart, and its first ECO round's route stalled at 722 markers over a clump of them;
+  the second round routed them away. The top's hold repair now may use the platform's hold cells
+  (commit cbca386; trial top-hb: 3,841 cells to global route, no router marker after detailed route);
+  no top with them has been built to sign-off (`runs/top_hold_cells.rst`).
+- Flat clock skew between spine and lane port registers is 148.7 ps at SS against the plan's 30 ps on
+  clean-2 (186.3 ps on top-ks with lane-ks): each lane's port registers spread over 54.6 ps, the spine's
+  registers over 172.5 ps, their mean 36.3 ps ahead of the lanes' (`runs/flat_skew.rst` takes top-ks's
+  apart). The top flow balances against the lane's tree-stage views, whose shortest clock insertion
+  delay read 109 ps at FF and 184 ps at SS on clean-2, against 194 and 328 ps in the routed lane's views.
+  Closing it needs a tree group of the lane's port registers inside the lane and a delay per lane clock
+  pin and later spine leaves at the top; not done. The top's own sign-off clocks check (port registers
   against their mean, clock-pin slew) passes.
-- Top lvs: one VDD-to-VSS short. The top's own wiring touches nothing it should not
-  (`scripts/find_supply_contacts.py`: on top-climb2 no two of its 28,757 routed nets in contact; on
-  top-ks no contact through the two nets that the short names), while the lane's dirty route joins VDD
-  to VSS (on lane-pad through two shorted signal nets at x 119 to 125 um, y 119 to 125 um of the lane),
-  and the lane's layout is part of the top's GDS; the short goes with the lane's route.
+- Top lvs: 41 shorts on clean-2's top (one on top-ks), the first VDD to VSS through two lane port nets.
+  The top's own wiring touches nothing it should not (`scripts/find_supply_contacts.py --trace` on
+  clean-2's top: no two of its 33,717 routed signal nets in contact), while the lane's dirty route
+  shorts its nets (670 shorts in clean-2's lane; on lane-pad a chain from VDD to VSS through two shorted
+  signal nets), and the lane's layout is part of the top's GDS; the shorts go with the lane's route. The
+  top's 3,368 deck violations all lie inside the lanes' outlines too.
 - Throughput: 38.58 cycles a candidate against 30, because `BINS_PER_CYCLE` is 3 by the size rule.
-- Scan: four chains a lane cannot hold the lane's 8,793 flops at 1,500 each.
-- Total cells are 3.60 times the plan's 206,000; the lane's synthesized netlist is over the size bar.
+- Scan: four chains a lane cannot hold the lane's 8,792 flops at 1,500 each.
+- Total cells are 3.63 times the plan's 206,000; the lane's synthesized netlist is over the size bar.
 
 ## Surviving mutants
 
