@@ -324,7 +324,7 @@ Own checks
 ----------
 
 ``scripts/signoff_checks.sh``, the make's last step, on both sign-off runs'
-netlists and parasitics (about 55 minutes)::
+netlists and parasitics (3,708 s in all)::
 
     checks: failed: verdict_lane verdict_top flat_timing clock_skew physical
     checks: 5 passed, 5 failed
