@@ -523,7 +523,7 @@ runs used the lane's views from its clock-tree database.
      -
    * - `top-hb <top_hold_cells.rst>`_
      - cre_top
-     - trial: as top-fv with the platform's hold cells in the top's hold repair (flow of cbca386); global route (3,841 hold cells, densest bin 77%), detailed route at eight threads (0 router markers after its fourth iteration)
+     - trial: as top-fv with the platform's hold cells in the top's hold repair (flow of cbca386); global route (3,841 hold cells, densest bin 77%), detailed route at eight threads (0 router markers after its fourth iteration), first ECO round (0 markers, setup -60.4 ps on its own extraction); second round stopped
      - -66.7
      - -1,241
      - +1.9

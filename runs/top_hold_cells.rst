@@ -135,6 +135,26 @@ iteration (8,168, 1,387, 960, 33, 0 markers). Clean-2's took 4,612 s beside
 the lane's route (9,560 to 0 in nine iterations) and top-ks's 2,961 s
 (8,346 to 0 in five).
 
-Neither ECO round of top-hb was run in this pass: the sign-off runs of
-clean-2 needed the machine's memory. No top with the hold cells has been
-built to its final stage or signed off.
+Top-hb's ECO rounds ran after clean-2's sign-off runs, also at eight
+threads (``make <build>/cre_top/5_4_eco_late.odb``):
+
+- First round (2,448 s): before its repair -60.3 ps setup and -6.8 ps hold
+  on the route's extraction; its repair resized 186 cells and inserted 11
+  hold cells (166 cells new or resized at the end), routed 6,741 nets again, and its route
+  went from 8,798 markers to 0 in seven iterations, with no DRT-1231. On its
+  own extraction after the route it read -60.4 ps of setup (TNS -351.9 ps),
+  +5.3 ps of hold and nine pins over their slew limits (six lane inputs over
+  the views' 80 ps, three long-wire buffers over 320 ps). The worst setup
+  path runs from ``u_bus_stage.out_data[255]`` to ``u_lane3/cand_data[255]``
+  through a BUFx2 (``wire37770``) driving 38.7 fF at a 195 ps ramp, which
+  the repair had timed on the wires before the route; this was not looked
+  into further.
+- Second round: before its repair -25.4 ps of setup and +5.3 ps of hold
+  against the routed lane's views; 20 cells new or resized and 5 removed,
+  1,933 nets routed again (2,804 and then 304 markers), then DRT-1231 on a
+  pin without access, 1,627 more nets within 6 um unrouted, and the route
+  began again (4,042 markers after its first iteration). It was stopped
+  there, with the landing of this pass, and has no result.
+
+No top with the hold cells has been built to its final stage or signed
+off.

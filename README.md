@@ -92,7 +92,9 @@ and hand-off views from `make`. What is closed and what is open, as of the runs 
   hold cells (commit cbca386). Against clean-2's routed lane, trial top-hb put 3,841 hold cells into the
   top up to global route where BUFx2 alone put 9,430, its densest 10 um bin fell from 88% to 77% of cell
   area, setup at global route from -87.4 to -66.7 ps, and its detailed route (eight threads) left no
-  router marker after four iterations. No top with the hold cells has been signed off.
+  router marker after four iterations. Its first ECO round also routed to no marker but read -60.4 ps
+  of setup on its own extraction (one long-wire BUFx2 into u_lane3), and its second round was stopped
+  unfinished. No top with the hold cells has been built to its final stage or signed off.
 
 Own checks on clean-2 (`scripts/signoff_checks.sh` in the make, on the sign-off runs' netlists and
 parasitics, 5 passed, 5 failed; `runs/clean_signoff.rst`): flat timing fails on setup alone, -82.4 ps at
