@@ -112,7 +112,8 @@ verdict checks fail because neither level's run says PASS.
 
 The function figures are from commit 3f09171 (bench, coverage and mutants, rerun in CI since); the bench
 and the mutation check were run again on the extended `lanes_mbaff` case of commit 46db7c2 (12 of 12
-runs, 28 of 30 and 18 of 20 mutants), and in both sign-off runs of clean-2. The layout figures are from
+runs, 28 of 30 and 18 of 20 mutants); both sign-off runs of clean-2 ran the bench and the mutation
+check again and passed them, with the same four survivors at the top. The layout figures are from
 the runs in `runs/runs.rst`; each row names its flow commit. Those of clean-2 come from the flow of commit
 4bb1616; the flow has changed since only in the top's hold repair (commit cbca386, trials only).
 `runs/signoff.csv` is written by `signoff run signoff/cre_lane.toml --record` (run clean-2, at commit
