@@ -153,8 +153,10 @@ threads (``make <build>/cre_top/5_4_eco_late.odb``):
   against the routed lane's views; 20 cells new or resized and 5 removed,
   1,933 nets routed again (2,804 and then 304 markers), then DRT-1231 on a
   pin without access, 1,627 more nets within 6 um unrouted, and the route
-  began again (4,042 markers after its first iteration). It was stopped
-  there, with the landing of this pass, and has no result.
+  began again (4,042 and then 587 markers); DRT-1231 stopped it again, the
+  round took the wires off all 25,353 nets to route them from their guides,
+  and it was stopped there, with the landing of this pass. It has no
+  result.
 
 No top with the hold cells has been built to its final stage or signed
 off.

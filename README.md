@@ -93,8 +93,8 @@ and hand-off views from `make`. What is closed and what is open, as of the runs 
   top up to global route where BUFx2 alone put 9,430, its densest 10 um bin fell from 88% to 77% of cell
   area, setup at global route from -87.4 to -66.7 ps, and its detailed route (eight threads) left no
   router marker after four iterations. Its first ECO round also routed to no marker but read -60.4 ps
-  of setup on its own extraction (one long-wire BUFx2 into u_lane3), and its second round was stopped
-  unfinished. No top with the hold cells has been built to its final stage or signed off.
+  of setup on its own extraction (one long-wire BUFx2 into u_lane3), and its second round stopped twice
+  on DRT-1231 (a pin without access point) and was stopped unfinished while it routed every net again. No top with the hold cells has been built to its final stage or signed off.
 
 Own checks on clean-2 (`scripts/signoff_checks.sh` in the make, on the sign-off runs' netlists and
 parasitics, 5 passed, 5 failed; `runs/clean_signoff.rst`): flat timing fails on setup alone, -82.4 ps at
