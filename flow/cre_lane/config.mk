@@ -114,10 +114,11 @@ export GRT_HOLD_MARGIN   = 8
 export GRT_REPAIR_SETUP  = 1
 export GRT_REPAIR_TNS    = 10
 export DRT_ANTENNA_ROUNDS = 3
-# The lane's detailed route ends with its round 1, the second (see flow/scripts/lane_detail_route.tcl).
-# With padding, hold cells and the M2 and M3 derates its two rounds left 50,106 and 28,139 markers
-# (63,059 and 31,039 before): still far from converging in a session.
-export DRT_END_ITER       = 1
+# The lane's detailed route runs without a bound (0: the router's own limit). Before the window's
+# restructure its rounds did not converge (28,139 markers after the second round of lane-pad, 11,755
+# after the eighth). With the restructured window (run lane-w) the first three rounds left 30,444,
+# 5,581 and 4,166 markers, and the rounds from the fourth on work only round the markers left.
+export DRT_END_ITER       = 0
 
 # Global placement
 # Routability mode is off. Its congestion estimate stayed at 1.27 after nine inflation rounds, while

@@ -1,12 +1,10 @@
-# Lane detailed route with a bound on the router's rounds
+# Lane detailed route, with an optional bound on the router's rounds
 #
-# The lane's detailed route does not converge in the time of a session: at a global-route derate of
-# 0.10 its rounds took about 28 minutes each on eight threads, with 87,621 markers after the first,
-# 61,204 after the second, 62,077 after the third and 55,682 at 60% of the fourth. The route ends
-# with its round DRT_END_ITER, counted from 0 (the router's -droute_end_iter), so that the lane still
-# reaches fill, extraction, GDS, views and sign-off, whose drc and lvs checks then show the markers
-# left. Otherwise this stage is the common detailed route (detail_route.tcl). Remove the bound once
-# the lane routes.
+# The route ends with its round DRT_END_ITER, counted from 0 (the router's -droute_end_iter), when that
+# is above 0, and runs to the router's own limit at 0. The bound served while the lane did not route
+# (before the context window's restructure), so that the lane still reached fill, extraction, GDS,
+# views and sign-off, whose drc and lvs checks then showed the markers left. Otherwise this stage is
+# the common detailed route (detail_route.tcl).
 
 source $::env(FLOW_SCRIPTS)/open.tcl
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
