@@ -80,3 +80,6 @@ eco-lane-scan: $(ECO_LANE_DIR)/6_final.odb
 .PHONY: eco-lane-signoff
 eco-lane-signoff: eco-lane
 	-signoff run signoff/cre_lane_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/cre_lane_eco
+
+# The ECO revision of the top
+include $(ECO_PHYS_DIR)/eco_top.mk
