@@ -4,13 +4,17 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all cases check-cases model-test model bench ci clean pictures
+.PHONY: all handoff cases check-cases model-test model bench ci clean pictures
 
-all: final
+all: handoff
 
 include flow/flow.mk
 include flow/top.mk
 include eco/eco_phys.mk
+
+# Hand-off views of both revisions
+# Each final stage writes its netlist, SPEF and SDC beside its database.
+handoff: cre_lane-final cre_top-abstract-final cre_top-final eco-lane eco-lane-views eco-top
 
 # Vectors
 cases:
@@ -54,10 +58,14 @@ power-sources: $(BUILD_DIR)/cre_top/2_5_pdn.odb
 	INPUT_DB=$< SOURCES_FILE=$(CURDIR)/signoff/cre_top.power.toml \
 	    openroad -no_init -no_splash -threads 1 -exit $(CURDIR)/scripts/power_sources.tcl
 
-# Sign-off of both levels: layout to GDS, the sign-off command, then the own checks
+# Sign-off of both revisions: layout to GDS, the sign-off command, then the own checks
+# The own checks of both revisions run even when the base's fail, and either failing fails the make.
 SIGNOFF_CORES ?= 8
-.PHONY: signoff signoff-lane signoff-top signoff-checks
-signoff: signoff-lane signoff-top signoff-checks
+.PHONY: signoff signoff-lane signoff-top signoff-checks eco-signoff eco-signoff-checks
+signoff: signoff-lane signoff-top eco-signoff
+	bash scripts/signoff_checks.sh base; base=$$?; \
+	bash scripts/signoff_checks.sh eco; eco=$$?; \
+	test $$base -eq 0 -a $$eco -eq 0
 
 # The lane's run is repeated only when the content of one of its inputs changes
 SIGNOFF_LANE_INPUTS = signoff/cre_lane.toml signoff/cre_lane.limits.toml signoff/pending designs/cre_lane.json \
@@ -78,4 +86,10 @@ signoff-top: cre_top-final signoff-lane
 	-signoff run signoff/cre_top.toml -j $(SIGNOFF_CORES) --out build/signoff/cre_top
 
 signoff-checks: signoff-lane signoff-top
-	bash scripts/signoff_checks.sh
+	bash scripts/signoff_checks.sh base
+
+# The ECO revision: both levels' runs and the abort runs on the patched sources
+eco-signoff: eco-lane-signoff eco-top-signoff eco-bench
+
+eco-signoff-checks: eco-signoff
+	bash scripts/signoff_checks.sh eco

@@ -3,7 +3,36 @@
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
-mkdir -p build/checks
+
+# Pick the revision's runs, databases and sources
+revision=${1:-base}
+case $revision in
+  base)
+    runs=build/signoff
+    lane_run=$runs/cre_lane
+    top_run=$runs/cre_top
+    lane_db=build/cre_lane/6_final.odb
+    top_db=build/cre_top/6_final.odb
+    rtl=rtl
+    work=build
+    ;;
+  eco)
+    runs=build/signoff
+    lane_run=$runs/cre_lane_eco
+    top_run=$runs/cre_top_eco
+    lane_db=build/eco/cre_lane/6_final.odb
+    top_db=build/eco/cre_top/6_final.odb
+    rtl=build/eco/src/rtl
+    work=build/eco
+    ;;
+  *)
+    echo "usage: scripts/signoff_checks.sh [base|eco]"
+    exit 2
+    ;;
+esac
+echo "checks: $revision revision, sign-off runs $lane_run and $top_run"
+logs=$work/checks
+mkdir -p "$logs"
 passed=0
 failed=0
 failures=()
@@ -14,7 +43,7 @@ check() {
     shift
     echo "checks: $name: $*"
     local start=$SECONDS
-    if "$@" > "build/checks/$name.log" 2>&1; then
+    if "$@" > "$logs/$name.log" 2>&1; then
         passed=$((passed + 1))
         echo "checks: $name passed in $((SECONDS - start)) s"
     else
@@ -22,7 +51,7 @@ check() {
         failures+=("$name")
         echo "checks: $name FAILED in $((SECONDS - start)) s"
     fi
-    tail -n 3 "build/checks/$name.log" | sed 's/^/    /'
+    tail -n 3 "$logs/$name.log" | sed 's/^/    /'
 }
 
 # Sign-off verdict of each level
@@ -34,26 +63,36 @@ print("verdict:", report.get("verdict"))
 sys.exit(0 if report.get("verdict") == "PASS" else 1)
 PY
 }
-check verdict_lane verdict build/signoff/cre_lane/report.json
-check verdict_top verdict build/signoff/cre_top/report.json
+check verdict_lane verdict $lane_run/report.json
+check verdict_top verdict $top_run/report.json
 
 # Scan shift through every chain of each level
-check scan_lane python3 scripts/check_scan_shift.py cre_lane
-check scan_top python3 scripts/check_scan_shift.py cre_top
+check scan_lane python3 scripts/check_scan_shift.py cre_lane --lane-netlist $lane_run/layout/final.v \
+    --work $work/checks_timing/scan_cre_lane
+check scan_top python3 scripts/check_scan_shift.py cre_top --lane-netlist $lane_run/layout/final.v \
+    --top-netlist $top_run/layout/final.v --work $work/checks_timing/scan_cre_top
 
 # Reset from unknown state
-check reset_x bash scripts/check_reset_x.sh
+check reset_x bash scripts/check_reset_x.sh $rtl
 
 # Flat timing and clock skew across the hierarchy
-check flat_timing bash scripts/run_flat_sta.sh timing
-check clock_skew bash scripts/run_flat_sta.sh skew
+check flat_timing bash scripts/run_flat_sta.sh timing --lane $lane_run --top $top_run \
+    --work $work/checks_timing/flat_timing
+check clock_skew bash scripts/run_flat_sta.sh skew --lane $lane_run --top $top_run \
+    --work $work/checks_timing/flat_skew
 
 # Cell flavours, utilization, channels and counts
-check physical scripts/check_physical.tcl all
+check physical scripts/check_physical.tcl all -lane $lane_db -top $top_db
 
-# Static drop of each level
-check ir_lane scripts/check_ir.tcl lane
-check ir_top scripts/check_ir.tcl top
+# Static drop of each level, the top with its own lane's power
+check ir_lane scripts/check_ir.tcl lane $lane_db -report_dir $work/ir/cre_lane
+lane_power=$(cat $work/ir/cre_lane/power_mw 2> /dev/null || echo none)
+check ir_top scripts/check_ir.tcl top $top_db -lane_power_mw $lane_power -report_dir $work/ir/cre_top
+
+# Added and moved cells of the ECO lane against the base lane
+if [ $revision = eco ]; then
+    check eco_cells scripts/check_eco_cells.tcl -base build/cre_lane/6_final.odb -eco $lane_db
+fi
 
 echo "checks: failed: ${failures[*]:-none}"
 echo "checks: $passed passed, $failed failed"
