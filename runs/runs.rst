@@ -561,6 +561,16 @@ runs used the lane's views from its clock-tree database.
      - not routed in detail
      - 11,117 (28 more than clean-2)
      - 92,224 placed
+   * - `eco-top-1 <eco_top_trial.rst>`_
+     - cre_top
+     - trial: clean-2's final top read with eco-abort-1's lane abstract; final, GDS with the ECO lane, views; frozen 26 of 26 items, 0 nets rerouted
+     - +25.5
+     - 0
+     - +1.2
+     - not routed again
+     - not run
+     - 4,615 (as clean-2)
+     - 31,499 placed
    * - `lane-w <lane_window.rst>`_
      - cre_lane
      - trial: the restructured window (ba42e74), outline sized again at 56% (153.846 x 153.900 um core), flow of 76acd2f; global route, then the detailed route bounded at its third round (30,444, 5,581 and 4,166 markers after rounds 0 to 2)
