@@ -237,102 +237,175 @@ comes on top of these figures.
 Hand-off views
 ==============
 
-The flow writes every view under ``build/``. The final stage of each level
-(``flow/scripts/final.tcl``) writes the netlist, DEF, SPEF and SDC beside its
-database, and ``flow/scripts/views.tcl`` writes the LEF and one Liberty file
-for each corner, each corner in a session of its own. The lane's views are
-written from its routed database into ``build/cre_top/lane_final``, and the
-top's second ECO round, its final stage and its sign-off read them.
+Two revisions are delivered, and the flow writes the views of both under
+``build/``. The base revision is the design as frozen. The ECO revision adds
+the abort packet and early termination (specification, Abort ECO) and changes
+the lane alone, so its files lie under ``build/eco/``. Each final stage writes
+the netlist, DEF, SPEF and SDC beside its database, and
+``flow/scripts/views.tcl`` writes the LEF and one Liberty file for each corner,
+each corner in a session of its own.
 
-.. list-table:: Views of both levels
+.. list-table:: Views of ``cre_lane``
    :header-rows: 1
-   :widths: 12 34 34 20
+   :widths: 12 12 38 38
 
    * - View
-     - ``cre_lane``
-     - ``cre_top``
      - Corner
+     - Base revision
+     - ECO revision
    * - GDS
+     - every corner
      - ``build/cre_lane/6_final.gds``
-     - ``build/cre_top/6_final.gds``, with the lanes' layout merged
-     -
+     - ``build/eco/cre_lane/6_final.gds``
    * - LEF
+     - every corner
      - ``build/cre_top/lane_final/cre_lane.lef``
-     - ``build/cre_top/views/cre_top.lef``
-     -
+     - ``build/eco/cre_lane/views/cre_lane.lef``
    * - Liberty
-     - ``build/cre_top/lane_final/cre_lane_slow.lib``, ``_typical.lib``,
-       ``_fast.lib``
-     - ``build/cre_top/views/cre_top_slow.lib``, ``_typical.lib``,
-       ``_fast.lib``
-     - SS, TT, FF
+     - SS
+     - ``build/cre_top/lane_final/cre_lane_slow.lib``
+     - ``build/eco/cre_lane/views/cre_lane_slow.lib``
+   * - Liberty
+     - TT
+     - ``build/cre_top/lane_final/cre_lane_typical.lib``
+     - ``build/eco/cre_lane/views/cre_lane_typical.lib``
+   * - Liberty
+     - FF
+     - ``build/cre_top/lane_final/cre_lane_fast.lib``
+     - ``build/eco/cre_lane/views/cre_lane_fast.lib``
    * - netlist
+     - every corner
      - ``build/cre_lane/6_final.v``, ``6_final.pwr.v`` with supplies
-     - ``build/cre_top/6_final.v``, ``6_final.pwr.v``, lanes as instances
-     -
+     - ``build/eco/cre_lane/6_final.v``, ``6_final.pwr.v``
    * - DEF
+     - every corner
      - ``build/cre_lane/6_final.def``
-     - ``build/cre_top/6_final.def``
-     -
+     - ``build/eco/cre_lane/6_final.def``
    * - SPEF
+     - every corner
      - ``build/cre_lane/6_final.spef``
-     - ``build/cre_top/6_final.spef``, the top's wires only
-     - one extraction
+     - ``build/eco/cre_lane/6_final.spef``
    * - SDC
-     - ``build/cre_lane/6_final.sdc``, ``flow/sdc/cre_lane.sdc``
-     - ``build/cre_top/6_final.sdc``, ``flow/sdc/cre_top.sdc``
      - by mode
+     - ``build/cre_lane/6_final.sdc``, ``flow/sdc/cre_lane.sdc``
+     - ``build/eco/cre_lane/6_final.sdc``, ``flow/sdc/cre_lane.sdc``
 
-The Liberty files are timing models written from the extracted layout, one
-setup and one hold value for each input. The slow, typical and fast views
-are written with the platform's WC, TC and BC libraries, which
-``flow/stage.mk`` names for the stages. The lane's views put a maximum
-transition of 80 ps on every data input, and the top's views put none. The
-SRAMs have a typical view only, so the SRAM arcs inside every lane corner are
-estimates, derated by 10% in the lane's constraints. The SRAM cells stream
-empty into both GDS files because their views are abstracts with no layout.
-The LEF is written with every layer that holds a shape blocked over the whole
+.. list-table:: Views of ``cre_top``
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - View
+     - Corner
+     - Base revision
+     - ECO revision
+   * - GDS
+     - every corner
+     - ``build/cre_top/6_final.gds``, base lanes merged
+     - ``build/eco/cre_top/6_final.gds``, ECO lanes merged
+   * - LEF
+     - every corner
+     - ``build/cre_top/views/cre_top.lef``
+     - ``build/eco/cre_top/views/cre_top.lef``
+   * - Liberty
+     - SS
+     - ``build/cre_top/views/cre_top_slow.lib``
+     - ``build/eco/cre_top/views/cre_top_slow.lib``
+   * - Liberty
+     - TT
+     - ``build/cre_top/views/cre_top_typical.lib``
+     - ``build/eco/cre_top/views/cre_top_typical.lib``
+   * - Liberty
+     - FF
+     - ``build/cre_top/views/cre_top_fast.lib``
+     - ``build/eco/cre_top/views/cre_top_fast.lib``
+   * - netlist
+     - every corner
+     - ``build/cre_top/6_final.v``, ``6_final.pwr.v``, lanes as instances
+     - ``build/eco/cre_top/6_final.v``, ``6_final.pwr.v``
+   * - DEF
+     - every corner
+     - ``build/cre_top/6_final.def``
+     - ``build/eco/cre_top/6_final.def``
+   * - SPEF
+     - every corner
+     - ``build/cre_top/6_final.spef``, the top's wires only
+     - ``build/eco/cre_top/6_final.spef``, the top's wires only
+   * - SDC
+     - by mode
+     - ``build/cre_top/6_final.sdc``, ``flow/sdc/cre_top.sdc``
+     - ``build/eco/cre_top/6_final.sdc``, ``flow/sdc/cre_top.sdc``
+
+The slow, typical and fast Liberty files are written with the platform's WC,
+TC and BC libraries, which ``flow/stage.mk`` names for the stages, and they
+stand for the SS, TT and FF corners of the specification. They are timing
+models written from the extracted layout, with one setup and one hold value
+for each input. The lane's views put a maximum transition of 80 ps on every
+data input, and the top's views put none. One extraction serves every corner,
+because ASAP7 has a single set of RC rules. The ``6_final.sdc`` files hold the
+constraints as the final stage read them, in the flow's own mode, and the
+constraint files under ``flow/sdc/`` give each mode.
+
+The SRAMs have a typical view only, so the SRAM arcs inside every lane corner
+are estimates, derated by 10% in the lane's constraints. The SRAM cells stream
+empty into every GDS file because their views are abstracts with no layout.
+Each LEF is written with every layer that holds a shape blocked over the whole
 outline. The top has signal wires on M2 to M7 and supply shapes on M1, M2 and
-M5 to M9, so no chip wire can cross the block. One extraction serves every
-corner, because ASAP7 has a single set of RC rules. The
-``6_final.sdc`` files hold the constraints as the final stage read them, in the
-flow's own mode, and the constraint files under ``flow/sdc/`` give each mode.
-The top was placed against the lane's abstract from its clock-tree database
-(``build/cre_top/lane/cre_lane.lef``), which has the routed lane's outline and
-pins.
+M5 to M9, so no chip wire can cross the block. The top is placed against the
+lane's abstract in ``build/cre_top/lane``, which the flow writes from the
+routed lane unless ``CRE_LANE_ABSTRACT_DB`` names an earlier lane database.
 
-Revisions
----------
+ECO revision
+------------
 
-Two revisions will be delivered. The base revision is the one that the flow
-builds now. Its views of record are those of run clean-2, ``make signoff`` on a
-clean checkout of commit 4bb1616 (run record Sign-off from a clean
-checkout). Since that commit the lane's context window has been restructured
-(specification, Context window structure) and settings of both flows have
-changed, so a build of the present commit writes views that no run has
-checked yet.
+The ECO revision keeps the base's macros, power grid, clock tree, pins and
+top, so its outline, pins, supplies and budgets are those of the base. The
+base already broadcasts the abort packet (type 5) and drops it in each lane,
+and it returns the ``aborted`` flag (bit 118) as 0, so the engine can send
+aborts to either revision.
 
-The ECO revision adds the abort packet and early termination (specification,
-Abort ECO). Its macros, power grid, clock tree, pins and top are frozen, so its
-outline, pins, supplies and budgets are those of the base. The base already
-broadcasts the abort packet (type 5) and drops it in each lane, and it returns
-the ``aborted`` flag (bit 118) as 0, so the engine can send aborts to either
-revision. The ECO revision is not built yet, its views will be written by the
-same make targets, and there is no figure for it.
+The ECO lane is the base lane's routed database with the abort ECO applied by
+``flow/scripts/eco_abort.tcl`` (run record Trial eco-abort-1). The ECO top is
+not placed or routed again. ``flow/scripts/eco_top_final.tcl`` reads the base
+top's final DEF with the ECO lane's abstract in place of the base lane's, and
+then extracts, times and writes it as the base's final stage does. The ECO
+top's GDS is streamed with the ECO lane's layout merged into the eight lane
+instances, and its views are timed through the ECO lane's Liberty files. Its
+netlist, DEF, SPEF, SDC and LEF therefore describe the same cells, wires and
+pins as the base top's, and only its GDS and Liberty files carry the change.
+
+The stage stops when the ECO lane's abstract differs from the lane in the
+base top's database in its size or in any pin, because the base's wires end on
+those pins. A changed obstruction is printed as a note in the stage's log, and
+the routing check of sign-off judges the top's wires against it.
 
 Building the views
 ==================
 
-``make`` runs its default target ``all``, which is ``final``, and builds both
-levels from synthesis to every view in the table above. The top's final stage
-depends on the routed lane's views and its GDS on the lane's GDS, so this one
-target collects them all. ``make cre_lane-final`` builds the lane alone, ``make
-cre_top-final`` builds the top with the lane that it needs, and ``make
-cre_top-abstract-final`` writes the routed lane's views. ``make signoff`` runs
-the same build and then the sign-off of both levels and the project's own
-checks. Each stage reruns only when the content of its inputs changes. In run
-clean-2 the lane took 2 h 16 min to its GDS, and the top's two ECO rounds took
-9,405 s and 4,217 s.
+``make`` runs its default target ``all``, which is ``handoff``, and builds both
+revisions from synthesis to every view in the tables above. The ECO lane needs
+the base lane's routed database and the ECO top needs the base top's final
+database, so this one target collects them all. ``make cre_lane-final`` builds
+the base lane alone, ``make cre_top-final`` builds the base top with the lane
+that it needs, and ``make cre_top-abstract-final`` writes the routed lane's
+views. ``make eco-lane``, ``make eco-lane-views`` and ``make eco-top`` build the
+ECO revision's lane, its views and its top.
+
+``make signoff`` runs the same build and then the sign-off of both levels of
+both revisions (``signoff/cre_lane.toml``, ``signoff/cre_top.toml``,
+``signoff/cre_lane_eco.toml`` and ``signoff/cre_top_eco.toml``), the abort
+runs of the bench on the patched sources, and the project's own checks of each
+revision. Each stage reruns only when the content of its inputs changes. In
+run clean-2 the lane took 2 h 16 min to its GDS, and the top's two ECO rounds
+took 9,405 s and 4,217 s. The ECO top took about 2 minutes from the base
+top's final database to its views (run record Trial eco-top-1).
+
+The base revision's views of record are those of run clean-2, ``make
+signoff`` on a clean checkout of commit 4bb1616 (run record Sign-off from a
+clean checkout). Since that commit the lane's context window has been
+restructured (specification, Context window structure) and settings of both
+flows have changed, so a build of the present commit writes views that no run
+has checked yet. The ECO revision has been built only as trials, whose figures
+are not sign-off figures (run records Trial eco-abort-1 and Trial eco-top-1).
 
 Open items
 ==========
@@ -351,4 +424,6 @@ as of run clean-2:
   planned 30 ps.
 * Seven pins of the top and 65 of the lane are over the 320 ps slew limit at
   SS.
-* The ECO revision has not been built.
+* The ECO revision has been built only as trials. The ECO lane's changed
+  nets are not yet routed in detail, and it adds 261 cells against the 150
+  allowed.

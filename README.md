@@ -19,15 +19,15 @@ in `runs/runs.rst`, and `runs/history.rst` tells how they led to run clean-2.
 ## Status
 
 The block is **not signed off**: no sign-off run has said SIGNOFF PASS at either level. `make` builds
-both levels to GDS and hand-off views. The layout figures come from run clean-2, `make signoff` from a
-clean checkout of commit 4bb1616 (`runs/clean_signoff.rst`), which was built from the RTL before the
-context window was restructured after freeze (commit ba42e74). The restructured lane has been built
-only as trials (lane-w to its detailed route bounded at three rounds, lane-wc to global route;
-`runs/lane_window.rst`), so no signed-off layout figure describes the present RTL. The bench figures
+both levels of both revisions to GDS and hand-off views. The layout figures come from run clean-2,
+`make signoff` from a clean checkout of commit 4bb1616 (`runs/clean_signoff.rst`), which was built
+from the RTL before the context window was restructured after freeze (commit ba42e74). The
+restructured lane has been built only as trials (lane-w to its detailed route bounded at three
+rounds, lane-wc to global route; `runs/lane_window.rst`), so no signed-off layout figure describes the present RTL. The bench figures
 (function, throughput, commit) are from commit a979b42, and the lane size from the synthesis of the
-restructured window. The ECO revision's function passes its runs on the patched RTL, and its lane has
-been patched only as a trial on clean-2's lane (`runs/eco_abort_function.rst`,
-`runs/eco_abort_trial.rst`).
+restructured window. The ECO revision's function passes its runs on the patched RTL, its lane has
+been patched only as a trial on clean-2's lane, and its top only as a trial on clean-2's top with that
+lane (`runs/eco_abort_function.rst`, `runs/eco_abort_trial.rst`, `runs/eco_top_trial.rst`).
 
 Closed: the function checks (bench, equivalence and RTL comparison at both levels, gate simulation of
 the top, coverage, mutants), throughput and commit latency, the top's timing at every corner and mode
@@ -119,8 +119,8 @@ passed 8 of 8 in 797 s.
 
 | command | what it does |
 |---|---|
-| `make` | builds both levels to GDS and hand-off views (a database for each stage under `build/`) |
-| `make signoff` | `make`, then `signoff run` on the lane and the top, then `scripts/signoff_checks.sh` |
+| `make` | builds both levels of both revisions to GDS and hand-off views (target `handoff`; a database for each stage under `build/`, the ECO revision's under `build/eco/`) |
+| `make signoff` | `make`, then `signoff run` on the lane and the top of both revisions and the ECO's abort runs, then `scripts/signoff_checks.sh base` and `eco` |
 | `make bench` | runs the testbench through `signoff` at both levels |
 | `make pictures` | draws the routed lane and top into `runs/` |
 | `make model` | runs the DR-1 cycle model and the two Murphi models (needs `rumur`) |
@@ -130,6 +130,7 @@ passed 8 of 8 in 797 s.
 | `make eco-lane` | the abort ECO on the routed lane: the patched RTL's synthesis, the patch, its placement and route, fill, extraction and GDS in `build/eco/cre_lane/` (`runs/eco_abort_trial.rst`) |
 | `make eco-lane-check` | added and moved cells and the supply shapes of the ECO lane against the base lane (`bash scripts/test_check_eco_cells.sh` runs it on bad inputs) |
 | `make eco-lane-scan` | scan shift through every chain of the ECO lane's netlist |
+| `make eco-lane-views`, `make eco-top` | the ECO lane's views, and the ECO top: the base top's final layout read with the ECO lane's abstract, extracted, timed against the ECO lane's Liberty, streamed with the ECO lane's GDS and written out as views in `build/eco/cre_top/` (`runs/eco_top_trial.rst`) |
 
 The own checks (`scripts/signoff_checks.sh`) cover the verdicts, scan shift through every chain, reset
 in four states (`scripts/check_reset_x.sh`), flat timing and skew, SLVT, utilization, channels, counts
