@@ -5,7 +5,7 @@ exec env CHECK_ARGS="$*" openroad -no_init -no_splash -threads 3 -exit "$0"
 
 # Read the arguments
 set root [file normalize [file join [file dirname [info script]] ..]]
-set usage "usage: scripts/check_ir.tcl lane|top \[DB\] \[-activity RATE\] \[-lane_power_mw POWER\] \[-report_dir DIR\]"
+set usage "usage: scripts/check_ir.tcl lane|top \[DB\] \[-activity RATE\] \[-lane_power_mw POWER\] \[-lane_views DIR\] \[-report_dir DIR\]"
 set arguments {}
 if {[info exists ::env(CHECK_ARGS)]} {
     set arguments $::env(CHECK_ARGS)
@@ -24,11 +24,13 @@ if {[llength $arguments] % 2} {
 }
 set activity 0.2
 set lane_power_mw ""
+set lane_views ""
 set report_dir [file join $root build/ir/$design]
 foreach {option value} $arguments {
     switch -- $option {
         -activity {set activity $value}
         -lane_power_mw {set lane_power_mw $value}
+        -lane_views {set lane_views [file normalize $value]}
         -report_dir {set report_dir [file normalize $value]}
         default {
             puts $usage
@@ -49,7 +51,12 @@ proc fail {message} {
 set settings {}
 set config [file join $root flow/$design/config.mk]
 set names "TYPICAL_LIB_FILES TC_VOLTAGE SET_RC_TCL PDN_BUMP_WIDTH"
-if {[catch {exec -ignorestderr make -s --no-print-directory -f [file join $root flow/stage.mk] CONFIG=$config VARS=$names settings} lines]} {
+# A top of the ECO revision links its lanes to the ECO lane's views, given by -lane_views.
+set overrides {}
+if {$lane_views ne ""} {
+    lappend overrides LANE_VIEWS=$lane_views
+}
+if {[catch {exec -ignorestderr make -s --no-print-directory -f [file join $root flow/stage.mk] CONFIG=$config {*}$overrides VARS=$names settings} lines]} {
     fail "cannot read the flow settings: $lines"
 }
 foreach line [split $lines "\n"] {

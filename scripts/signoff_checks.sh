@@ -13,6 +13,7 @@ case $revision in
     top_run=$runs/cre_top
     lane_db=build/cre_lane/6_final.odb
     top_db=build/cre_top/6_final.odb
+    lane_views=build/cre_top/lane
     rtl=rtl
     work=build
     ;;
@@ -22,6 +23,7 @@ case $revision in
     top_run=$runs/cre_top_eco
     lane_db=build/eco/cre_lane/6_final.odb
     top_db=build/eco/cre_top/6_final.odb
+    lane_views=build/eco/cre_lane/views
     rtl=build/eco/src/rtl
     work=build/eco
     ;;
@@ -87,7 +89,8 @@ check physical scripts/check_physical.tcl all -lane $lane_db -top $top_db
 # Static drop of each level, the top with its own lane's power
 check ir_lane scripts/check_ir.tcl lane $lane_db -report_dir $work/ir/cre_lane
 lane_power=$(cat $work/ir/cre_lane/power_mw 2> /dev/null || echo none)
-check ir_top scripts/check_ir.tcl top $top_db -lane_power_mw $lane_power -report_dir $work/ir/cre_top
+check ir_top scripts/check_ir.tcl top $top_db -lane_power_mw $lane_power -lane_views $lane_views \
+    -report_dir $work/ir/cre_top
 
 # Added and moved cells of the ECO lane against the base lane
 if [ $revision = eco ]; then
