@@ -38,8 +38,8 @@ The sign-off command ran five times with these groups: lock, design, frozen,
 placement, macros, grid and levels; bench, equiv, rtl, structure, corners,
 parasitics, slack, clocks and goals; electrical, sdc, constrained, exceptions,
 size and crossings; routing; electrical and levels again with the two new
-pending rows. ``build/signoff/cre_lane_eco/report.json`` held
-the ECO lane's run of trial eco-abort-1 (frozen and equiv only).
+pending rows. ``build/signoff/cre_lane_eco/report.json`` held the ECO lane's
+run of trial eco-abort-1 (frozen and equiv only).
 
 Stage
 -----
@@ -127,14 +127,51 @@ Sign-off
      - not run: the check passed 9.8 GB within half a minute and was ended,
        over the 8 GB that the trial had
 
+Own checks
+----------
+
+The own checks were run one at a time on the flow's own files, since the
+sign-off runs that ``scripts/signoff_checks.sh eco`` reads were partial. The
+physical check of clean-2 was run again with the present script, and its other
+figures are those of clean-2's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - clean-2
+     - eco-top-1
+   * - ``check_physical.tcl all`` (SLVT, utilization, channels, cells, macros)
+     - 18 passed, 746,859 placed cells, lane at 56.6%
+     - 18 passed, 748,947 placed cells, lane at 56.7%
+   * - ``check_ir.tcl lane``, VDD and VSS (limit 1%)
+     - 0.56%, 0.55% (47.4 mW)
+     - 0.56%, 0.55% (47.5 mW)
+   * - ``check_ir.tcl top`` with the lane's power, VDD and VSS (limit 2%)
+     - 1.97%, 1.79%
+     - 1.97%, 1.79%
+   * - ``check_scan_shift.py cre_top`` (the flow's netlists of top and lane)
+     - 36 chains, longest 2,200
+     - 36 chains, longest 2,205, PASS in 153 s
+   * - ``check_reset_x.sh`` on the patched RTL
+     -
+     - PASS, 72 cycles, no unknown control output
+   * - ``check_eco_cells.tcl`` against clean-2's lane
+     -
+     - FAIL on 261 cells added (150 allowed), 0 moved, supply shapes unchanged
+
+The drop check of the top first stopped on the base lane's typical view, which
+its settings named (``cannot read file .../cre_top/lane/cre_lane_typical.lib``).
+It now takes ``-lane_views``, and ``scripts/signoff_checks.sh eco`` gives it the
+ECO lane's views.
+
 Not run or unchecked
 --------------------
 
 - drc, lvs, routing, antenna, power, ir, gatesim, coverage, mutants, rebuilt,
   faults and record of the ECO top, and a whole run of either ECO level.
-- The own checks of the ECO revision (``scripts/signoff_checks.sh eco``): they
-  read the sign-off runs' final netlists and parasitics, which only whole runs
-  write.
+- ``scripts/signoff_checks.sh eco`` as a whole, the scan check of the lane
+  alone, and flat timing and skew, whose sessions hold 10 to 14 GB.
 - The ECO top on a lane of the present RTL, and with an ECO lane whose changed
   nets are routed in detail.
 - ``make handoff`` and ``make signoff`` as whole targets. Their order and
