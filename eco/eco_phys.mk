@@ -76,9 +76,21 @@ eco-lane-scan: $(ECO_LANE_DIR)/6_final.odb
 	$(PYTHON) $(CRE_ROOT)/scripts/check_scan_shift.py cre_lane --lane-netlist $(ECO_LANE_DIR)/6_final.v \
 	    --work $(BUILD_DIR)/eco/checks/scan_cre_lane
 
-# Sign-off of the ECO lane
+# Sign-off of the ECO lane, repeated only when the content of one of its inputs changes
+ECO_SIGNOFF_LANE_INPUTS = signoff/cre_lane_eco.toml signoff/cre_lane.limits.toml signoff/pending \
+    designs/cre_lane_eco.json flow/sdc/cre_lane.sdc \
+    $(sort $(wildcard $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/tb/*.sv $(ECO_SRC)/tests/cases/*.hex tb/macros/*.sv)) \
+    $(ECO_LANE_DIR)/1_synth.v $(ECO_LANE_DIR)/6_final.odb $(ECO_LANE_DIR)/6_final.gds $(ECO_BASE_FINAL)
+
 .PHONY: eco-lane-signoff
-eco-lane-signoff: eco-lane
+eco-lane-signoff: build/signoff/cre_lane_eco/report.json
+
+build/signoff/cre_lane_eco.sum: eco-lane FORCE
+	@mkdir -p $(@D)
+	@{ signoff --version; md5sum $(ECO_SIGNOFF_LANE_INPUTS); } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "signoff: inputs of the ECO lane's run changed"; fi
+
+build/signoff/cre_lane_eco/report.json: build/signoff/cre_lane_eco.sum
 	-signoff run signoff/cre_lane_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/cre_lane_eco
 
 # The ECO revision of the top
