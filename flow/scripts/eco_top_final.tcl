@@ -32,6 +32,7 @@ if {$base_lane eq "NULL" || $eco_lane eq "NULL"} {
     error "eco top: no cre_lane master in the base top or in the ECO lane's abstract"
 }
 
+# List each pin's direction, use and shapes
 proc pin_shapes {master} {
     set pins [dict create]
     foreach mterm [$master getMTerms] {
@@ -46,6 +47,7 @@ proc pin_shapes {master} {
     return $pins
 }
 
+# List the obstruction shapes
 proc obstruction_shapes {master} {
     set shapes {}
     foreach box [$master getObstructions] {
@@ -54,6 +56,7 @@ proc obstruction_shapes {master} {
     return [lsort $shapes]
 }
 
+# Compare size and pins, then the obstructions
 set mismatches 0
 set base_size [list [$base_lane getWidth] [$base_lane getHeight]]
 set eco_size [list [$eco_lane getWidth] [$eco_lane getHeight]]
