@@ -52,6 +52,9 @@ read the DEF::
     eco top: note: lane obstructions differ, ECO LVTN 0 481 154062 156600 against base LVTN 0 517 154062 156600
     eco top: 194997 instances, 33743 nets, 465 ports from 6_final.def
 
+After a change of comments in the stage script its stamp ran the stage again
+(43 s), and frozen and macros passed again on that database.
+
 The top's database is not edited. Reading it through its DEF changes only
 what the DEF does not carry: the 322,254 global-route guides and the two
 global-connect rules of the base database are not in the ECO database, and the
