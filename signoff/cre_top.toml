@@ -10,8 +10,8 @@ synth = "build/cre_top/1_synth.v"
 odb = "build/cre_top/6_final.odb"
 gds = "build/cre_top/6_final.gds"
 
-# The lane: the LEF from its tree-stage database, which the top's layout was made with (the same
-# outline and pins as the routed lane's); the timing views from its routed database
+# The lane: the LEF that the top's layout was made with, written from the routed lane's database as
+# the timing views are (flow/top.mk)
 [[macro]]
 name = "cre_lane"
 lef = "build/cre_top/lane/cre_lane.lef"
