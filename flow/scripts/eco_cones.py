@@ -735,6 +735,11 @@ class Patch:
             self.substitute(net, eco_net, option)
             self.counts["points"] += 1
             self.refresh()
+
+            # Follow the endpoints whose pins moved to the new source. A direct substitution on an
+            # endpoint's own net leaves that net without loads, and the search would take it again.
+            points = {key: (name, pin, self.netlist.instances[name]["pins"][pin] if name else self.netlist.ports[pin])
+                      for key, (name, pin, _) in points.items()}
             say(f"rectification point {self.counts['points']}: {net} takes ECO net {eco_net} ({option}), "
                 f"{fixes} endpoints fixed for about {cost} gates")
 
