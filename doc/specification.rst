@@ -1432,9 +1432,11 @@ Let the abort beat be at the lane's inputs in cycle t. The lane decodes it in
 cycle t+1 and marks the records in cycle t+2. From then on, until the marked
 candidate's result word is loaded, the lane freezes the candidate:
 
-* its sums are held, so that no further cost is added to them,
-* the window's bank clock enables take no write from its bins, and
-* the coefficient buffer grants no read of its half, so its readers wait.
+* the bit cost unit takes in none of its bins, so that its sums hold,
+* the window banks that serve it take no clock, for writes and loads alike,
+  and
+* its half of the coefficient buffer is not enabled, the binarizer gets no
+  grant on it and the scanner takes no step for it, so its readers wait.
 
 A marked running candidate has its word loaded in cycle t+2, and ``res_valid``
 of the lane is 1 with it from cycle t+3, against a limit of 6 cycles. The word
@@ -1442,19 +1444,38 @@ waits only while the lane's result register still holds an earlier word that
 the collector has not taken. A marked queued candidate has its word loaded as
 soon as the candidates before it have left, in candidate order.
 
-The word carries the held sums with ``aborted`` set. The held sums are those
-of the bins that entered the window up to cycle t-2, with the bypass and
-I_PCM costs of each phase whose end entered by then. A queued candidate that
-had not started its header phase therefore returns zero sums. ``saturated``
-follows the held sums. ``format_error`` is set when the error was known at the
-load, which holds for a wrong beat count and for a header error once the
-header is decoded. ``no_context``, the tag and the snapshot field are as for
-any candidate.
+The word carries the held sums with ``aborted`` set:
+
+.. list-table:: Sums of an aborted word
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Candidate
+     - Sums
+   * - running, word loaded in cycle t+2
+     - the bins that entered the window up to cycle t-2, with the bypass and
+       I_PCM costs of each phase whose end entered by then
+   * - running, word waiting for the result register
+     - the bins that entered the window up to cycle t, with the bypass and
+       I_PCM costs of each phase whose end entered the window at least four
+       cycles before the word is loaded
+   * - marked while queued
+     - zero, whatever it had costed
+
+The bypass and I_PCM costs of a phase are taken with its end marker, which
+passes a frozen candidate's window like any bin, so a waiting word can hold
+them for a phase whose last bins it lacks. Every sum is still at most the
+complete one. ``saturated`` follows the sums. ``format_error`` is set when the
+error was known at the load, which holds for a wrong beat count and for a
+header error once the header is decoded. ``no_context``, the tag and the
+snapshot field are as for any candidate.
 
 Once its word is loaded, the freeze ends and the lane finishes the candidate
 without returning anything more: its readers take the rest of the half, its
 bins pass the window, its sums are discarded when the candidate completes, and
-it writes an end snapshot that is incomplete. Its buffer half is freed and its
+it writes an end snapshot that is incomplete. A bank that loaded during the
+freeze kept its old contexts, so the rest of the candidate is costed from them
+and discarded with it. Its buffer half is freed and its
 credit returned when its readers finish, as for any candidate. The next
 candidate then loads its contexts and runs normally. The lane is busy for
 about as long as the candidate would have taken.
@@ -1472,10 +1493,11 @@ Settled cases
      - No effect, no result word. This includes a candidate whose word the lane
        has already loaded, even if the word has not yet left the block.
    * - Abort at a phase change
-     - The freeze acts on the aborted candidate's bins, which carry its
-       parity, in whichever bank they land. At its own change from header to
-       luma both banks take no write from it. At its last chroma bins bank 2
-       takes none, while the next candidate's first header bins write bank 0.
+     - The freeze acts on each bank whose sequencer serves the aborted
+       candidate, and only that candidate's bins write a bank. At its own
+       change from header to luma both banks take no clock. At its last chroma
+       bins bank 2 takes none, while the next candidate's first header bins
+       write bank 0.
    * - Bins after the word is loaded
      - The candidate's phases run to their end markers as in the base, so a
        bank loads the next candidate's contexts only after the aborted
@@ -1522,28 +1544,44 @@ Names
    * - ``u_result.entry_aborted[3:0]``
      - record marks, cleared when a record is written
    * - ``u_result.head_shown``
-     - the oldest record's word was loaded before the record completed, so
-       its completion loads no second word
-   * - ``parity_frozen[1:0]``
+     - result bit 118 (``aborted``) read back from the result register: the
+       oldest record's word was loaded before the record completed. The
+       completion loads the register once more with ``res_valid`` low, which
+       clears the bit and shows no second word. The register also loads in
+       reset.
+   * - ``u_result.head_queued``
+     - the oldest record was marked while it queued, so its word carries zero
+       sums
+   * - ``u_result.head_frozen``, ``parity_frozen[1:0]``
      - frozen by candidate parity (the two oldest records differ in parity)
-   * - ``bin_frozen``
-     - window input, the bins of the cycle that belong to a frozen candidate
+   * - ``u_window.bank_frozen[2:0]``
+     - the candidate that the bank's sequencer serves is frozen
    * - ``bank0_clock_enable`` to ``bank2_clock_enable``
-     - take no write term from a frozen bin, loads unchanged
-   * - ``read_hold[1:0]``
-     - coefficient buffer input, no grant for a frozen candidate's half
+     - low while their bank is frozen
+   * - ``read_hold[1:0]``, ``u_coef_buffer.header_hold``, ``coef_hold``
+     - coefficient buffer and scanner inputs, frozen by half
    * - ``coef_read_enable0``, ``coef_read_enable1``
-     - low while their half is held
-   * - ``sums_hold[1:0]``
-     - bit cost input, no accumulation into a frozen candidate's sums
+     - low while their half is held, so the macro is not enabled
+   * - ``hdr_gnt``
+     - low while the binarizer's half is held
+   * - ``u_scanner.item_fire``
+     - low while the scanner's half is held
+   * - ``sums_hold[1:0]``, ``u_bit_cost.cost_frozen``
+     - bit cost input, the bins that the first cost stage does not take in
    * - ``candidate_start``
      - unchanged, the next candidate's strobe after its contexts are loaded
 
-The change adds five flops in each lane (four record marks and the shown
-flag), gives the flop of result bit 118 a data input, and adds logic next to
-the records, the buffer grants, the bank enables and the accumulators. It may add at most 150 cells and move at most
-300 in each lane. The macros, power grid, clock tree, pins and top are frozen.
-New flops join existing clock leaves and scan chains.
+The change adds five flops in each lane (four record marks and
+``head_queued``), gives the flop of result bit 118 a data input, which also
+serves as the shown flag, and adds logic next to the records, the buffer's
+half enables and binarizer grant, the scanner's step, the bank enables and the
+first cost stage. The new control nets are kept whole in synthesis, so that
+the ECO reaches them as single nets. It may add at most 150 cells and move at
+most 300 in each lane. On the global route of trial C's lane the ECO stage
+added 187 cells and moved none (run eco-abort-small), so the cell limit is not
+yet met. The four tag compares and their marks take 117 of them. The macros,
+power grid, clock tree, pins and top are frozen. New flops join existing clock
+leaves and scan chains.
 
 Verification of the ECO
 -----------------------
@@ -1557,7 +1595,12 @@ lane's word either has ``aborted`` set, each sum at most the model's, and
 the model's word without the flag. The directed runs require the flag, and
 the runs of the header, luma, chroma and waiting candidate also require the
 cut that the bench reads from the sums: a partial header with no residual, a
-complete header with a partial residual, or zero sums. The bench times each
+complete header with a partial residual, or zero sums. Two directed runs cover
+the record control: ``eco_waiting`` aborts a finished candidate whose word
+waits behind an earlier word in its lane, and checks the lane's next word, and
+``eco_stale`` aborts a running candidate in a record entry that an aborted
+candidate left marked, three candidates earlier, and requires a partial
+residual. The bench times each
 abort of a candidate whose earlier results have all left the block, and
 subtracts the top's fixed 3 cycles from the pins to the lanes and 6 cycles
 from a lane to ``res_valid``. It prints the worst lane response as

@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/designs/cre_top_abort.json
-@@ -0,0 +1,97 @@
+@@ -0,0 +1,99 @@
 +{
 +  "top": "cre_top",
 +  "files": [
@@ -72,7 +72,9 @@
 +      "+test=eco_unknown",
 +      "+test=eco_commit",
 +      "+test=eco_twice",
-+      "+test=eco_stream"
++      "+test=eco_stream",
++      "+test=eco_waiting",
++      "+test=eco_stale"
 +    ]
 +  },
 +  "spec": "doc/specification.rst",
@@ -108,15 +110,35 @@
    output logic [1:0][3:0][23:0]       sums,
    output logic [1:0]                  saturated,
    output logic                        done_valid,
-@@ -170,7 +171,7 @@
+@@ -79,6 +80,7 @@
+   end
+ 
+   logic [B-1:0]       c1_valid;
++  (* keep *) logic [B-1:0] cost_frozen;
+   logic [B-1:0][10:0] c1_cost;
+   logic [B-1:0][1:0]  c1_class;
+   logic [B-1:0]       c1_parity;
+@@ -89,12 +91,19 @@
+   logic [15:0]        c1_bypass_res;
+   logic               c1_pcm;
+ 
++  // Take no bin of a frozen candidate, so that its sums hold
++  always_comb begin
++    for (int i = 0; i < B; i++) begin
++      cost_frozen[i] = sums_hold[cost_parity[i]];
++    end
++  end
++
+   always_ff @(posedge clk_core) begin
+     if (!rst_n) begin
+       c1_valid <= '0;
+       c1_end_valid <= 1'b0;
      end else begin
-       for (int p = 0; p < 2; p++) begin
-         for (int c = 0; c < 4; c++) begin
--          if (c2_parity[c] == 1'(p)) begin
-+          if (c2_parity[c] == 1'(p) && !sums_hold[p]) begin
-             sums[p][c] <= total[c][25:24] != 2'b00 ? 24'hFFFFFF : total[c][23:0];
-             if (total[c][25:24] != 2'b00) begin
-               saturated[p] <= 1'b1;
+-      c1_valid <= cost_valid;
++      c1_valid <= cost_valid & ~cost_frozen;
+       c1_end_valid <= cost_end_valid;
+     end
+   end
 --- a/rtl/cre_coef_buffer.sv
 +++ b/rtl/cre_coef_buffer.sv
 @@ -12,6 +12,7 @@
@@ -127,32 +149,73 @@
  
    input  logic         hdr_req,
    input  logic [2:0]   hdr_word,
-@@ -37,8 +38,8 @@
-   always_comb begin
-     for (int h = 0; h < 2; h++) begin
-       write_take[h] = write_valid && write_half == 1'(h);
--      header_want[h] = hdr_req && header_half == 1'(h) && half_full[h];
--      coef_want[h] = coef_req && coef_half == 1'(h) && half_full[h];
-+      header_want[h] = hdr_req && header_half == 1'(h) && half_full[h] && !read_hold[h];
-+      coef_want[h] = coef_req && coef_half == 1'(h) && half_full[h] && !read_hold[h];
-       header_take[h] = header_want[h] && !(coef_want[h] && prefer_coef);
-       coef_take[h] = coef_want[h] && !(header_want[h] && !prefer_coef);
+@@ -44,10 +45,28 @@
      end
-@@ -49,6 +50,14 @@
-   assign coef_read_enable0 = header_take[0] || coef_take[0];
-   assign coef_read_enable1 = header_take[1] || coef_take[1];
+   end
  
-+  // Check that a held half is never read
+-  assign hdr_gnt = |header_take;
++  // Hold the reads of a frozen candidate's half
++  // Arbitration and addresses stay as they are. A held half is not enabled, the binarizer gets no
++  // grant on it and asks again, and the scanner holds its own steps.
++  (* keep *) logic header_hold;
++
++  assign header_hold = read_hold[header_half];
++  assign hdr_gnt = |header_take && !header_hold;
+   assign coef_gnt = |coef_take;
+-  assign coef_read_enable0 = header_take[0] || coef_take[0];
+-  assign coef_read_enable1 = header_take[1] || coef_take[1];
++  assign coef_read_enable0 = (header_take[0] || coef_take[0]) && !read_hold[0];
++  assign coef_read_enable1 = (header_take[1] || coef_take[1]) && !read_hold[1];
++
++  // Check that a held half is never read, that the binarizer gets no grant on it, and that its
++  // grant always comes with a read of its half
 +  always_ff @(posedge clk_core) begin
 +    if (rst_n) begin
 +      assert (!(coef_read_enable0 && read_hold[0]));
 +      assert (!(coef_read_enable1 && read_hold[1]));
++      assert (!(hdr_gnt && header_hold));
++      assert (!(hdr_gnt && header_take[0] && !coef_read_enable0));
++      assert (!(hdr_gnt && header_take[1] && !coef_read_enable1));
 +    end
 +  end
-+
+ 
    // Alternate the winner when both readers meet on one half
    always_ff @(posedge clk_core) begin
-     if (!rst_n) begin
+@@ -101,7 +120,7 @@
+   logic coef_read_half;
+ 
+   always_ff @(posedge clk_core) begin
+-    if (hdr_gnt) begin
++    if (|header_take) begin
+       header_read_half <= header_take[1];
+     end
+     if (coef_gnt) begin
+--- a/rtl/cre_coef_scanner.sv
++++ b/rtl/cre_coef_scanner.sv
+@@ -26,6 +26,7 @@
+   output logic                   coef_req,
+   output logic [4:0]             coef_blk,
+   input  logic                   coef_gnt,
++  input  logic                   coef_hold,
+   input  logic [255:0]           coef_data,
+   output logic                   coef_done,
+ 
+@@ -293,7 +294,14 @@
+ 
+   assign coef_req = issue_ok && item.read;
+   assign coef_blk = seq_block;
+-  assign item_fire = issue_ok && (!item.read || coef_gnt);
++  assign item_fire = issue_ok && (!item.read || coef_gnt) && !coef_hold;
++
++  // Check that the scanner takes no step for a held candidate
++  always_ff @(posedge clk_core) begin
++    if (rst_core_n) begin
++      assert (!(item_fire && coef_hold));
++    end
++  end
+ 
+   // Latch the candidate setup
+   always_ff @(posedge clk_core) begin
 --- a/rtl/cre_ctx_store.sv
 +++ b/rtl/cre_ctx_store.sv
 @@ -41,7 +41,9 @@
@@ -189,27 +252,42 @@
    input  logic [B-1:0][TABLES-1:0]    bin_select,
    input  logic [B-1:0]                bin_first,
    input  logic [B-1:0][$clog2(B)-1:0] bin_prev,
-+  input  logic [B-1:0]                bin_frozen,
++  input  logic [1:0]                  parity_frozen,
    input  logic                        end_valid,
    input  logic [1:0]                  end_bank,
    input  logic [1:0]                  end_candidate,
-@@ -225,9 +226,18 @@
+@@ -225,9 +226,33 @@
  
    assign load_contexts = load_return_data;
  
 -  assign bank0_clock_enable = |bank_write[0] || load_return[0];
 -  assign bank1_clock_enable = |bank_write[1] || load_return[1];
 -  assign bank2_clock_enable = |bank_write[2] || load_return[2];
-+  assign bank0_clock_enable = |(bank_write[0] & ~bin_frozen) || load_return[0];
-+  assign bank1_clock_enable = |(bank_write[1] & ~bin_frozen) || load_return[1];
-+  assign bank2_clock_enable = |(bank_write[2] & ~bin_frozen) || load_return[2];
++  // Stop the clock of a bank whose candidate is frozen
++  // Only the bank's own candidate writes or loads it, so its parity is enough.
++  (* keep *) logic [2:0] bank_frozen;
 +
-+  // Check that the bins of an aborted candidate never clock a bank
++  always_comb begin
++    for (int k = 0; k < 3; k++) begin
++      bank_frozen[k] = parity_frozen[bank_candidate[k][0]];
++    end
++  end
++
++  assign bank0_clock_enable = (|bank_write[0] || load_return[0]) && !bank_frozen[0];
++  assign bank1_clock_enable = (|bank_write[1] || load_return[1]) && !bank_frozen[1];
++  assign bank2_clock_enable = (|bank_write[2] || load_return[2]) && !bank_frozen[2];
++
++  // Check that a bank's writes come from its own candidate, and that a frozen bank takes no clock
 +  always_ff @(posedge clk_core) begin
 +    if (rst_n) begin
-+      assert (!(|(bank_write[0] & bin_frozen) && bank0_clock_enable && !load_return[0]));
-+      assert (!(|(bank_write[1] & bin_frozen) && bank1_clock_enable && !load_return[1]));
-+      assert (!(|(bank_write[2] & bin_frozen) && bank2_clock_enable && !load_return[2]));
++      for (int k = 0; k < 3; k++) begin
++        for (int i = 0; i < B; i++) begin
++          assert (!(bank_write[k][i] && bin_parity[i] != bank_candidate[k][0]));
++        end
++      end
++      assert (!(bank_frozen[0] && bank0_clock_enable));
++      assert (!(bank_frozen[1] && bank1_clock_enable));
++      assert (!(bank_frozen[2] && bank2_clock_enable));
 +    end
 +  end
  
@@ -217,18 +295,19 @@
      .clk_in  (clk_core),
 --- a/rtl/cre_lane.sv
 +++ b/rtl/cre_lane.sv
-@@ -78,6 +78,10 @@
+@@ -78,6 +78,11 @@
    logic         coef_gnt;
    logic [255:0] coef_data;
    logic         coef_done;
 +  logic         abort_valid;
 +  logic [15:0]  abort_tag;
 +  logic [1:0]   parity_frozen;
++  (* keep *) logic coef_hold;
 +  logic         abort_draining;
  
    cre_lane_port u_port (
      .clk_core                (clk_core),
-@@ -125,7 +129,9 @@
+@@ -125,10 +130,14 @@
      .record_snapshot         (record_snapshot),
      .record_port_error       (record_port_error),
      .record_no_context       (record_no_context),
@@ -239,7 +318,12 @@
    );
  
    // Coefficient buffer
-@@ -139,6 +145,7 @@
++  assign coef_hold = parity_frozen[coef_half];
++
+   cre_coef_buffer u_coef_buffer (
+     .clk_core      (clk_core),
+     .rst_n         (rst_n),
+@@ -139,6 +148,7 @@
      .half_full     (half_full),
      .header_half   (header_half),
      .coef_half     (coef_half),
@@ -247,30 +331,23 @@
      .hdr_req       (hdr_req),
      .hdr_word      (hdr_word),
      .hdr_gnt       (hdr_gnt),
-@@ -384,6 +391,14 @@
-   logic [15:0]                 cost_bypass_mvd;
-   logic [15:0]                 cost_bypass_res;
-   logic                        cost_pcm;
-+  logic [B-1:0]                bin_frozen;
-+
-+  // Freeze the window for the bins of an aborted candidate, which carry its parity
-+  always_comb begin
-+    for (int i = 0; i < B; i++) begin
-+      bin_frozen[i] = parity_frozen[bin_parity[i]];
-+    end
-+  end
- 
-   cre_ctx_window #(
-     .B      (B),
-@@ -404,6 +419,7 @@
+@@ -247,6 +257,7 @@
+     .coef_req         (coef_req),
+     .coef_blk         (coef_blk),
+     .coef_gnt         (coef_gnt),
++    .coef_hold        (coef_hold),
+     .coef_data        (coef_data),
+     .coef_done        (coef_done),
+     .grp_valid        (residual_grp_valid),
+@@ -404,6 +415,7 @@
      .bin_select            (bin_select),
      .bin_first             (bin_first),
      .bin_prev              (bin_prev),
-+    .bin_frozen            (bin_frozen),
++    .parity_frozen         (parity_frozen),
      .end_valid             (end_valid),
      .end_bank              (end_bank),
      .end_candidate         (end_candidate),
-@@ -487,6 +503,7 @@
+@@ -487,6 +499,7 @@
      .cost_pcm           (cost_pcm),
      .sums_clear         (sums_clear),
      .sums_clear_parity  (sums_clear_parity),
@@ -278,7 +355,7 @@
      .sums               (sums),
      .saturated          (saturated),
      .done_valid         (cost_done_valid),
-@@ -531,7 +548,8 @@
+@@ -531,7 +544,8 @@
      .record_suppress       (entry_suppress),
      .record_no_context     (entry_no_context),
      .copy_done_valid       (copy_done_valid),
@@ -288,7 +365,7 @@
    );
  
    // Records and result
-@@ -570,7 +588,11 @@
+@@ -570,7 +584,11 @@
      .entry_no_context     (entry_no_context),
      .res_valid            (res_valid),
      .res_data             (res_data),
@@ -342,17 +419,20 @@
  );
  
    // Records, four candidates from packet to result
-@@ -58,6 +63,9 @@
+@@ -58,6 +63,12 @@
    logic             setup_capture;
    logic [1:0]       setup_luma_set;
    logic             result_load;
-+  logic             result_pop;
++  logic             result_capture;
++  (* keep *) logic  result_pop;
 +  logic [3:0]       entry_aborted;
 +  logic             head_shown;
++
++  // The ECO gates the database's own nets with the nets marked keep, so synthesis must leave them whole
  
    // Take the setup fields in the first cycle they are shown, ahead of the transfer
    assign setup_capture = setup_valid && !setup_held;
-@@ -85,7 +93,7 @@
+@@ -85,7 +96,7 @@
        end else if (setup_capture) begin
          setup_held <= 1'b1;
        end
@@ -361,7 +441,7 @@
      end
    end
  
-@@ -101,7 +109,11 @@
+@@ -101,7 +112,11 @@
          entry_bank_done[e] <= 3'b000;
          entry_copy_done[e] <= 1'b0;
          entry_cost_done[e] <= 1'b0;
@@ -373,63 +453,99 @@
          if (setup_capture && setup_pointer == 2'(e)) begin
            entry_setup_seen[e] <= 1'b1;
            entry_setup_error[e] <= setup_error;
-@@ -132,18 +144,45 @@
+@@ -132,18 +147,69 @@
      end
    end
  
 -  // Return the oldest candidate once its sums and snapshot are complete
 +  // Return the oldest candidate once its sums and snapshot are complete, or at once when it is aborted
    logic [1:0] head;
-+  logic       head_done;
++  logic [1:0] second;
    logic       head_plain;
    logic       head_format_error;
++  (* keep *) logic       result_done;
++  logic       head_queued;
++  (* keep *) logic       head_frozen;
++  (* keep *) logic       head_zero;
++  (* keep *) logic       result_early;
++  (* keep *) logic [1:0] frozen;
  
    assign head = result_pointer[1:0];
 -  assign result_load = !res_valid && records_in_use != 3'd0 && entry_bank_done[head] == 3'b111 && entry_copy_done[head] && entry_cost_done[head];
-+  assign head_done = records_in_use != 3'd0 && entry_bank_done[head] == 3'b111 && entry_copy_done[head] && entry_cost_done[head];
-+  assign result_load = !res_valid && records_in_use != 3'd0 && !head_shown && (head_done || entry_aborted[head]);
++  assign second = head + 2'd1;
++  assign result_done = !res_valid && records_in_use != 3'd0 && entry_bank_done[head] == 3'b111 && entry_copy_done[head] && entry_cost_done[head];
    assign head_plain = !entry_port_error[head] && !entry_no_context[head] && !entry_setup_error[head];
    assign head_format_error = entry_port_error[head] || (entry_setup_error[head] && !entry_no_context[head]);
 -  assign sums_clear = result_load;
-+  assign sums_clear = result_pop;
++  assign sums_clear = result_done;
    assign sums_clear_parity = result_pointer[0];
  
-+  // Retire a candidate whose result was shown early once it is complete, without a second word
-+  assign result_pop = head_done && (head_shown || !res_valid);
++  // The aborted flag of the result register marks an early word of the head record. The record
++  // retires when it completes, without a second word: the register loads once more with res_valid
++  // low, which clears the flag. The register also loads in reset, so the flag starts clear.
++  assign head_shown = res_data[FLAG_ABORTED];
++  assign head_frozen = entry_aborted[head] && !head_shown;
++  assign result_early = (!res_valid && records_in_use != 3'd0 && head_frozen) || !rst_n;
++  assign result_capture = result_done || result_early;
++  assign result_load = result_capture && !head_shown;
++  assign result_pop = result_done && !head_frozen;
 +
++  // Remember whether the new head was aborted while it queued, so that its word carries zero sums
 +  always_ff @(posedge clk_core) begin
 +    if (!rst_n) begin
-+      head_shown <= 1'b0;
++      head_queued <= 1'b0;
 +    end else if (result_pop) begin
-+      head_shown <= 1'b0;
-+    end else if (result_load) begin
-+      head_shown <= 1'b1;
++      head_queued <= entry_aborted[second] && records_in_use >= 3'd2;
 +    end
 +  end
 +
-+  // Freeze the sums, window bins and buffer reads of an aborted candidate until its result is shown
-+  // The two oldest candidates are the only ones whose bins can be in the window, one of each parity.
++  assign head_zero = entry_aborted[head] && head_queued;
++
++  // Freeze the two oldest records, one of each parity, while they are aborted and not yet shown
 +  always_comb begin
 +    for (int q = 0; q < 2; q++) begin
-+      logic [1:0] owner;
-+      owner = head[0] == 1'(q) ? head : head + 2'd1;
-+      parity_frozen[q] = entry_aborted[owner] && !(head_shown && owner == head);
++      if (head[0] == 1'(q)) begin
++        frozen[q] = head_frozen;
++      end else begin
++        frozen[q] = entry_aborted[second];
++      end
 +    end
 +  end
 +
++  assign parity_frozen = frozen;
 +  assign abort_draining = head_shown;
++
++  // Check that the two oldest records are frozen while they are aborted and not yet shown
++  always_ff @(posedge clk_core) begin
++    if (rst_n) begin
++      assert (!(records_in_use != 3'd0 && head_frozen && !parity_frozen[head[0]]));
++      assert (!(records_in_use >= 3'd2 && entry_aborted[second] && !parity_frozen[second[0]]));
++    end
++  end
 +
    always_ff @(posedge clk_core) begin
      if (!rst_n) begin
        res_valid <= 1'b0;
-@@ -165,6 +204,7 @@
-       res_data[FLAG_KIND_LSB +: 2] <= KIND_CANDIDATE;
+@@ -155,9 +221,9 @@
+   end
+ 
+   always_ff @(posedge clk_core) begin
+-    if (result_load) begin
++    if (result_capture) begin
+       res_data <= '0;
+-      if (head_plain) begin
++      if (head_plain && !head_zero) begin
+         res_data[95:0] <= sums[result_pointer[0]];
+         res_data[FLAG_SATURATED] <= saturated[result_pointer[0]];
+       end
+@@ -166,6 +232,7 @@
        res_data[FLAG_NO_CONTEXT] <= entry_no_context[head];
        res_data[FLAG_FORMAT_ERROR] <= head_format_error;
-+      res_data[FLAG_ABORTED] <= entry_aborted[head];
        res_data[FLAG_SNAPSHOT_LSB +: 2] <= entry_snapshot[head];
++      res_data[FLAG_ABORTED] <= rst_n && head_frozen;
      end
    end
+ 
 --- /dev/null
 +++ b/signoff/cre_top_abort.toml
 @@ -0,0 +1,15 @@
@@ -448,6 +564,14 @@
 +[[macro]]
 +name = "fakeregfile_128x64"
 +model = ["tb/macros/fakeregfile_128x64.sv"]
+--- a/signoff/pending
++++ b/signoff/pending
+@@ -9,4 +9,4 @@
+ cre_lane:electrical                       65 pins over the 320 ps slew limit at SS (47 at TT, 59 at FF), worst 379.4 ps at FF on _097264_/A, in the sign-off run of clean-2 (61 at SS on lane-ks); they hang on long wires of the bounded route, which the ECO's threshold-voltage swaps do not shorten
+ flat_timing                               flat timing of clean-2's top with clean-2's lane (each level's sign-off netlist and parasitics, read_spef -path for each lane): setup -82.4 ps at SS in func, the lane's own path (u_packer.bin_slot[10] to u_window.u_bank1.context_state[93]) in every lane, TNS -583,121.1 ps in all; the five worst setup paths at SS are inside lanes, so no top-to-lane path is worse than -82.4 ps there (-145.1 ps on top-ks with lane-ks); hold passes at both corners (+0.4 ps at FF on u_bus_stage.out_valid[6] to u_lane6's u_port.cand_valid_q, with the 20 ps hold margin at the lanes' clock pins of the second ECO round; +12.4 ps at SS), and shift passes at SS and FF (scripts/signoff_checks.sh in make signoff, 1,175 s)
+ clock_skew                                flat clock skew of clean-2's top with clean-2's lane: at SS spine registers arrive at 598.8 to 771.3 ps and lane port registers at 641.4 to 750.2 ps, 148.7 ps of skew at u_lane6 against the plan's 30 ps, in func and in shift alike (186.3 ps on top-ks with lane-ks); each lane's own port registers spread over 54.6 ps, the lanes' port registers come in at 641.4 (u_lane1) to 695.6 ps (u_lane6) at their earliest, the spine registers spread over 172.5 ps, and their mean lies 36.3 ps ahead of the lane port registers' (666.6 against 702.9 ps); the lane's own spread alone is over the 30 ps (scripts/signoff_checks.sh in make signoff); the top's tree now lands the spine on the routed lane's port-register latency from its views: 65.2 ps on the global route's estimate of trial top-cb4 against clean-2's lane (runs/top_clock_balance.rst)
+-cre_lane_eco:goals:cells_added            187 cells added against 150 on the global route of trial C's lane, the current RTL (runs/eco_abort_small.rst), none moved; 267 for the previous patch on the same database (261 on clean-2's lane, runs/eco_abort_trial.rst); 117 of them are the four 16-bit tag compares against the lane's candidate records with their marks and flops, and the patch adds five flops (four record marks and head_queued); the ECO lane's detailed route, drc, lvs and timing are not run (the router needed more memory than the trial had)
++cre_lane_eco:goals:cells_added            261 cells added against 150 on the ECO trial on clean-2's lane (runs/eco_abort_trial.rst), none moved: about 125 of them are the four 16-bit tag compares against the lane's candidate records, and the patch adds five flops (four record marks and a shown flag); a patch that compares fewer tags is the next step; the ECO lane's detailed route, drc, lvs and timing are not run (the router needed more memory than the trial had)
 --- a/tb/cre_tb.sv
 +++ b/tb/cre_tb.sv
 @@ -20,11 +20,23 @@
@@ -463,7 +587,7 @@
 +  // Abort ECO
 +  localparam int FLAG_ABORTED          = 118;
 +  localparam int ABORT_RESPONSE_LIMIT  = 6;
-+  localparam int ABORT_DIRECTED_CASES  = 8;
++  localparam int ABORT_DIRECTED_CASES  = 10;
 +
 +  // With no packet waiting and the collector idle, the top takes a broadcast header from its acceptance
 +  // at the pins to a lane's inputs in TOP_BROADCAST_CYCLES, and a lane's result word to res_valid in
@@ -506,7 +630,7 @@
    // Result timing
    longint   candidate_cycle [$];
    realtime  candidate_time [$];
-@@ -200,6 +223,7 @@
+@@ -201,6 +224,7 @@
    function automatic void index_packets();
      int index   = 1;
      int results = 0;
@@ -514,7 +638,7 @@
  
      packet_total = 0;
      for (int i = 0; i < MAX_BEATS; i++)
-@@ -210,6 +234,14 @@
+@@ -211,6 +235,14 @@
        beat_type[index]           = beat_memory[index][3:0];
        beat_length[index]         = header_length(beat_memory[index]);
        beat_results_before[index] = results;
@@ -529,7 +653,7 @@
        if (returns_result(beat_type[index]))
          results++;
        packet_total++;
-@@ -278,6 +310,57 @@
+@@ -279,6 +311,57 @@
      end
    endfunction
  
@@ -587,7 +711,7 @@
    function automatic void check_word(logic [127:0] seen);
      logic [127:0] expected = word_memory[words_checked + 1];
      logic [127:0] mask     = '1;
-@@ -286,6 +369,9 @@
+@@ -287,6 +370,9 @@
      int           lane     = int'(seen[122:120]);
      int           snapshot = int'(seen[124:123]);
  
@@ -597,7 +721,7 @@
      // Compare every field but lane and snapshot, which depend on dispatch timing and are checked below
      if (kind == KIND_CANDIDATE || kind == KIND_COMMIT)
        mask[124:120] = '0;
-@@ -350,11 +436,18 @@
+@@ -352,11 +438,18 @@
    // Candidate port
  
    function automatic void note_accepted_beat();
@@ -616,7 +740,7 @@
      end
      send_index++;
      beats_sent++;
-@@ -395,6 +488,19 @@
+@@ -397,6 +490,19 @@
      return int'(ready_random % 100) < ready_percent;
    endfunction
  
@@ -636,7 +760,7 @@
    function automatic void restart_case();
      send_index     = 1;
      beats_sent     = 0;
-@@ -405,6 +511,7 @@
+@@ -407,6 +513,7 @@
      last_activity  = cycle;
      tag_lane.delete();
      slot_history.delete();
@@ -644,7 +768,7 @@
      segment++;
    endfunction
  
-@@ -453,6 +560,8 @@
+@@ -455,6 +562,8 @@
  
        if (res_valid && words_checked >= word_total)
          fail($sformatf("unexpected result word %032h after all %0d expected words", res_data, word_total));
@@ -653,7 +777,7 @@
        if (transfer)
          check_word(res_data);
  
-@@ -637,6 +746,32 @@
+@@ -639,6 +748,33 @@
      end
    endtask
  
@@ -661,7 +785,8 @@
 +  // vectors place it
 +  function automatic void configure_abort(string name);
 +    string names [ABORT_DIRECTED_CASES] = '{"eco_header", "eco_luma", "eco_chroma", "eco_phase", "eco_queued",
-+                                           "eco_unknown", "eco_commit", "eco_twice"};
++                                           "eco_unknown", "eco_commit", "eco_twice", "eco_waiting",
++                                           "eco_stale"};
 +    string found;
 +    string timing;
 +
@@ -669,11 +794,11 @@
 +      fail($sformatf("unknown test %s", name));
 +    gap_percent    = 0;
 +    ready_percent  = 100;
-+    abort_timed    = !(name inside {"eco_queued", "eco_unknown"});
++    abort_timed    = !(name inside {"eco_queued", "eco_unknown", "eco_waiting"});
 +    abort_must_hit = name != "eco_unknown";
 +    case (name)
 +      "eco_header":             abort_phase = "header";
-+      "eco_luma", "eco_chroma": abort_phase = "residual";
++      "eco_luma", "eco_chroma", "eco_stale": abort_phase = "residual";
 +      "eco_queued":             abort_phase = "none";
 +      default:                  abort_phase = "";
 +    endcase
@@ -686,7 +811,7 @@
    // Run settings by test name
    task automatic configure_run();
      int stream_seed;
-@@ -714,7 +849,14 @@
+@@ -716,7 +852,14 @@
          ready_percent   = 80;
          copies_in_lanes = 1'b1;
        end
@@ -702,7 +827,7 @@
      endcase
      void'($value$plusargs("case=%s", case_name));
  
-@@ -796,6 +938,16 @@
+@@ -844,6 +987,16 @@
      end
      if (mismatches > 0)
        fail($sformatf("%0d result words mismatched", mismatches));

@@ -883,6 +883,8 @@ CHROMA_END_DELAY = 149
 COMMIT_ABORT_DELAY = 80
 COMMIT_WRITE_DELAY = 179
 QUEUED_ABORT_DELAY = 100
+WAITING_ABORT_DELAY = 300
+DRAIN_DELAY = 300
 
 
 class AbortCase(Case):
@@ -1126,10 +1128,55 @@ def case_eco_stream():
     return case
 
 
+def case_eco_waiting():
+    case = AbortCase("eco_waiting", 129)
+    abort_slice(case)
+
+    # Finish a candidate while the word before it waits in its lane behind a long candidate's, and
+    # abort it then, so that its marked record completes before its word can load
+    case.candidate(long_candidate(case))
+    case.candidate(short_candidate(case))
+    case.fill_lanes(until_lane=1)
+    waiting = case.candidate(short_candidate(case))
+    case.idle(WAITING_ABORT_DELAY)
+    case.abort(waiting.tag)
+
+    # Once the block has drained, a full round puts a candidate into that lane again
+    case.idle(DRAIN_DELAY * 3)
+    case.fill_lanes(until_lane=1)
+    case.candidate(short_candidate(case))
+    case.fill_lanes()
+    return case
+
+
+def case_eco_stale():
+    case = AbortCase("eco_stale", 130)
+    abort_slice(case)
+
+    # Leave an aborted record's mark behind in lane 0's first entry, and let the lane run one
+    # candidate at a time through its other three entries
+    aborted = case.candidate(luma_candidate(case))
+    case.idle(LUMA_ABORT_DELAY)
+    case.abort(aborted.tag)
+    case.fill_lanes()
+    case.idle(DRAIN_DELAY)
+    for _ in range(3):
+        case.candidate(short_candidate(case))
+        case.fill_lanes()
+        case.idle(DRAIN_DELAY)
+
+    # The next candidate takes that entry again and is aborted while it runs
+    aborted = case.candidate(luma_candidate(case))
+    case.idle(LUMA_ABORT_DELAY)
+    case.abort(aborted.tag)
+    case.fill_lanes()
+    return case
+
+
 CASES = [case_workload, case_mixed, case_headers, case_mbaff, case_dispatch, case_unknown,
          case_reset_pre, case_reset_post, case_edge, case_lanes_mixed, case_lanes_headers, case_lanes_mbaff,
          case_eco_header, case_eco_luma, case_eco_chroma, case_eco_phase, case_eco_queued, case_eco_unknown,
-         case_eco_commit, case_eco_twice, case_eco_stream]
+         case_eco_commit, case_eco_twice, case_eco_stream, case_eco_waiting, case_eco_stale]
 
 
 def main(argv):
