@@ -105,3 +105,13 @@ about 135 cells against the limit of 150, about 85 of them in the four
 16-bit tag compares. New flops: the four record marks and the shown flag;
 result bit 118 has a flop in the base netlist already. These are estimates
 from the RTL; the physical ECO counts the real ones.
+
+Smaller patch
+-------------
+
+The patch was rebuilt for size, with the freeze moved to the first cost
+stage, the banks' clock enables by the candidate that each bank serves, the
+buffer's half enables, the binarizer's grant and the scanner's step. Its bench
+runs, its reset check and a new round of hand mutants on the changed logic
+are in Abort ECO: a smaller RTL patch, and the figures above are those of the
+previous patch.

@@ -138,6 +138,11 @@ specification's Abort ECO section keeps the two buffer halves' tags in flops
 for this purpose, and two 16-bit compares in place of four would save about 42
 cells. Even then the patch would need about 220 cells, above the limit, so its
 size goes back to the RTL patch's author.
+The same patch on the global route of trial C's lane, the current RTL, adds
+267 cells, and the rebuilt patch there adds 187 (Abort ECO: a smaller RTL
+patch). Note that the lane's RTL holds the tags in its four records only. No
+flop holds a tag for each buffer half, although the specification's table of
+lane units says so, so a compare for each half would need 32 more flops.
 
 Timing comes from the final stage's own report on its extraction. The 5,581
 nets without wires carry no parasitics there, so both figures are optimistic
