@@ -216,15 +216,13 @@ export VIEW_INPUT_MAX_TRANSITION = 80
 export GDS_ALLOW_EMPTY = fake.*
 
 # Timing ECO on the routed database (ps and fF)
-# The lane's detailed route is bounded, and an ECO route would work on every marker that it left, so
-# the lane's ECO only swaps cells for their other-threshold twins (ECO_VT_SWAP_ONLY, flow/scripts/
-# eco.tcl): no cell moves and no wire changes. The resizer's own swaps took the wires off the swapped
-# cells' nets (run lane-k's first sign-off run: 5,197 nets open, runs/lane_k.rst), so the resizer now
-# only lists the swaps in sessions of its own (flow/scripts/eco_swaps.tcl) and the stage applies them
-# with odb's swapMaster; it stops on a net whose wires changed. On lane-k's route this took setup from
-# -106.4 to -99.8 ps and TNS from -141,674 to -100,339 ps in the stage's own timing (three rounds).
+# The lane's route is clean, so the ECO repairs slew, setup and hold by sizing and buffering on the
+# extracted wires, legalizes the changed cells alone and routes their nets again (flow/scripts/eco.tcl).
+# On lane-wp's route the extraction read -58.5 ps at SS (TNS -47,260 ps) where the global route's
+# estimate had read -6.7 ps, on the window loop's select nets of 20 to 34 loads, and swaps to the
+# other threshold alone (ECO_VT_SWAP_ONLY = 1, no cell moved and no wire changed) left -50.1 ps.
 export ECO_ENABLE       = 1
-export ECO_VT_SWAP_ONLY = 1
+export ECO_VT_SWAP_ONLY = 0
 # Clock drivers of pins over this slew at the typical corner go to their SLVT twins in the swap-only
 # mode; sign-off allows 60 ps there on this kit, and 2 ps are kept in hand.
 export ECO_CLOCK_SLEW_LIMIT = 58
@@ -241,5 +239,8 @@ export ECO_REPAIR_TNS   = 100
 export ECO_MAX_PASSES   = 200
 export ECO_HOLD_BUFFER_PERCENT = 60
 export ECO_HOLD_CELLS   = $(REPAIR_HOLD_CELLS)
-# Nets of cells within this many um of a new, resized or moved cell are routed again too.
-export ECO_REROUTE_RADIUS = 3
+# Nets of cells within this many um of a new, resized or moved cell are routed again too. The router
+# needs the whole lane's memory whatever it routes, and its time follows the nets: on the abort ECO's
+# trial 273 new cells touched 11,693 nets at 3 um and 5,501 at 1 um. After a pin without an access
+# point (DRT-1231) the stage doubles the radius and routes again.
+export ECO_REROUTE_RADIUS = 1
