@@ -611,3 +611,13 @@ runs used the lane's views from its clock-tree database.
      -
      - 14,647
      -
+   * - `lane-wp <lane_wp.rst>`_
+     - cre_lane
+     - make signoff-lane at 35a8cc3: the restructured window with the port register step (29.2 ps window at SS), detailed route without a bound (49 rounds, 1 h 49 min), ECO of threshold swaps alone; sign-off FAIL on routing (1 marker at the stacked macros' edge), slack, electrical and record, drc and lvs clean
+     - -50.1
+     - -15,836
+     - +2.7
+     - 0
+     - 1 router marker, deck clean
+     - 10,669 (sign-off cell area)
+     - 79,835 synthesized
