@@ -1157,13 +1157,16 @@ def main():
 
     # Build the patch and prove it; a counterexample joins the simulation patterns, and the patch is
     # built again
+    # A rectified patch that fails is refined in the next round even when the copied cones pass, because
+    # the copies are several times larger; they are kept and taken only if no rectified patch passes.
     patch = None
+    fallback = None
     for round in range(1, REFINE_ROUNDS + 1):
         eco_model = Model(eco, functions, "ECO")
         for key, (_, _, net) in eco_points.items():
             eco_model.value(net)
         failures = []
-        for rectify in (True, False):
+        for rectify in (True, False) if fallback is None else (True,):
             patched = Netlist.copy(base)
             candidate = Patch(patched, eco, eco_model, functions, arguments.prefix)
             candidate.flop_gates = {register: (matches[eco_registers[register][1]] if eco_registers[register][1] else "-")
@@ -1187,7 +1190,10 @@ def main():
                 say(f"patch refused: {error}")
                 continue
             if not differ and not unproved:
-                patch = candidate
+                if rectify:
+                    patch = candidate
+                elif fallback is None:
+                    fallback = candidate
                 break
             for key in (differ + unproved)[:5]:
                 say(f"not equal after the patch: {' '.join(key)}")
@@ -1196,9 +1202,14 @@ def main():
         if patch is not None:
             break
         if not failures:
+            if fallback is not None:
+                break
             raise ValueError("the patch fails and ABC gave no counterexample")
         EXTRA_PATTERNS.extend(failures)
         say(f"{len(failures)} counterexamples join the simulation patterns")
+    if patch is None and fallback is not None:
+        say("no rectified patch passed, so the copied cones are taken")
+        patch = fallback
     if patch is None:
         raise ValueError("no patch made the netlist equal to the ECO netlist")
     with open(arguments.out, "w") as handle:
