@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/designs/cre_top_abort.json
-@@ -0,0 +1,99 @@
+@@ -0,0 +1,101 @@
 +{
 +  "top": "cre_top",
 +  "files": [
@@ -74,7 +74,9 @@
 +      "+test=eco_twice",
 +      "+test=eco_stream",
 +      "+test=eco_waiting",
-+      "+test=eco_stale"
++      "+test=eco_stale",
++      "+test=eco_reset",
++      "+test=eco_outstanding"
 +    ]
 +  },
 +  "spec": "doc/specification.rst",
@@ -546,6 +548,19 @@
      end
    end
  
+--- a/signoff/cre_lane_eco.toml
++++ b/signoff/cre_lane_eco.toml
+@@ -16,8 +16,8 @@
+ [frozen]
+ start = "$base/6_final.odb"
+ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+-except = ["u_result.parity_marked*", "u_result.head_queued*"]
+-reason = "the abort ECO adds logic and three scan flops (two record marks and head_queued) on the routed lane, and the flops join existing clock leaves"
++except = ["u_result.entry_aborted*", "u_result.head_queued*"]
++reason = "the abort ECO adds logic and five scan flops (four record marks and head_queued) on the routed lane, and the flops join existing clock leaves"
+ 
+ # the ECO's budget in each lane
+ [[goal]]
 --- /dev/null
 +++ b/signoff/cre_top_abort.toml
 @@ -0,0 +1,15 @@
@@ -566,7 +581,7 @@
 +model = ["tb/macros/fakeregfile_128x64.sv"]
 --- a/tb/cre_tb.sv
 +++ b/tb/cre_tb.sv
-@@ -20,11 +20,23 @@
+@@ -20,11 +20,24 @@
    localparam logic [3:0] TYPE_INIT      = 4'd2;
    localparam logic [3:0] TYPE_CANDIDATE = 4'd3;
    localparam logic [3:0] TYPE_COMMIT    = 4'd4;
@@ -579,7 +594,8 @@
 +  // Abort ECO
 +  localparam int FLAG_ABORTED          = 118;
 +  localparam int ABORT_RESPONSE_LIMIT  = 6;
-+  localparam int ABORT_DIRECTED_CASES  = 10;
++  localparam int ABORT_DIRECTED_CASES  = 11;
++  localparam int ABORT_RESET_DELAY     = 40;
 +
 +  // With no packet waiting and the collector idle, the top takes a broadcast header from its acceptance
 +  // at the pins to a lane's inputs in TOP_BROADCAST_CYCLES, and a lane's result word to res_valid in
@@ -590,7 +606,7 @@
    // Block ports
    logic         clk_core   = 1'b0;
    logic         rst_core_n = 1'b0;
-@@ -81,6 +93,9 @@
+@@ -81,6 +94,9 @@
    int          ready_percent       = 100;
    bit          ready_drop_on_take  = 1'b0;
    bit          drain_before_commit = 1'b0;
@@ -600,7 +616,7 @@
    longint      max_cycles          = 400000;
    int          mismatch_limit      = 1;
    int unsigned gap_random          = 32'h1;
-@@ -95,6 +110,7 @@
+@@ -95,6 +111,7 @@
    logic [3:0]   beat_type [MAX_BEATS];
    int           beat_length [MAX_BEATS];
    int           beat_results_before [MAX_BEATS];
@@ -608,7 +624,7 @@
    longint       result_accept_cycle [MAX_WORDS];
    int           beat_total   = 0;
    int           word_total   = 0;
-@@ -145,6 +161,13 @@
+@@ -145,6 +162,15 @@
    int         copy_groups     = 0;
    int         full_groups     = 0;
  
@@ -618,11 +634,13 @@
 +  int       abort_misses          = 0;
 +  int       abort_responses       = 0;
 +  int       abort_response_worst  = -1;
++  int       abort_wait_worst      = -1;
++  int       stream_held           = 0;
 +
    // Result timing
    longint   candidate_cycle [$];
    realtime  candidate_time [$];
-@@ -201,6 +224,7 @@
+@@ -201,6 +227,7 @@
    function automatic void index_packets();
      int index   = 1;
      int results = 0;
@@ -630,7 +648,7 @@
  
      packet_total = 0;
      for (int i = 0; i < MAX_BEATS; i++)
-@@ -211,6 +235,14 @@
+@@ -211,6 +238,14 @@
        beat_type[index]           = beat_memory[index][3:0];
        beat_length[index]         = header_length(beat_memory[index]);
        beat_results_before[index] = results;
@@ -645,7 +663,7 @@
        if (returns_result(beat_type[index]))
          results++;
        packet_total++;
-@@ -279,6 +311,57 @@
+@@ -279,6 +314,57 @@
      end
    endfunction
  
@@ -703,7 +721,7 @@
    function automatic void check_word(logic [127:0] seen);
      logic [127:0] expected = word_memory[words_checked + 1];
      logic [127:0] mask     = '1;
-@@ -287,6 +370,9 @@
+@@ -287,6 +373,9 @@
      int           lane     = int'(seen[122:120]);
      int           snapshot = int'(seen[124:123]);
  
@@ -713,7 +731,7 @@
      // Compare every field but lane and snapshot, which depend on dispatch timing and are checked below
      if (kind == KIND_CANDIDATE || kind == KIND_COMMIT)
        mask[124:120] = '0;
-@@ -352,11 +438,18 @@
+@@ -352,11 +441,27 @@
    // Candidate port
  
    function automatic void note_accepted_beat();
@@ -725,6 +743,15 @@
        if (returns_result(beat_type[send_index]))
          result_accept_cycle[beat_results_before[send_index]] = cycle;
 +
++      // Report how long the block held the stream ahead of an abort, which delays the abort as much
++      if (beat_type[send_index] == TYPE_ABORT) begin
++        $display("[cycle %0d] abort of %04h taken, the stream held %0d cycles since the last abort", cycle,
++                 beat_memory[send_index][31:16], stream_held);
++        if (stream_held > abort_wait_worst)
++          abort_wait_worst = stream_held;
++        stream_held = 0;
++      end
++
 +      // Time an abort only while every earlier result is out, so that the top holds nothing ahead of it
 +      target = beat_abort_target[send_index];
 +      if (beat_type[send_index] == TYPE_ABORT && target == words_checked && !abort_accept_cycle.exists(target))
@@ -732,7 +759,7 @@
      end
      send_index++;
      beats_sent++;
-@@ -397,6 +490,19 @@
+@@ -397,6 +502,19 @@
      return int'(ready_random % 100) < ready_percent;
    endfunction
  
@@ -752,7 +779,7 @@
    function automatic void restart_case();
      send_index     = 1;
      beats_sent     = 0;
-@@ -407,6 +513,7 @@
+@@ -407,6 +525,7 @@
      last_activity  = cycle;
      tag_lane.delete();
      slot_history.delete();
@@ -760,7 +787,7 @@
      segment++;
    endfunction
  
-@@ -455,6 +562,8 @@
+@@ -455,6 +574,8 @@
  
        if (res_valid && words_checked >= word_total)
          fail($sformatf("unexpected result word %032h after all %0d expected words", res_data, word_total));
@@ -769,7 +796,42 @@
        if (transfer)
          check_word(res_data);
  
-@@ -639,6 +748,33 @@
+@@ -471,6 +592,8 @@
+     // Accept candidate beats
+     if (accepted && judged)
+       note_accepted_beat();
++    if (judged && cand_valid && !cand_ready)
++      stream_held++;
+ 
+     // Sequence reset and drive the candidate port
+     withdraw_random = xorshift(withdraw_random);
+@@ -614,6 +737,25 @@
+     apply_reset("reset_post");
+   endtask
+ 
++  // Reset while lane 0 finishes a candidate whose aborted word has left, then run a case from the reset state
++  task automatic run_abort_reset();
++    int header;
++
++    load_case("eco_reset_pre");
++    header = find_packet(TYPE_ABORT, 1, 1);
++    if (header == 0)
++      fail("case eco_reset_pre holds no abort packet");
++    wait_release();
++    wait_accepted(header);
++    wait_cycles(ABORT_RESET_DELAY);
++    $display("[cycle %0d] reset %0d cycles after the abort at beat %0d was taken, %0d aborted words back",
++             cycle, ABORT_RESET_DELAY, header, abort_hits);
++    if (abort_hits == 0)
++      fail("the aborted word of eco_reset_pre was not back before the reset");
++    apply_reset("eco_reset_post");
++    wait_case_done();
++  endtask
++
+   task automatic run_reset_rounds();
+     for (int round = 0; round < 3; round++) begin
+       $display("[cycle %0d] reset round %0d", cycle, round);
+@@ -639,6 +781,33 @@
      end
    endtask
  
@@ -778,7 +840,7 @@
 +  function automatic void configure_abort(string name);
 +    string names [ABORT_DIRECTED_CASES] = '{"eco_header", "eco_luma", "eco_chroma", "eco_phase", "eco_queued",
 +                                           "eco_unknown", "eco_commit", "eco_twice", "eco_waiting",
-+                                           "eco_stale"};
++                                           "eco_stale", "eco_outstanding"};
 +    string found;
 +    string timing;
 +
@@ -787,7 +849,7 @@
 +    gap_percent    = 0;
 +    ready_percent  = 100;
 +    abort_timed    = !(name inside {"eco_queued", "eco_unknown", "eco_waiting"});
-+    abort_must_hit = name != "eco_unknown";
++    abort_must_hit = !(name inside {"eco_unknown", "eco_outstanding"});
 +    case (name)
 +      "eco_header":             abort_phase = "header";
 +      "eco_luma", "eco_chroma", "eco_stale": abort_phase = "residual";
@@ -803,7 +865,7 @@
    // Run settings by test name
    task automatic configure_run();
      int stream_seed;
-@@ -716,7 +852,14 @@
+@@ -716,7 +885,22 @@
          ready_percent   = 80;
          copies_in_lanes = 1'b1;
        end
@@ -812,6 +874,14 @@
 +        case_name           = "eco_stream";
 +        drain_before_commit = 1'b1;
 +      end
++      "eco_reset": begin
++        case_name      = "eco_reset_pre";
++        gap_percent    = 0;
++        ready_percent  = 100;
++        abort_timed    = 1'b1;
++        abort_must_hit = 1'b1;
++        abort_phase    = "residual";
++      end
 +      default: begin
 +        case_name = test_name;
 +        configure_abort(case_name);
@@ -819,7 +889,7 @@
      endcase
      void'($value$plusargs("case=%s", case_name));
  
-@@ -844,6 +987,16 @@
+@@ -844,6 +1028,18 @@
      end
      if (mismatches > 0)
        fail($sformatf("%0d result words mismatched", mismatches));
@@ -831,8 +901,19 @@
 +    end
 +    if (abort_hits + abort_misses > 0)
 +      $display("run %s: %0d aborts found their candidate, %0d came late", test_name, abort_hits, abort_misses);
++    if (abort_wait_worst >= 0)
++      $display("run %s: the stream was held for at most %0d cycles ahead of an abort", test_name, abort_wait_worst);
 +    if (test_name == "eco_stream" && abort_hits == 0)
 +      fail("no abort of the stream found its candidate");
  
      $display("run %s: %0d packets and %0d beats sent, %0d results checked, %0d resets, %0d words taken in reset",
               test_name, total_packets, total_beats, total_words, resets_done, reset_words);
+@@ -857,6 +1053,8 @@
+ 
+     if (test_name == "reset") begin
+       run_reset_rounds();
++    end else if (test_name == "eco_reset") begin
++      run_abort_reset();
+     end else begin
+       load_case(case_name);
+       wait_release();

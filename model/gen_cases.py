@@ -885,6 +885,7 @@ COMMIT_WRITE_DELAY = 179
 QUEUED_ABORT_DELAY = 100
 WAITING_ABORT_DELAY = 300
 DRAIN_DELAY = 300
+OUTSTANDING_DRAIN_DELAY = 3000
 
 
 class AbortCase(Case):
@@ -1043,7 +1044,11 @@ def case_eco_unknown():
     case.abort(running.tag ^ 0x0001)
     case.abort(running.tag, beats=2)
     case.fill_lanes()
-    case.candidate(luma_candidate(case))
+
+    # Tags one bit away from the candidate queued behind the running one
+    queued = case.candidate(luma_candidate(case))
+    case.abort(queued.tag ^ 0x8000)
+    case.abort(queued.tag ^ 0x4000)
 
     # A finished candidate, which every result before the slice packet includes
     case.set_slice(slice_type=SLICE_P, mbaff=1, num_ref_l0_minus1=1)
@@ -1173,10 +1178,56 @@ def case_eco_stale():
     return case
 
 
+def case_eco_reset_pre():
+    """Abort lane 0's first candidate, which the bench then resets while the lane finishes it."""
+    case = AbortCase("eco_reset_pre", 131)
+    abort_slice(case)
+    aborted = case.candidate(luma_candidate(case))
+    case.idle(LUMA_ABORT_DELAY)
+    case.abort(aborted.tag)
+    case.fill_lanes()
+    case.candidate(luma_candidate(case))
+    return case
+
+
+def case_eco_reset_post():
+    """After the reset, lane 0's first entry takes a plain candidate and then an aborted one."""
+    case = AbortCase("eco_reset_post", 132)
+    abort_slice(case)
+    case.candidate(short_candidate(case))
+    case.fill_lanes()
+    case.idle(DRAIN_DELAY)
+    aborted = case.candidate(luma_candidate(case))
+    case.idle(LUMA_ABORT_DELAY)
+    case.abort(aborted.tag)
+    case.fill_lanes()
+    case.candidate(short_candidate(case))
+    return case
+
+
+def case_eco_outstanding():
+    """Aborts behind 16 and behind 17 unfinished candidates, two to a lane."""
+    case = AbortCase("eco_outstanding", 133)
+    abort_slice(case)
+
+    # A long candidate and then a short one in each lane fill every buffer half well before the long
+    # ones free theirs, and the abort behind them reaches the lanes at once
+    batch = [case.candidate(long_candidate(case)) for _ in range(LANES)]
+    batch += [case.candidate(short_candidate(case)) for _ in range(LANES)]
+    case.abort(batch[0].tag)
+    case.idle(OUTSTANDING_DRAIN_DELAY)
+
+    # The seventeenth waits for a half, and the abort behind it with it
+    batch = [case.candidate(long_candidate(case)) for _ in range(LANES)]
+    batch += [case.candidate(short_candidate(case)) for _ in range(LANES + 1)]
+    case.abort(batch[0].tag)
+    return case
+
 CASES = [case_workload, case_mixed, case_headers, case_mbaff, case_dispatch, case_unknown,
          case_reset_pre, case_reset_post, case_edge, case_lanes_mixed, case_lanes_headers, case_lanes_mbaff,
          case_eco_header, case_eco_luma, case_eco_chroma, case_eco_phase, case_eco_queued, case_eco_unknown,
-         case_eco_commit, case_eco_twice, case_eco_stream, case_eco_waiting, case_eco_stale]
+         case_eco_commit, case_eco_twice, case_eco_stream, case_eco_waiting, case_eco_stale, case_eco_reset_pre,
+         case_eco_reset_post, case_eco_outstanding]
 
 
 def main(argv):
