@@ -174,12 +174,13 @@ sum width and the port budgets, and found them within their targets.
      - The ECO cannot abort a candidate that waits in a lane, because its tag
        is held only in the coefficient buffer.
      - medium
-     - The base port keeps the tags of both halves in flops. In the ECO an
-       aborted waiting candidate is marked, the running one is untouched, and
-       the marked one returns zero sums with the aborted flag when its turn
-       comes.
-     - ECO run ``eco_queued`` on the patched RTL (the records keep the
-       tags, so no port flops were needed)
+     - In the ECO an aborted waiting candidate is marked while it is the
+       second of the two records of its lane, which covers every waiting
+       candidate while at most 16 are unfinished. The running one is
+       untouched, and the marked one returns zero sums with the aborted flag
+       when its turn comes. The lane compares the second record's tag with
+       the port's tag of the last packet, so no tag flops were added.
+     - ECO runs ``eco_queued`` and ``eco_twice`` on the patched RTL
    * - DR-16
      - At a phase change a chroma bin on bank 2 slot 27 and a header bin on
        bank 0 slot 27 share a cycle. If an entry's write select used the slot

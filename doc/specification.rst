@@ -1048,8 +1048,9 @@ Units
      - Function
    * - Port
      - registers the lane inputs, writes a dispatched candidate into the free
-       coefficient buffer half, applies broadcast beats, keeps the tag and end
-       snapshot of both halves in flops, and pulses a credit when a half is
+       coefficient buffer half, applies broadcast beats, keeps the tag and
+       snapshot of the last dispatched packet and the error and no-context
+       state of both halves in flops, and pulses a credit when a half is
        freed and fewer than four candidate records are in use
    * - Coefficient buffer
      - two ``cre_sram_coef`` halves of one candidate each. Word i (0 to 7)
@@ -1418,12 +1419,23 @@ waits behind any earlier packet that waits for a lane, and behind a slice,
 initialization or commit packet until that packet has been applied. An abort
 packet of more than one beat is consumed whole and has no effect.
 
-Each lane compares the tag with the tags of its candidate records. A record
-exists from the last beat of its packet until the lane has loaded the
-candidate's result word into its result register. Every record with the tag is
-marked, so an abort acts on all unfinished candidates with its tag, in every
-lane. The oldest record of a lane is its running candidate, and the others
-(at most three) are queued behind it.
+A record exists from the last beat of its packet until the lane has loaded
+the candidate's result word into its result register, and an aborted
+candidate keeps its record until the lane has finished it. The oldest record
+of a lane is its running candidate, and the others (at most three) are queued
+behind it. Each lane compares the tag with the tag of its oldest record and,
+while it holds exactly two records, with the tag of the second, and marks each
+of them that holds the tag.
+
+While a lane holds one or two records, an abort therefore acts on every
+unfinished candidate with its tag in that lane. A lane holds three or four
+records only when more than 16 candidates have been unfinished since the last
+initialization (interface specification, Unfinished candidates), or while an
+aborted candidate finishes after its half has been freed with two candidates
+behind it. Only the oldest record is compared then, and the others return
+complete words without ``aborted``, as after an abort that comes too late.
+Results leave a lane in candidate order, so only the oldest record's word can
+come back within the response limit, whichever records are compared.
 
 Response
 --------
@@ -1492,6 +1504,9 @@ Settled cases
    * - Tag that no record of the lane holds
      - No effect, no result word. This includes a candidate whose word the lane
        has already loaded, even if the word has not yet left the block.
+   * - Tag of a queued record while the lane holds three or four
+     - No effect on that candidate, whose word is complete and has no
+       ``aborted`` flag.
    * - Abort at a phase change
      - The freeze acts on each bank whose sequencer serves the aborted
        candidate, and only that candidate's bins write a bank. At its own
@@ -1541,8 +1556,15 @@ Names
      - type 5 on a broadcast header beat, present in the base
    * - ``abort_valid``, ``abort_tag``
      - a one-beat abort and its tag, from the port to the records
-   * - ``u_result.entry_aborted[3:0]``
-     - record marks, cleared when a record is written
+   * - ``u_port.packet_tag_q``
+     - the tag of the last dispatched packet, present in the base, which is
+       the second record's tag while the lane holds two
+   * - ``u_result.oldest_named``, ``newest_named``
+     - the abort's tag equals the oldest record's tag (from the result word's
+       tag multiplexer), or the second's while the lane holds two records
+   * - ``u_result.head_marked``, ``second_marked``
+     - marks of the oldest and the second record, cleared in reset. When the
+       oldest record retires, the second's mark becomes the oldest's
    * - ``u_result.head_shown``
      - result bit 118 (``aborted``) read back from the result register: the
        oldest record's word was loaded before the record completed. The
@@ -1550,10 +1572,11 @@ Names
        clears the bit and shows no second word. The register also loads in
        reset.
    * - ``u_result.head_queued``
-     - the oldest record was marked while it queued, so its word carries zero
-       sums
+     - the oldest record was marked while it was the second, so its word
+       carries zero sums
    * - ``u_result.head_frozen``, ``parity_frozen[1:0]``
-     - frozen by candidate parity (the two oldest records differ in parity)
+     - frozen by candidate parity: a marked second record, and the marked
+       oldest record until its word is shown
    * - ``u_window.bank_frozen[2:0]``
      - the candidate that the bank's sequencer serves is frozen
    * - ``bank0_clock_enable`` to ``bank2_clock_enable``
@@ -1571,17 +1594,17 @@ Names
    * - ``candidate_start``
      - unchanged, the next candidate's strobe after its contexts are loaded
 
-The change adds five flops in each lane (four record marks and
+The change adds three flops in each lane (two record marks and
 ``head_queued``), gives the flop of result bit 118 a data input, which also
 serves as the shown flag, and adds logic next to the records, the buffer's
 half enables and binarizer grant, the scanner's step, the bank enables and the
-first cost stage. The new control nets are kept whole in synthesis, so that
-the ECO reaches them as single nets. It may add at most 150 cells and move at
-most 300 in each lane. On the global route of trial C's lane the ECO stage
-added 187 cells and moved none (run eco-abort-small), so the cell limit is not
-yet met. The four tag compares and their marks take 117 of them. The macros,
-power grid, clock tree, pins and top are frozen. New flops join existing clock
-leaves and scan chains.
+first cost stage. The two tag compares read the result word's tag
+multiplexer and the port's tag of the last packet, both present in the base.
+The new control nets are kept whole in synthesis, so that the ECO reaches them
+as single nets. It may add at most 150 cells and move at most 300 in each
+lane. On the global route of trial C's lane the ECO stage added 141 cells and
+moved none (run eco-abort-two). The macros, power grid, clock tree, pins and
+top are frozen. New flops join existing clock leaves and scan chains.
 
 Verification of the ECO
 -----------------------
@@ -1592,15 +1615,41 @@ tag sent after the last slice, initialization or commit packet, and keeps the
 complete sums in that word. The testbench takes such a word as a bound: the
 lane's word either has ``aborted`` set, each sum at most the model's, and
 ``saturated`` and ``format_error`` set only where the model sets them, or it is
-the model's word without the flag. The directed runs require the flag, and
-the runs of the header, luma, chroma and waiting candidate also require the
-cut that the bench reads from the sums: a partial header with no residual, a
-complete header with a partial residual, or zero sums. Two directed runs cover
-the record control: ``eco_waiting`` aborts a finished candidate whose word
-waits behind an earlier word in its lane, and checks the lane's next word, and
-``eco_stale`` aborts a running candidate in a record entry that an aborted
-candidate left marked, three candidates earlier, and requires a partial
-residual. The bench times each
+the model's word without the flag. The generator writes the word of a
+candidate aborted while it was the second record with zero sums, and the
+testbench compares it exactly. The directed runs require the flag, except
+``eco_unknown`` and ``eco_outstanding``, and ``eco_header``,
+``eco_residual`` (a luma and a chroma phase), ``eco_stale``, ``eco_reset``
+and ``eco_queued`` also require the cut that the bench reads from the sums: a
+partial header with no residual, a complete header with a partial residual,
+or zero sums.
+
+These directed runs cover the record control and its limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Case
+   * - ``eco_waiting``
+     - aborts a finished candidate whose word waits behind an earlier word in
+       its lane, and checks the lane's next word
+   * - ``eco_stale``
+     - aborts a running candidate in the record entry of an aborted candidate
+       three candidates earlier, and requires a partial residual
+   * - ``eco_reset``
+     - resets the block 40 cycles after the abort of lane 0's first
+       candidate, whose flagged word has left while the lane finishes it, and
+       then runs a case from the reset state, with a plain candidate in lane
+       0's first record and an aborted one behind it
+   * - ``eco_outstanding``
+     - aborts the running candidate of lane 0 behind 16 candidates, two to a
+       lane, and again behind 17, where the block holds the stream until a
+       half is freed. It prints the cycles for which the block held the
+       stream ahead of each abort
+
+The bench times each
 abort of a candidate whose earlier results have all left the block, and
 subtracts the top's fixed 3 cycles from the pins to the lanes and 6 cycles
 from a lane to ``res_valid``. It prints the worst lane response as

@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/designs/cre_top_abort.json
-@@ -0,0 +1,101 @@
+@@ -0,0 +1,100 @@
 +{
 +  "top": "cre_top",
 +  "files": [
@@ -65,8 +65,7 @@
 +    "seconds": 40,
 +    "plusargs": [
 +      "+test=eco_header",
-+      "+test=eco_luma",
-+      "+test=eco_chroma",
++      "+test=eco_residual",
 +      "+test=eco_phase",
 +      "+test=eco_queued",
 +      "+test=eco_unknown",
@@ -297,26 +296,28 @@
      .clk_in  (clk_core),
 --- a/rtl/cre_lane.sv
 +++ b/rtl/cre_lane.sv
-@@ -78,6 +78,11 @@
+@@ -78,6 +78,12 @@
    logic         coef_gnt;
    logic [255:0] coef_data;
    logic         coef_done;
 +  logic         abort_valid;
 +  logic [15:0]  abort_tag;
++  logic [15:0]  packet_tag_q;
 +  logic [1:0]   parity_frozen;
 +  (* keep *) logic coef_hold;
 +  logic         abort_draining;
  
    cre_lane_port u_port (
      .clk_core                (clk_core),
-@@ -125,10 +130,14 @@
+@@ -125,10 +131,15 @@
      .record_snapshot         (record_snapshot),
      .record_port_error       (record_port_error),
      .record_no_context       (record_no_context),
 -    .records_in_use          (records_in_use)
 +    .records_in_use          (records_in_use),
 +    .abort_valid             (abort_valid),
-+    .abort_tag               (abort_tag)
++    .abort_tag               (abort_tag),
++    .packet_tag_q            (packet_tag_q)
    );
  
    // Coefficient buffer
@@ -325,7 +326,7 @@
    cre_coef_buffer u_coef_buffer (
      .clk_core      (clk_core),
      .rst_n         (rst_n),
-@@ -139,6 +148,7 @@
+@@ -139,6 +150,7 @@
      .half_full     (half_full),
      .header_half   (header_half),
      .coef_half     (coef_half),
@@ -333,7 +334,7 @@
      .hdr_req       (hdr_req),
      .hdr_word      (hdr_word),
      .hdr_gnt       (hdr_gnt),
-@@ -247,6 +257,7 @@
+@@ -247,6 +259,7 @@
      .coef_req         (coef_req),
      .coef_blk         (coef_blk),
      .coef_gnt         (coef_gnt),
@@ -341,7 +342,7 @@
      .coef_data        (coef_data),
      .coef_done        (coef_done),
      .grp_valid        (residual_grp_valid),
-@@ -404,6 +415,7 @@
+@@ -404,6 +417,7 @@
      .bin_select            (bin_select),
      .bin_first             (bin_first),
      .bin_prev              (bin_prev),
@@ -349,7 +350,7 @@
      .end_valid             (end_valid),
      .end_bank              (end_bank),
      .end_candidate         (end_candidate),
-@@ -487,6 +499,7 @@
+@@ -487,6 +501,7 @@
      .cost_pcm           (cost_pcm),
      .sums_clear         (sums_clear),
      .sums_clear_parity  (sums_clear_parity),
@@ -357,7 +358,7 @@
      .sums               (sums),
      .saturated          (saturated),
      .done_valid         (cost_done_valid),
-@@ -531,7 +544,8 @@
+@@ -531,7 +546,8 @@
      .record_suppress       (entry_suppress),
      .record_no_context     (entry_no_context),
      .copy_done_valid       (copy_done_valid),
@@ -367,7 +368,7 @@
    );
  
    // Records and result
-@@ -570,7 +584,11 @@
+@@ -570,7 +586,12 @@
      .entry_no_context     (entry_no_context),
      .res_valid            (res_valid),
      .res_data             (res_data),
@@ -375,6 +376,7 @@
 +    .result_ack           (result_ack),
 +    .abort_valid          (abort_valid),
 +    .abort_tag            (abort_tag),
++    .newest_tag           (packet_tag_q),
 +    .parity_frozen        (parity_frozen),
 +    .abort_draining       (abort_draining)
    );
@@ -382,7 +384,7 @@
  endmodule
 --- a/rtl/cre_lane_port.sv
 +++ b/rtl/cre_lane_port.sv
-@@ -55,7 +55,10 @@
+@@ -55,7 +55,12 @@
    output logic [1:0]   record_snapshot,
    output logic         record_port_error,
    output logic         record_no_context,
@@ -390,11 +392,21 @@
 +  input  logic [2:0]   records_in_use,
 +
 +  output logic         abort_valid,
-+  output logic [15:0]  abort_tag
++  output logic [15:0]  abort_tag,
++  // The packet's tag register is itself the port, so that it keeps its name in synthesis
++  output logic [15:0]  packet_tag_q
  );
  
    // Input registers
-@@ -344,6 +347,10 @@
+@@ -181,7 +186,6 @@
+   logic [3:0]  header_beats_q;
+   logic [23:0] present_left;
+   logic        packet_error_q;
+-  logic [15:0] packet_tag_q;
+   logic [1:0]  packet_snapshot_q;
+   logic        fill_half;
+   logic        header_beat;
+@@ -344,6 +348,10 @@
    assign init_beat = bcast_header && beat_type == PKT_INIT;
    assign abort_beat = bcast_header && beat_type == PKT_ABORT;
  
@@ -407,7 +419,7 @@
        bcast_active <= 1'b0;
 --- a/rtl/cre_lane_result.sv
 +++ b/rtl/cre_lane_result.sv
-@@ -43,7 +43,12 @@
+@@ -43,7 +43,13 @@
  
    output logic                  res_valid,
    output logic [127:0]          res_data,
@@ -416,25 +428,22 @@
 +
 +  input  logic                  abort_valid,
 +  input  logic [15:0]           abort_tag,
++  input  logic [15:0]           newest_tag,
 +  output logic [1:0]            parity_frozen,
 +  output logic                  abort_draining
  );
  
    // Records, four candidates from packet to result
-@@ -58,6 +63,12 @@
+@@ -58,6 +64,8 @@
    logic             setup_capture;
    logic [1:0]       setup_luma_set;
    logic             result_load;
 +  logic             result_capture;
 +  (* keep *) logic  result_pop;
-+  logic [3:0]       entry_aborted;
-+  logic             head_shown;
-+
-+  // The ECO gates the database's own nets with the nets marked keep, so synthesis must leave them whole
  
    // Take the setup fields in the first cycle they are shown, ahead of the transfer
    assign setup_capture = setup_valid && !setup_held;
-@@ -85,7 +96,7 @@
+@@ -85,7 +93,7 @@
        end else if (setup_capture) begin
          setup_held <= 1'b1;
        end
@@ -443,38 +452,32 @@
      end
    end
  
-@@ -101,7 +112,11 @@
-         entry_bank_done[e] <= 3'b000;
-         entry_copy_done[e] <= 1'b0;
-         entry_cost_done[e] <= 1'b0;
-+        entry_aborted[e] <= 1'b0;
-       end else begin
-+        if (abort_valid && entry_tag[e] == abort_tag) begin
-+          entry_aborted[e] <= 1'b1;
-+        end
-         if (setup_capture && setup_pointer == 2'(e)) begin
-           entry_setup_seen[e] <= 1'b1;
-           entry_setup_error[e] <= setup_error;
-@@ -132,18 +147,69 @@
+@@ -132,18 +140,89 @@
      end
    end
  
 -  // Return the oldest candidate once its sums and snapshot are complete
+-  logic [1:0] head;
+-  logic       head_plain;
+-  logic       head_format_error;
 +  // Return the oldest candidate once its sums and snapshot are complete, or at once when it is aborted
-   logic [1:0] head;
-+  logic [1:0] second;
-   logic       head_plain;
-   logic       head_format_error;
-+  (* keep *) logic       result_done;
-+  logic       head_queued;
-+  (* keep *) logic       head_frozen;
-+  (* keep *) logic       head_zero;
-+  (* keep *) logic       result_early;
-+  (* keep *) logic [1:0] frozen;
++  logic [1:0]       head;
++  logic             head_plain;
++  logic             head_format_error;
++  logic             head_marked;
++  logic             second_marked;
++  logic             oldest_named;
++  logic             newest_named;
++  logic             head_shown;
++  logic             head_queued;
++
++  // The ECO gates the database's own nets with the nets marked keep, so synthesis must leave them whole
++  (* keep *) logic  result_done;
++  (* keep *) logic  head_frozen;
++  (* keep *) logic  result_early;
  
    assign head = result_pointer[1:0];
 -  assign result_load = !res_valid && records_in_use != 3'd0 && entry_bank_done[head] == 3'b111 && entry_copy_done[head] && entry_cost_done[head];
-+  assign second = head + 2'd1;
 +  assign result_done = !res_valid && records_in_use != 3'd0 && entry_bank_done[head] == 3'b111 && entry_copy_done[head] && entry_cost_done[head];
    assign head_plain = !entry_port_error[head] && !entry_no_context[head] && !entry_setup_error[head];
    assign head_format_error = entry_port_error[head] || (entry_setup_error[head] && !entry_no_context[head]);
@@ -482,12 +485,38 @@
 +  assign sums_clear = result_done;
    assign sums_clear_parity = result_pointer[0];
  
++  // Compare an abort with the oldest and the newest record
++  // The oldest record's tag is the one that the result word takes, and the newest record's is the
++  // port's tag of the last packet, so neither compare needs a multiplexer of its own.
++  assign oldest_named = abort_valid && records_in_use != 3'd0 && abort_tag == entry_tag[head];
++  assign newest_named = abort_valid && records_in_use == 3'd2 && abort_tag == newest_tag;
++
++  // Mark the two oldest records, and move the second's mark to the head when the head retires
++  // The newest record is marked only while it is the second, so a mark never stands behind the two
++  // oldest.
++  always_ff @(posedge clk_core) begin
++    if (!rst_n) begin
++      head_marked <= 1'b0;
++      second_marked <= 1'b0;
++    end else if (result_pop) begin
++      head_marked <= second_marked || newest_named;
++      second_marked <= 1'b0;
++    end else begin
++      if (oldest_named) begin
++        head_marked <= 1'b1;
++      end
++      if (newest_named) begin
++        second_marked <= 1'b1;
++      end
++    end
++  end
++
 +  // The aborted flag of the result register marks an early word of the head record. The record
 +  // retires when it completes, without a second word: the register loads once more with res_valid
 +  // low, which clears the flag. The register also loads in reset, so the flag starts clear.
 +  assign head_shown = res_data[FLAG_ABORTED];
-+  assign head_frozen = entry_aborted[head] && !head_shown;
-+  assign result_early = (!res_valid && records_in_use != 3'd0 && head_frozen) || !rst_n;
++  assign head_frozen = head_marked && !head_shown;
++  assign result_early = (!res_valid && head_frozen) || !rst_n;
 +  assign result_capture = result_done || result_early;
 +  assign result_load = result_capture && !head_shown;
 +  assign result_pop = result_done && !head_frozen;
@@ -497,38 +526,29 @@
 +    if (!rst_n) begin
 +      head_queued <= 1'b0;
 +    end else if (result_pop) begin
-+      head_queued <= entry_aborted[second] && records_in_use >= 3'd2;
++      head_queued <= second_marked;
 +    end
 +  end
 +
-+  assign head_zero = entry_aborted[head] && head_queued;
-+
-+  // Freeze the two oldest records, one of each parity, while they are aborted and not yet shown
-+  always_comb begin
-+    for (int q = 0; q < 2; q++) begin
-+      if (head[0] == 1'(q)) begin
-+        frozen[q] = head_frozen;
-+      end else begin
-+        frozen[q] = entry_aborted[second];
-+      end
-+    end
-+  end
-+
-+  assign parity_frozen = frozen;
++  // Freeze the two oldest records while they are aborted, the head only until its word is shown
++  assign parity_frozen[0] = head[0] ? second_marked : head_frozen;
++  assign parity_frozen[1] = head[0] ? head_frozen : second_marked;
 +  assign abort_draining = head_shown;
 +
-+  // Check that the two oldest records are frozen while they are aborted and not yet shown
++  // Check that a mark stands only on one of the two oldest records, and that both are frozen while marked
 +  always_ff @(posedge clk_core) begin
 +    if (rst_n) begin
-+      assert (!(records_in_use != 3'd0 && head_frozen && !parity_frozen[head[0]]));
-+      assert (!(records_in_use >= 3'd2 && entry_aborted[second] && !parity_frozen[second[0]]));
++      assert (!(head_marked && records_in_use == 3'd0));
++      assert (!(second_marked && records_in_use < 3'd2));
++      assert (!(head_frozen && !parity_frozen[head[0]]));
++      assert (!(second_marked && !parity_frozen[!head[0]]));
 +    end
 +  end
 +
    always_ff @(posedge clk_core) begin
      if (!rst_n) begin
        res_valid <= 1'b0;
-@@ -155,9 +221,9 @@
+@@ -155,9 +234,9 @@
    end
  
    always_ff @(posedge clk_core) begin
@@ -536,11 +556,11 @@
 +    if (result_capture) begin
        res_data <= '0;
 -      if (head_plain) begin
-+      if (head_plain && !head_zero) begin
++      if (head_plain && !head_queued) begin
          res_data[95:0] <= sums[result_pointer[0]];
          res_data[FLAG_SATURATED] <= saturated[result_pointer[0]];
        end
-@@ -166,6 +232,7 @@
+@@ -166,6 +245,7 @@
        res_data[FLAG_NO_CONTEXT] <= entry_no_context[head];
        res_data[FLAG_FORMAT_ERROR] <= head_format_error;
        res_data[FLAG_SNAPSHOT_LSB +: 2] <= entry_snapshot[head];
@@ -554,8 +574,8 @@
  [frozen]
  start = "$base/6_final.odb"
  keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
--except = ["u_result.parity_marked*", "u_result.head_queued*"]
--reason = "the abort ECO adds logic and three scan flops (two record marks and head_queued) on the routed lane, and the flops join existing clock leaves"
+-except = ["u_result.head_marked*", "u_result.second_marked*", "u_result.head_queued*"]
+-reason = "the abort ECO adds logic and three scan flops (the marks of the two oldest records and head_queued) on the routed lane, and the flops join existing clock leaves"
 +except = ["u_result.entry_aborted*", "u_result.head_queued*"]
 +reason = "the abort ECO adds logic and five scan flops (four record marks and head_queued) on the routed lane, and the flops join existing clock leaves"
  
@@ -579,6 +599,16 @@
 +[[macro]]
 +name = "fakeregfile_128x64"
 +model = ["tb/macros/fakeregfile_128x64.sv"]
+--- a/signoff/pending
++++ b/signoff/pending
+@@ -9,5 +9,6 @@
+ cre_lane:electrical                       65 pins over the 320 ps slew limit at SS (47 at TT, 59 at FF), worst 379.4 ps at FF on _097264_/A, in the sign-off run of clean-2 (61 at SS on lane-ks); they hang on long wires of the bounded route, which the ECO's threshold-voltage swaps do not shorten
+ flat_timing                               flat timing of clean-2's top with clean-2's lane (each level's sign-off netlist and parasitics, read_spef -path for each lane): setup -82.4 ps at SS in func, the lane's own path (u_packer.bin_slot[10] to u_window.u_bank1.context_state[93]) in every lane, TNS -583,121.1 ps in all; the five worst setup paths at SS are inside lanes, so no top-to-lane path is worse than -82.4 ps there (-145.1 ps on top-ks with lane-ks); hold passes at both corners (+0.4 ps at FF on u_bus_stage.out_valid[6] to u_lane6's u_port.cand_valid_q, with the 20 ps hold margin at the lanes' clock pins of the second ECO round; +12.4 ps at SS), and shift passes at SS and FF (scripts/signoff_checks.sh in make signoff, 1,175 s)
+ clock_skew                                flat clock skew of clean-2's top with clean-2's lane: at SS spine registers arrive at 598.8 to 771.3 ps and lane port registers at 641.4 to 750.2 ps, 148.7 ps of skew at u_lane6 against the plan's 30 ps, in func and in shift alike (186.3 ps on top-ks with lane-ks); each lane's own port registers spread over 54.6 ps, the lanes' port registers come in at 641.4 (u_lane1) to 695.6 ps (u_lane6) at their earliest, the spine registers spread over 172.5 ps, and their mean lies 36.3 ps ahead of the lane port registers' (666.6 against 702.9 ps); the lane's own spread alone is over the 30 ps (scripts/signoff_checks.sh in make signoff); the top's tree now lands the spine on the routed lane's port-register latency from its views: 65.2 ps on the global route's estimate of trial top-cb4 against clean-2's lane (runs/top_clock_balance.rst)
++cre_lane_eco:goals:cells_added            187 cells added against 150 on the global route of trial C's lane, the current RTL (runs/eco_abort_small.rst), none moved; 267 for the previous patch on the same database (261 on clean-2's lane, runs/eco_abort_trial.rst); 117 of them are the four 16-bit tag compares against the lane's candidate records with their marks and flops, and the patch adds five flops (four record marks and head_queued); the ECO lane's detailed route, drc, lvs and timing are not run (the router needed more memory than the trial had)
+ cre_top_eco:electrical                    7 pins over the 320 ps slew limit at SS and FF (5 at TT), worst 374.9 ps at FF on _17410_/SE, in func and shift, in trial eco-top-1 on clean-2's top (runs/eco_top_trial.rst); they are the base top's own pins of row cre_top:electrical, since the ECO top keeps the base top's cells and wires, and they close with the base's
+-cre_top_eco:levels                        the ECO lane's own sign-off run is not PASS: its detailed route is open (the patch adds 141 cells on the global route of trial C's lane, within the 150, runs/eco_abort_two.rst); in trial eco-top-1 the ECO lane's run was only frozen and equiv, which judge no GDS, so levels read 'no run of its own has judged this GDS'
++cre_top_eco:levels                        the ECO lane's own sign-off run is not PASS: its cells_added goal (row cre_lane_eco:goals:cells_added) and its detailed route are open; in trial eco-top-1 the ECO lane's run was only frozen and equiv, which judge no GDS, so levels read 'no run of its own has judged this GDS'
 --- a/tb/cre_tb.sv
 +++ b/tb/cre_tb.sv
 @@ -20,11 +20,24 @@
@@ -594,7 +624,7 @@
 +  // Abort ECO
 +  localparam int FLAG_ABORTED          = 118;
 +  localparam int ABORT_RESPONSE_LIMIT  = 6;
-+  localparam int ABORT_DIRECTED_CASES  = 11;
++  localparam int ABORT_DIRECTED_CASES  = 10;
 +  localparam int ABORT_RESET_DELAY     = 40;
 +
 +  // With no packet waiting and the collector idle, the top takes a broadcast header from its acceptance
@@ -838,9 +868,9 @@
 +  // Directed abort runs: packets back to back and res_ready high, so that every abort lands where the
 +  // vectors place it
 +  function automatic void configure_abort(string name);
-+    string names [ABORT_DIRECTED_CASES] = '{"eco_header", "eco_luma", "eco_chroma", "eco_phase", "eco_queued",
-+                                           "eco_unknown", "eco_commit", "eco_twice", "eco_waiting",
-+                                           "eco_stale", "eco_outstanding"};
++    string names [ABORT_DIRECTED_CASES] = '{"eco_header", "eco_residual", "eco_phase", "eco_queued", "eco_unknown",
++                                           "eco_commit", "eco_twice", "eco_waiting", "eco_stale",
++                                           "eco_outstanding"};
 +    string found;
 +    string timing;
 +
@@ -852,7 +882,7 @@
 +    abort_must_hit = !(name inside {"eco_unknown", "eco_outstanding"});
 +    case (name)
 +      "eco_header":             abort_phase = "header";
-+      "eco_luma", "eco_chroma", "eco_stale": abort_phase = "residual";
++      "eco_residual", "eco_stale": abort_phase = "residual";
 +      "eco_queued":             abort_phase = "none";
 +      default:                  abort_phase = "";
 +    endcase

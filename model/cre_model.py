@@ -1272,10 +1272,10 @@ def split_packets(beats):
 class BlockModel:
     """Packet semantics of the block, with the lane and snapshot fields written as 0.
 
-    With abort set, the model takes the abort packet of the ECO revision. Whether an abort reaches a
-    candidate before its result depends on timing, so the model sets the aborted flag on the word of
-    every candidate that the abort may still find and keeps its complete sums there as the bound of
-    the partial ones.
+    With abort set, the model takes the abort packet of the ECO revision. Whether an abort finds a
+    candidate depends on timing and on the candidate's place among its lane's records, so the model
+    sets the aborted flag on the word of every candidate that the abort may still find and keeps its
+    complete sums there as the bound of the partial ones.
     """
 
     def __init__(self, abort=False):

@@ -969,19 +969,17 @@ def case_eco_header():
     return case
 
 
-def case_eco_luma():
-    case = AbortCase("eco_luma", 121)
+def case_eco_residual():
+    """Aborts in a luma phase and, after an initialization, in a chroma phase."""
+    case = AbortCase("eco_residual", 121)
     abort_slice(case)
     aborted = case.candidate(luma_candidate(case))
     case.idle(LUMA_ABORT_DELAY)
     case.abort(aborted.tag)
     case.fill_lanes()
     case.candidate(luma_candidate(case))
-    return case
 
-
-def case_eco_chroma():
-    case = AbortCase("eco_chroma", 122)
+    # The initialization waits for every result, so the chroma candidate starts in an idle lane 0
     abort_slice(case)
     aborted = case.candidate(chroma_candidate(case))
     case.idle(CHROMA_ABORT_DELAY)
@@ -1050,7 +1048,11 @@ def case_eco_unknown():
     case.abort(queued.tag ^ 0x8000)
     case.abort(queued.tag ^ 0x4000)
 
-    # A finished candidate, which every result before the slice packet includes
+    # A finished candidate, which every result before the slice packet includes. Two more candidates
+    # in lane 0 leave the running one's tag in the record entry that the lane writes next.
+    for _ in range(2):
+        case.fill_lanes()
+        case.candidate(short_candidate(case))
     case.set_slice(slice_type=SLICE_P, mbaff=1, num_ref_l0_minus1=1)
     case.abort(running.tag)
     case.candidate(luma_candidate(case))
@@ -1225,7 +1227,7 @@ def case_eco_outstanding():
 
 CASES = [case_workload, case_mixed, case_headers, case_mbaff, case_dispatch, case_unknown,
          case_reset_pre, case_reset_post, case_edge, case_lanes_mixed, case_lanes_headers, case_lanes_mbaff,
-         case_eco_header, case_eco_luma, case_eco_chroma, case_eco_phase, case_eco_queued, case_eco_unknown,
+         case_eco_header, case_eco_residual, case_eco_phase, case_eco_queued, case_eco_unknown,
          case_eco_commit, case_eco_twice, case_eco_stream, case_eco_waiting, case_eco_stale, case_eco_reset_pre,
          case_eco_reset_post, case_eco_outstanding]
 
