@@ -1632,6 +1632,9 @@ These directed runs cover the record control and its limits:
 
    * - Run
      - Case
+   * - ``eco_twice``
+     - besides repeated aborts, aborts lane 0's second candidate in each of
+       seven cycles around the one in which the oldest record retires
    * - ``eco_waiting``
      - aborts a finished candidate whose word waits behind an earlier word in
        its lane, and checks the lane's next word
@@ -1641,13 +1644,13 @@ These directed runs cover the record control and its limits:
    * - ``eco_reset``
      - resets the block 40 cycles after the abort of lane 0's first
        candidate, whose flagged word has left while the lane finishes it, and
-       then runs a case from the reset state, with a plain candidate in lane
-       0's first record and an aborted one behind it
+       then runs a case from the reset state, with a plain and then an
+       aborted candidate in lane 0
    * - ``eco_outstanding``
-     - aborts the running candidate of lane 0 behind 16 candidates, two to a
-       lane, and again behind 17, where the block holds the stream until a
-       half is freed. It prints the cycles for which the block held the
-       stream ahead of each abort
+     - aborts the first candidate of a batch of 16, two to a lane, and of a
+       batch of 17, where the block holds the stream until a half is freed.
+       It prints the cycles for which the block held the stream ahead of each
+       abort
 
 The bench times each
 abort of a candidate whose earlier results have all left the block, and

@@ -885,6 +885,8 @@ COMMIT_WRITE_DELAY = 179
 QUEUED_ABORT_DELAY = 100
 WAITING_ABORT_DELAY = 300
 DRAIN_DELAY = 300
+RETIRE_ABORT_DELAYS = range(105, 112)
+RETIRE_DRAIN_DELAY = 1500
 OUTSTANDING_DRAIN_DELAY = 3000
 
 
@@ -1109,6 +1111,22 @@ def case_eco_twice():
     case.queued_abort(queued.tag)
     case.fill_lanes()
     case.candidate(luma_candidate(case))
+
+    # Abort lane 0's second candidate in each cycle around the one in which the oldest retires. The
+    # rounds repeat the same candidates after the same initialization, so each runs alike.
+    case.idle(RETIRE_DRAIN_DELAY)
+    snapshot = case.source.snapshot()
+    oldest = luma_candidate(case)
+    others = [short_candidate(case) for _ in range(LANES - 1)]
+    second = long_candidate(case)
+    for delay in RETIRE_ABORT_DELAYS:
+        case.init(states=snapshot)
+        case.set_slice(slice_type=SLICE_P, mbaff=1, num_ref_l0_minus1=1)
+        for cand in [oldest] + others + [second]:
+            sent = case.candidate(copy.copy(cand))
+        case.idle(delay)
+        case.abort(sent.tag)
+        case.idle(RETIRE_DRAIN_DELAY)
     return case
 
 
