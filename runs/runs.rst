@@ -581,6 +581,16 @@ runs used the lane's views from its clock-tree database.
      - not routed in detail
      -
      - 86,224 placed
+   * - `eco-abort-two <eco_abort_two.rst>`_
+     - cre_lane
+     - trial: the two-compare abort patch on the global route of trial C's lane, patch stage and global route of the changed nets; final stopped at extraction (no detailed wires); 141 cells added, 0 moved, 3 flops (187 and 5 for the previous patch there)
+     -
+     -
+     -
+     -
+     - not routed in detail
+     -
+     - 86,178 placed
    * - `lane-w <lane_window.rst>`_
      - cre_lane
      - trial: the restructured window (ba42e74), outline sized again at 56% (153.846 x 153.900 um core), flow of 76acd2f; global route, then the detailed route bounded at its third round (30,444, 5,581 and 4,166 markers after rounds 0 to 2)

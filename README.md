@@ -84,8 +84,8 @@ Open, as listed in `signoff/pending` (all from clean-2):
 | routing, no router marker | lane 22,677 markers, top none | not built | clean-2 at 4bb1616, lane flow and top sign-off run |
 | drc, no violation | lane 1,205, top 3,368 (all inside the lanes) | not built | clean-2 at 4bb1616, sign-off runs |
 | lvs, clean | lane 670 shorts, top 41 (all in the lanes' layout) | not built | clean-2 at 4bb1616, sign-off runs |
-| ECO: at most 150 cells added and 300 moved a lane | not applicable | 261 added, 0 moved (trial on clean-2's lane, not routed in detail) | ECO trial at aef100b (`runs/eco_abort_trial.rst`) |
-| ECO: abort answered within 6 cycles | not applicable | 3 cycles, 12 base and 9 abort runs pass on the patched RTL | ECO bench at 382c437 (`runs/eco_abort_function.rst`) |
+| ECO: at most 150 cells added and 300 moved a lane | not applicable | 141 added, 0 moved (trial on trial C's global route, not routed in detail) | ECO trial eco-abort-two (`runs/eco_abort_two.rst`) |
+| ECO: abort answered within 6 cycles | not applicable | 3 cycles, the base runs and 12 abort runs pass on the patched RTL | ECO bench of eco-abort-two (`runs/eco_abort_two.rst`) |
 | ECO: equivalence of the ECO netlist to the patched RTL, frozen items | not applicable | equiv 6 of 6, frozen 7 of 7 (trial) | ECO trial at aef100b |
 
 Every figure of clean-2 is in `runs/clean_signoff.rst` or `runs/signoff.csv`. Its total cells and
