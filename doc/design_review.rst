@@ -129,9 +129,10 @@ sum width and the port budgets, and found them within their targets.
        interface states the wait, and that an engine that has kept at most 16
        candidates unfinished since the last initialization never makes a
        later packet wait for a lane.
-     - ECO testbench run of aborts with 16 and with 17 candidates
-       outstanding, measuring the delay to the lane (not built yet), and the
-       unknown run for the broadcast path
+     - ECO run ``eco_outstanding``: behind 16 candidates the stream is held
+       only in the 6 cycles after reset and the abort is answered in 3
+       cycles; behind 17 the block holds the stream for 299 cycles before it
+       takes the abort. The unknown run covers the broadcast path
    * - DR-11
      - A candidate without a luma phase (skip or I_PCM) does not complete its
        end snapshot, because the copy of uncovered contexts runs only during
@@ -173,12 +174,13 @@ sum width and the port budgets, and found them within their targets.
      - The ECO cannot abort a candidate that waits in a lane, because its tag
        is held only in the coefficient buffer.
      - medium
-     - The base port keeps the tags of both halves in flops. In the ECO an
-       aborted waiting candidate is marked, the running one is untouched, and
-       the marked one returns zero sums with the aborted flag when its turn
-       comes.
-     - ECO run ``eco_queued`` on the patched RTL (the records keep the
-       tags, so no port flops were needed)
+     - In the ECO an aborted waiting candidate is marked while it is the
+       second of the two records of its lane, which covers every waiting
+       candidate while at most 16 are unfinished. The running one is
+       untouched, and the marked one returns zero sums with the aborted flag
+       when its turn comes. The lane compares the second record's tag with
+       the port's tag of the last packet, so no tag flops were added.
+     - ECO runs ``eco_queued`` and ``eco_twice`` on the patched RTL
    * - DR-16
      - At a phase change a chroma bin on bank 2 slot 27 and a header bin on
        bank 0 slot 27 share a cycle. If an entry's write select used the slot

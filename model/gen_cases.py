@@ -885,6 +885,9 @@ COMMIT_WRITE_DELAY = 179
 QUEUED_ABORT_DELAY = 100
 WAITING_ABORT_DELAY = 300
 DRAIN_DELAY = 300
+RETIRE_ABORT_DELAYS = range(105, 112)
+RETIRE_DRAIN_DELAY = 1500
+OUTSTANDING_DRAIN_DELAY = 3000
 
 
 class AbortCase(Case):
@@ -968,19 +971,17 @@ def case_eco_header():
     return case
 
 
-def case_eco_luma():
-    case = AbortCase("eco_luma", 121)
+def case_eco_residual():
+    """Aborts in a luma phase and, after an initialization, in a chroma phase."""
+    case = AbortCase("eco_residual", 121)
     abort_slice(case)
     aborted = case.candidate(luma_candidate(case))
     case.idle(LUMA_ABORT_DELAY)
     case.abort(aborted.tag)
     case.fill_lanes()
     case.candidate(luma_candidate(case))
-    return case
 
-
-def case_eco_chroma():
-    case = AbortCase("eco_chroma", 122)
+    # The initialization waits for every result, so the chroma candidate starts in an idle lane 0
     abort_slice(case)
     aborted = case.candidate(chroma_candidate(case))
     case.idle(CHROMA_ABORT_DELAY)
@@ -1043,9 +1044,17 @@ def case_eco_unknown():
     case.abort(running.tag ^ 0x0001)
     case.abort(running.tag, beats=2)
     case.fill_lanes()
-    case.candidate(luma_candidate(case))
 
-    # A finished candidate, which every result before the slice packet includes
+    # Tags one bit away from the candidate queued behind the running one
+    queued = case.candidate(luma_candidate(case))
+    case.abort(queued.tag ^ 0x8000)
+    case.abort(queued.tag ^ 0x4000)
+
+    # A finished candidate, which every result before the slice packet includes. Two more candidates
+    # in lane 0 leave the running one's tag in the record entry that the lane writes next.
+    for _ in range(2):
+        case.fill_lanes()
+        case.candidate(short_candidate(case))
     case.set_slice(slice_type=SLICE_P, mbaff=1, num_ref_l0_minus1=1)
     case.abort(running.tag)
     case.candidate(luma_candidate(case))
@@ -1102,6 +1111,22 @@ def case_eco_twice():
     case.queued_abort(queued.tag)
     case.fill_lanes()
     case.candidate(luma_candidate(case))
+
+    # Abort lane 0's second candidate in each cycle around the one in which the oldest retires. The
+    # rounds repeat the same candidates after the same initialization, so each runs alike.
+    case.idle(RETIRE_DRAIN_DELAY)
+    snapshot = case.source.snapshot()
+    oldest = luma_candidate(case)
+    others = [short_candidate(case) for _ in range(LANES - 1)]
+    second = long_candidate(case)
+    for delay in RETIRE_ABORT_DELAYS:
+        case.init(states=snapshot)
+        case.set_slice(slice_type=SLICE_P, mbaff=1, num_ref_l0_minus1=1)
+        for cand in [oldest] + others + [second]:
+            sent = case.candidate(copy.copy(cand))
+        case.idle(delay)
+        case.abort(sent.tag)
+        case.idle(RETIRE_DRAIN_DELAY)
     return case
 
 
@@ -1173,10 +1198,56 @@ def case_eco_stale():
     return case
 
 
+def case_eco_reset_pre():
+    """Abort lane 0's first candidate, which the bench then resets while the lane finishes it."""
+    case = AbortCase("eco_reset_pre", 131)
+    abort_slice(case)
+    aborted = case.candidate(luma_candidate(case))
+    case.idle(LUMA_ABORT_DELAY)
+    case.abort(aborted.tag)
+    case.fill_lanes()
+    case.candidate(luma_candidate(case))
+    return case
+
+
+def case_eco_reset_post():
+    """After the reset, lane 0's first entry takes a plain candidate and then an aborted one."""
+    case = AbortCase("eco_reset_post", 132)
+    abort_slice(case)
+    case.candidate(short_candidate(case))
+    case.fill_lanes()
+    case.idle(DRAIN_DELAY)
+    aborted = case.candidate(luma_candidate(case))
+    case.idle(LUMA_ABORT_DELAY)
+    case.abort(aborted.tag)
+    case.fill_lanes()
+    case.candidate(short_candidate(case))
+    return case
+
+
+def case_eco_outstanding():
+    """Aborts behind 16 and behind 17 unfinished candidates, two to a lane."""
+    case = AbortCase("eco_outstanding", 133)
+    abort_slice(case)
+
+    # A long candidate and then a short one in each lane fill every buffer half well before the long
+    # ones free theirs, and the abort behind them reaches the lanes at once
+    batch = [case.candidate(long_candidate(case)) for _ in range(LANES)]
+    batch += [case.candidate(short_candidate(case)) for _ in range(LANES)]
+    case.abort(batch[0].tag)
+    case.idle(OUTSTANDING_DRAIN_DELAY)
+
+    # The seventeenth waits for a half, and the abort behind it with it
+    batch = [case.candidate(long_candidate(case)) for _ in range(LANES)]
+    batch += [case.candidate(short_candidate(case)) for _ in range(LANES + 1)]
+    case.abort(batch[0].tag)
+    return case
+
 CASES = [case_workload, case_mixed, case_headers, case_mbaff, case_dispatch, case_unknown,
          case_reset_pre, case_reset_post, case_edge, case_lanes_mixed, case_lanes_headers, case_lanes_mbaff,
-         case_eco_header, case_eco_luma, case_eco_chroma, case_eco_phase, case_eco_queued, case_eco_unknown,
-         case_eco_commit, case_eco_twice, case_eco_stream, case_eco_waiting, case_eco_stale]
+         case_eco_header, case_eco_residual, case_eco_phase, case_eco_queued, case_eco_unknown,
+         case_eco_commit, case_eco_twice, case_eco_stream, case_eco_waiting, case_eco_stale, case_eco_reset_pre,
+         case_eco_reset_post, case_eco_outstanding]
 
 
 def main(argv):
