@@ -19,40 +19,39 @@ in `runs/runs.rst`, and `runs/history.rst` tells how they led to run clean-2.
 ## Status
 
 The block is **not signed off**: no sign-off run has said SIGNOFF PASS at either level. `make` builds
-both levels of both revisions to GDS and hand-off views. The layout figures come from run clean-2,
-`make signoff` from a clean checkout of commit 4bb1616 (`runs/clean_signoff.rst`), which was built
-from the RTL before the context window was restructured after freeze (commit ba42e74). The
-restructured lane has been built only as trials (lane-w to its detailed route bounded at three
-rounds, lane-wc to global route; `runs/lane_window.rst`), so no signed-off layout figure describes the present RTL. The bench figures
-(function, throughput, commit) are from commit a979b42, and the lane size from the synthesis of the
-restructured window. The ECO revision's function passes its runs on the patched RTL, its lane has
-been patched only as a trial on clean-2's lane, and its top only as a trial on clean-2's top with that
-lane (`runs/eco_abort_function.rst`, `runs/eco_abort_trial.rst`, `runs/eco_top_trial.rst`).
+both levels of both revisions to GDS and hand-off views.
 
-Closed: the function checks (bench, equivalence and RTL comparison at both levels, gate simulation of
-the top, coverage, mutants), throughput and commit latency, the top's timing at every corner and mode
-and its clocks check, the lane's hold, output setup and clock-pin slew, IR drop, utilization, channels,
-SLVT share, scan chains, reset, cell counts and sizes under the revised plan, and the top's routing.
+The lane's layout figures come from run lane-wp, `make signoff-lane` at commit 35a8cc3 in a build folder
+that held only lane-w's synthesis (`runs/lane_wp.rst`). It is the first lane of the restructured window
+(commit ba42e74) on the frozen outline, and its detailed route runs without a bound. The top's layout
+figures still come from run clean-2, `make signoff` from a clean checkout of commit 4bb1616
+(`runs/clean_signoff.rst`), whose lane had the window before the restructure. No top has been built
+against lane-wp. The bench figures (function, throughput, commit) are from commit a979b42. The ECO
+revision's function passes its runs on the patched RTL, and its lane and top have been built only as
+trials (`runs/eco_abort_two.rst`, `runs/eco_abort_trial.rst`, `runs/eco_top_trial.rst`).
 
-Open, as listed in `signoff/pending` (all from clean-2):
+Closed: the function checks (bench, equivalence and RTL comparison at both levels, gate simulation,
+coverage, mutants), throughput and commit latency, the lane's drc and lvs (lane-wp), the lane's hold,
+the top's timing at every corner and mode and its clocks check, IR drop, utilization, channels, SLVT
+share, scan chains, reset, cell counts and sizes under the revised plan, the top's routing, and the
+ECO's cell budget on a trial (141 cells added, 0 moved).
 
-- Lane route (`cre_lane:routing`). Clean-2's route is bounded at two rounds and leaves 22,677 router
-  markers. The lane's drc (1,205 deck violations), lvs (670 shorts), setup (-82.4 ps at SS) and slew (65
-  pins) misses follow from it (`cre_lane:drc`, `cre_lane:lvs`, `cre_lane:slack`, `cre_lane:electrical`).
-  With the restructured window, trial lane-w left 30,444, 5,581 and 4,166 markers after its first three
-  rounds (clean-2: 47,075 and 22,677 after two) and -11.8 ps of setup at global route (clean-2: -23.6 ps).
-- ECO lane (`cre_lane_eco:goals:cells_added`). The trial added 261 cells against 150, most of them tag
-  compares; its detailed route was not run.
-- Top drc and lvs (`cre_top:drc`, `cre_top:lvs`). All 3,368 deck violations and the 41 shorts lie in the
-  lanes' layout, and the top's own routing joins no two nets.
-- Top slew and levels (`cre_top:electrical`, `cre_top:levels`). Seven pins are over 320 ps, the worst a
-  clock gate's scan enable, and the lane's run says OPEN.
-- Flat timing (`flat_timing`). Setup misses by 82.4 ps at SS on the lane's own path in every lane.
-- Flat clock skew (`clock_skew`). Spine and lane port registers are 148.7 ps apart at SS against 30 ps.
-  The top's tree now lands the spine on the routed lane's port-register latency, which the lane's views
-  state: 65.2 ps on the global route's estimate of trial top-cb4 against clean-2's lane, with 2,373 hold
-  cells and no pin over its slew limit there (`runs/top_clock_balance.rst`). Each lane's own port
-  registers spread over 54.6 ps, so the top alone cannot reach 30 ps.
+Open, as listed in `signoff/pending`:
+
+- Lane route (`cre_lane:routing`, lane-wp). The route converges in 49 rounds to one marker: the upper
+  coefficient buffer's lowest read pin stands 48 nm from the abutting lower macro's M4 obstruction,
+  where the wide-metal rule wants 72 nm. The floorplan now stacks the macros 0.288 um apart, which has
+  not been routed yet.
+- Lane setup and slew (`cre_lane:slack`, `cre_lane:electrical`, lane-wp). Setup is -50.1 ps at SS on
+  the window loop and 48 pins are over 320 ps, after an ECO of threshold swaps alone. The lane's ECO
+  now repairs by sizing and buffering and routes the changed nets again (commit 7c86c6a); its first run
+  is recorded in `runs/lane_wp.rst`.
+- Top drc, lvs, slew and levels (`cre_top:drc`, `cre_top:lvs`, `cre_top:electrical`, `cre_top:levels`,
+  clean-2). Every deck violation and short of clean-2's top lies in clean-2's lanes, whose layout is now
+  replaced by lane-wp's clean one, and the top has not been rebuilt against it.
+- Flat timing and clock skew (`flat_timing`, `clock_skew`, clean-2). The lane's own port registers
+  spread over 29.2 ps at SS at lane-wp's tree stage (54.6 ps on clean-2), so the 30 ps flat skew
+  target is not reachable until that window narrows.
 
 ## Targets and measured results
 
@@ -63,27 +62,27 @@ Open, as listed in `signoff/pending` (all from clean-2):
 | mutants killed, 26 of 30 and 14 of 20 in control | 28 of 30, 18 of 20 | not built | mutation check at 46db7c2 |
 | throughput, 960 / (8 `BINS_PER_CYCLE`) cycles a 960-bin candidate, 40 at 3 | 40.00, each lane 320.00 | not built | bench at a979b42 (`runs/throughput_figure.rst`) |
 | commit latency, at most 40 cycles | 36 | not built | bench at a979b42 |
-| setup at SS in func (1.111 ns), lane | -82.4 ps over 2,222 endpoints | not built | clean-2 at 4bb1616, lane sign-off run |
+| setup at SS in func (1.111 ns), lane | -50.1 ps over 1,186 endpoints (clean-2: -82.4 ps) | not built | lane-wp at 35a8cc3, lane sign-off run |
 | setup at SS in func, top, ports at 450 ps and 500 ps | +42.4 ps, output setup +39.3 ps | not built | clean-2 at 4bb1616, top sign-off run |
 | setup at SS in func, flat over both levels | -82.4 ps, inside every lane | not built | clean-2 at 4bb1616, own checks |
-| hold at FF | lane +5.5 ps, top +1.2 ps, flat +0.4 ps | not built | clean-2 at 4bb1616, sign-off runs and own checks |
+| hold at FF | lane +2.7 ps (lane-wp), top +1.2 ps, flat +0.4 ps (clean-2) | not built | lane-wp at 35a8cc3; clean-2 at 4bb1616, sign-off runs and own checks |
 | flat clock skew, spine to lane port registers, 30 ps at SS | 148.7 ps | not built | clean-2 at 4bb1616, own checks |
 | top port registers against their mean, 55.6 ps at SS | 52.5 ps | not built | clean-2 at 4bb1616, top sign-off run |
 | clock-pin slew at TT, 60 ps | lane 52.8 ps, top 58.0 ps | not built | clean-2 at 4bb1616, sign-off runs |
-| slew, 320 ps | lane 65 pins over at SS, top 7 pins over (374.9 ps at FF) | not built | clean-2 at 4bb1616, sign-off runs |
+| slew, 320 ps | lane 48 pins over at SS (lane-wp), top 7 pins over (374.9 ps at FF, clean-2) | not built | lane-wp at 35a8cc3; clean-2 at 4bb1616, sign-off runs |
 | lane utilization 56%, channels at most 10 um | 56.6%, channels 9.666 um | not built | clean-2 at 4bb1616, own checks |
-| SLVT share, at most 25% of each level's cells | lane 18.5%, top 9.9% | not built | clean-2 at 4bb1616, own checks |
+| SLVT share, at most 25% of each level's cells | lane 15.5% (lane-wp, ECO log), top 9.9% (clean-2) | not built | lane-wp at 35a8cc3, flow log; clean-2 at 4bb1616, own checks |
 | static IR drop, lane 1%, top 2% | lane 0.56%, top 1.74% (1.97% with the lanes' power) | not built | clean-2 at 4bb1616, top sign-off run and own checks |
 | scan, 36 chains of at most 2,300 flops | lane chains of 2,198, 2,200 with the top's stage flops, shift passes in all 36 | not built | clean-2 at 4bb1616, own checks and floorplan check |
 | SRAM macros, 32 | 32 | not built | clean-2 at 4bb1616, own checks |
-| cells, lane about 80,000, top about 14,000 | lane 89,420 placed (85,052 synthesized), top 31,499 placed (11,609 synthesized) | not built | clean-2 at 4bb1616, sign-off runs and own checks |
+| cells, lane about 80,000, top about 14,000 | lane 79,835 synthesized (lane-wp; 85,052 and 89,420 placed on clean-2), top 31,499 placed (11,609 synthesized, clean-2) | not built | lane-wp at 35a8cc3, lane sign-off run; clean-2 at 4bb1616, sign-off runs and own checks |
 | total cells, about 654,000, at most 981,000 | 746,859 placed | not built | clean-2 at 4bb1616, own checks (`check_physical.tcl cells`) |
 | size check, lane 160,000 cells, top 28,000 | lane 72,983, top passes | not built | lane: synthesis at ba42e74 or later; top: clean-2 at 4bb1616 |
 | outlines, die 238,647 um2, lane 24,126 um2 | die 238,647 um2, lane 24,126 um2 on clean-2; frozen since at die 236,474.7 um2, lane 23,843.1 um2 | not built | clean-2 at 4bb1616, sign-off runs; outline of 5859cfd |
 | routing layers, lane to M6, top to M7 | not measured | not built | |
-| routing, no router marker | lane 22,677 markers, top none | not built | clean-2 at 4bb1616, lane flow and top sign-off run |
-| drc, no violation | lane 1,205, top 3,368 (all inside the lanes) | not built | clean-2 at 4bb1616, sign-off runs |
-| lvs, clean | lane 670 shorts, top 41 (all in the lanes' layout) | not built | clean-2 at 4bb1616, sign-off runs |
+| routing, no router marker | lane 1 marker (lane-wp), top none (clean-2) | not built | lane-wp at 35a8cc3, lane sign-off run; clean-2 at 4bb1616, top sign-off run |
+| drc, no violation | lane none (lane-wp), top 3,368 (clean-2, all inside clean-2's lanes) | not built | lane-wp at 35a8cc3; clean-2 at 4bb1616, sign-off runs |
+| lvs, clean | lane clean (lane-wp), top 41 shorts (clean-2, all in clean-2's lanes) | not built | lane-wp at 35a8cc3; clean-2 at 4bb1616, sign-off runs |
 | ECO: at most 150 cells added and 300 moved a lane | not applicable | 141 added, 0 moved (trial on trial C's global route, not routed in detail) | ECO trial eco-abort-two (`runs/eco_abort_two.rst`) |
 | ECO: abort answered within 6 cycles | not applicable | 3 cycles, the base runs and 12 abort runs pass on the patched RTL | ECO bench of eco-abort-two (`runs/eco_abort_two.rst`) |
 | ECO: equivalence of the ECO netlist to the patched RTL, frozen items | not applicable | equiv 6 of 6, frozen 7 of 7 (trial) | ECO trial at aef100b |
