@@ -55,6 +55,11 @@ export FLOORPLAN_EAST_MACRO   = fakeregfile_128x64
 export FLOORPLAN_WEST_STRIP   = 4.0
 export FLOORPLAN_EAST_STRIP   = 2.0
 export FLOORPLAN_MACRO_HALO   = 1.08
+# Stacked macros stand six M4 tracks apart (0.288 um, on the track grid that the macro placer snaps
+# to). Abutted, the upper coefficient buffer's lowest read pin (rd_out[0], 48 nm above its edge) lay
+# 48 nm from the lower one's M4 obstruction, which the M4 wide-metal rule wants at 72 nm: the one
+# router marker that the unbounded route of lane-wp could not clear in 64 rounds.
+export FLOORPLAN_STACK_GAP    = 0.288
 export FLOORPLAN_BAND         = 6.0
 export FLOORPLAN_BAND_DENSITY = 60
 export FLOORPLAN_NORTH_BAND   = 6.0

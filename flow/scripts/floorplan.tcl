@@ -54,8 +54,9 @@ set east_height [expr {double([$east_master getHeight]) / $dbu}]
 set west_strip $::env(FLOORPLAN_WEST_STRIP)
 set east_strip $::env(FLOORPLAN_EAST_STRIP)
 set halo $::env(FLOORPLAN_MACRO_HALO)
-set west_stack [expr {[llength $west_macros] * $west_height}]
-set east_stack [expr {[llength $east_macros] * $east_height}]
+set gap $::env(FLOORPLAN_STACK_GAP)
+set west_stack [expr {[llength $west_macros] * ($west_height + $gap) - $gap}]
+set east_stack [expr {[llength $east_macros] * ($east_height + $gap) - $gap}]
 set blocked [expr {($west_width + $west_strip) * ($west_stack + $halo) + ($east_width + $east_strip) * ($east_stack + $halo)}]
 set placeable [expr {$cell_area * (1.0 + $::env(FLOORPLAN_GROWTH) / 100.0) / ($::env(FLOORPLAN_UTILIZATION) / 100.0)}]
 foreach lib [$db getLibs] {
@@ -93,14 +94,14 @@ source $::env(MAKE_TRACKS)
 set y $margin
 foreach inst $west_macros {
     place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation MY
-    set y [expr {$y + $west_height}]
+    set y [expr {$y + $west_height + $gap}]
 }
 
 # Stack the context stores on the east edge, pins facing west
 set y $margin
 foreach inst $east_macros {
     place_macro -macro_name [$inst getName] -location [list [expr {$width - $east_width}] $y] -orientation R0
-    set y [expr {$y + $east_height}]
+    set y [expr {$y + $east_height + $gap}]
 }
 
 # Keep the pin edges clear
