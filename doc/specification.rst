@@ -260,7 +260,10 @@ scan pins are on the south edge.
 
 Inside a lane in R0, the two coefficient buffers are stacked on the west edge
 in MY, so that their M4 pins face east into the logic. The two context stores
-stand on the east edge in R0 with their pins facing west. The scanner is
+stand on the east edge in R0 with their pins facing west. The macros of each
+stack stand 0.288 um apart, because a coefficient buffer's lowest read pin
+lies 48 nm above its edge and the M4 spacing to the next macro's wide
+obstruction is 72 nm. The scanner is
 placed in front of the coefficient buffers, the window and bit cost in front
 of the context stores, and the binarizer between them. The port, commit and
 result registers run along the north edge, with the lane clock pin at its
