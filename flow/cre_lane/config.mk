@@ -221,13 +221,17 @@ export VIEW_INPUT_MAX_TRANSITION = 80
 export GDS_ALLOW_EMPTY = fake.*
 
 # Timing ECO on the routed database (ps and fF)
-# The lane's route is clean, so the ECO repairs slew, setup and hold by sizing and buffering on the
-# extracted wires, legalizes the changed cells alone and routes their nets again (flow/scripts/eco.tcl).
-# On lane-wp's route the extraction read -58.5 ps at SS (TNS -47,260 ps) where the global route's
-# estimate had read -6.7 ps, on the window loop's select nets of 20 to 34 loads, and swaps to the
-# other threshold alone (ECO_VT_SWAP_ONLY = 1, no cell moved and no wire changed) left -50.1 ps.
+# The ECO swaps cells for their other-threshold twins only (ECO_VT_SWAP_ONLY, flow/scripts/eco.tcl):
+# no cell moves and no wire changes. The resizer only lists the swaps in sessions of its own
+# (flow/scripts/eco_swaps.tcl), since its own swaps took the wires off the swapped cells' nets, and the
+# stage applies them with odb's swapMaster; it stops on a net whose wires changed. On lane-wp's clean
+# route it took setup from -58.5 to -50.1 ps at SS. The stage's repair mode (sizing and buffering,
+# then routing the changed nets and those within ECO_REROUTE_RADIUS) took setup to +5.0 ps there with
+# 453 cells changed, but at 1 um it took the wires off 17,475 nets, and the router's first three
+# rounds read 28,564, 6,274 and 33,066 markers, so it is not used until its route converges
+# (runs/lane_wp.rst).
 export ECO_ENABLE       = 1
-export ECO_VT_SWAP_ONLY = 0
+export ECO_VT_SWAP_ONLY = 1
 # Clock drivers of pins over this slew at the typical corner go to their SLVT twins in the swap-only
 # mode; sign-off allows 60 ps there on this kit, and 2 ps are kept in hand.
 export ECO_CLOCK_SLEW_LIMIT = 58
@@ -244,8 +248,6 @@ export ECO_REPAIR_TNS   = 100
 export ECO_MAX_PASSES   = 200
 export ECO_HOLD_BUFFER_PERCENT = 60
 export ECO_HOLD_CELLS   = $(REPAIR_HOLD_CELLS)
-# Nets of cells within this many um of a new, resized or moved cell are routed again too. The router
-# needs the whole lane's memory whatever it routes, and its time follows the nets: on the abort ECO's
-# trial 273 new cells touched 11,693 nets at 3 um and 5,501 at 1 um. After a pin without an access
-# point (DRT-1231) the stage doubles the radius and routes again.
+# Nets of cells within this many um of a new, resized or moved cell are routed again too (repair
+# mode). After a pin without an access point (DRT-1231) the stage doubles the radius and routes again.
 export ECO_REROUTE_RADIUS = 1
