@@ -121,6 +121,38 @@ Every other check passed, bench (15 runs), equiv, rtl, gatesim, mutants, ir
 and power among them. The drc and lvs rows went from signoff/pending, and the
 routing, slack and electrical rows carry these figures.
 
+ECO in repair mode (run lane-wpe)
+---------------------------------
+
+The stage's repair mode (``ECO_VT_SWAP_ONLY`` = 0, commit 7c86c6a) ran on the
+same routed database: ``make signoff-lane`` again, so only the ECO stage was
+repeated. On the route's extraction, slew repair added 11 buffers, setup
+repair resized 499 cells (215 up, 284 to the other threshold), cloned 24 and
+swapped pins on 138, and hold repair added 12 buffers::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -58.465 |     -805.1 |   -47122.5 |   2215 | ...
+    final |       0 |     499 |        0 |     24 |   138 |    +0.1% |    5.009 |        0.0 |        0.0 |      0 | ...
+    eco: 453 cells new or resized, 0 removed, 83203 held in place
+    eco: 17475 nets to route again, 17428 of them had wires
+
+Legalization moved the changed cells by at most 6.6 um. The nets of every
+cell within 1 um of a changed one lost their wires with them, 20% of the
+lane's nets, and the router's first three rounds then read::
+
+    [INFO DRT-0199]   Number of violations = 28564.
+    [INFO DRT-0199]   Number of violations = 6274.
+    [INFO DRT-0199]   Number of violations = 33066.
+
+Round 0 alone took 23 minutes, and the peak was 30.1 GB. With the count
+rising again in round 2, the run was stopped there, 1 h 35 min after it
+started, and lane-wp's swap-only databases were put back. The flow keeps
+threshold swaps alone. The repair's own count (453 cells for +5.0 ps)
+shows that the setup miss is reachable on the routed lane. What is open is a
+route of the changed nets that converges. Taking the wires off only the nets
+whose pins changed, about 1,800 nets, is the next attempt. The stage's log of
+this run was overwritten when the swap-only files were put back, and the
+figures above were read from it while it ran.
+
 .. image:: cre_lane_route.png
    :width: 600
 

@@ -631,3 +631,13 @@ runs used the lane's views from its clock-tree database.
      - 1 router marker, deck clean
      - 10,669 (sign-off cell area)
      - 79,835 synthesized
+   * - `lane-wpe <lane_wp.rst>`_
+     - cre_lane
+     - trial: lane-wp's route with the ECO in repair mode (7c86c6a): 453 cells changed, setup +5.0 ps before the route of the changed nets; 17,475 nets without wires at a 1 um radius, router rounds 0 to 2 at 28,564, 6,274 and 33,066 markers, stopped
+     - +5.0 (before route)
+     -
+     -
+     -
+     - 33,066 router markers after round 2
+     -
+     -
