@@ -43,9 +43,9 @@ Open, as listed in `signoff/pending`:
   where the wide-metal rule wants 72 nm. The floorplan now stacks the macros 0.288 um apart, which has
   not been routed yet.
 - Lane setup and slew (`cre_lane:slack`, `cre_lane:electrical`, lane-wp). Setup is -50.1 ps at SS on
-  the window loop and 48 pins are over 320 ps, after an ECO of threshold swaps alone. The lane's ECO
-  now repairs by sizing and buffering and routes the changed nets again (commit 7c86c6a); its first run
-  is recorded in `runs/lane_wp.rst`.
+  the window loop and 48 pins are over 320 ps, after an ECO of threshold swaps alone. The ECO's repair
+  mode reached +5.0 ps with 453 cells changed, but its route of the changed nets and their neighbours
+  (17,475 nets) did not converge (run lane-wpe, `runs/lane_wp.rst`), so the flow keeps the swaps.
 - Top drc, lvs, slew and levels (`cre_top:drc`, `cre_top:lvs`, `cre_top:electrical`, `cre_top:levels`,
   clean-2). Every deck violation and short of clean-2's top lies in clean-2's lanes, whose layout is now
   replaced by lane-wp's clean one, and the top has not been rebuilt against it.
