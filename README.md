@@ -52,6 +52,9 @@ Open, as listed in `signoff/pending`:
 - Flat timing and clock skew (`flat_timing`, `clock_skew`, clean-2). The lane's own port registers
   spread over 29.2 ps at SS at lane-wp's tree stage (54.6 ps on clean-2), so the 30 ps flat skew
   target is not reachable until that window narrows.
+- ECO revision (`cre_top_eco:electrical`, `cre_top_eco:levels`). The ECO lane has not been routed in
+  detail on a base of record, so no sign-off run of its own has judged its GDS, and its top keeps the
+  base top's seven slew pins.
 
 ## Targets and measured results
 
