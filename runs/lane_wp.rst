@@ -121,6 +121,16 @@ Every other check passed, bench (15 runs), equiv, rtl, gatesim, mutants, ir
 and power among them. The drc and lvs rows went from signoff/pending, and the
 routing, slack and electrical rows carry these figures.
 
+Recorded figures
+----------------
+
+``signoff run signoff/cre_lane.toml -j 6 --record`` on lane-wp's swap-only
+databases wrote its 25 figures into ``runs/signoff.csv``. In that run the rtl
+check's Yosys was ended by the kernel (exit -9) while the CI run of commit
+cc87e5d ran beside it, so it read ERROR there; ``--only rtl`` alone then
+passed 7 of 7 items in 804 s. Its other checks gave the results of the first
+run, with drc and lvs passing now that their pending rows are gone.
+
 ECO in repair mode (run lane-wpe)
 ---------------------------------
 
