@@ -19,12 +19,14 @@ create_clock -name clk_core -period $period [get_ports clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
-# Hold scan_en at 0 in func and at 1 in shift, so each mode times only its own paths through the scan
-# muxes and the clock gates' test pins.
+# Hold scan_en at 0 in func, so that func times only the functional paths. In shift, hold the scan
+# flops' SE pins at 1 instead of the port: scan_en is also the test enable of every clock gate, and a
+# constant there stops the clock at the gate, so the gated registers would be unclocked and the chain
+# links at them untimed. The gates' clock arcs stay live and scan_en is timed to their test pins.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
 }
 
 # Drivers and loads
