@@ -568,19 +568,6 @@
      end
    end
  
---- a/signoff/cre_lane_eco.toml
-+++ b/signoff/cre_lane_eco.toml
-@@ -16,8 +16,8 @@
- [frozen]
- start = "$base/6_final.odb"
- keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
--except = ["u_result.head_marked*", "u_result.second_marked*", "u_result.head_queued*"]
--reason = "the abort ECO adds logic and three scan flops (the marks of the two oldest records and head_queued) on the routed lane, and the flops join existing clock leaves"
-+except = ["u_result.entry_aborted*", "u_result.head_queued*"]
-+reason = "the abort ECO adds logic and five scan flops (four record marks and head_queued) on the routed lane, and the flops join existing clock leaves"
- 
- # the ECO's budget in each lane
- [[goal]]
 --- /dev/null
 +++ b/signoff/cre_top_abort.toml
 @@ -0,0 +1,15 @@
@@ -599,16 +586,6 @@
 +[[macro]]
 +name = "fakeregfile_128x64"
 +model = ["tb/macros/fakeregfile_128x64.sv"]
---- a/signoff/pending
-+++ b/signoff/pending
-@@ -9,5 +9,6 @@
- cre_lane:electrical                       65 pins over the 320 ps slew limit at SS (47 at TT, 59 at FF), worst 379.4 ps at FF on _097264_/A, in the sign-off run of clean-2 (61 at SS on lane-ks); they hang on long wires of the bounded route, which the ECO's threshold-voltage swaps do not shorten
- flat_timing                               flat timing of clean-2's top with clean-2's lane (each level's sign-off netlist and parasitics, read_spef -path for each lane): setup -82.4 ps at SS in func, the lane's own path (u_packer.bin_slot[10] to u_window.u_bank1.context_state[93]) in every lane, TNS -583,121.1 ps in all; the five worst setup paths at SS are inside lanes, so no top-to-lane path is worse than -82.4 ps there (-145.1 ps on top-ks with lane-ks); hold passes at both corners (+0.4 ps at FF on u_bus_stage.out_valid[6] to u_lane6's u_port.cand_valid_q, with the 20 ps hold margin at the lanes' clock pins of the second ECO round; +12.4 ps at SS), and shift passes at SS and FF (scripts/signoff_checks.sh in make signoff, 1,175 s)
- clock_skew                                flat clock skew of clean-2's top with clean-2's lane: at SS spine registers arrive at 598.8 to 771.3 ps and lane port registers at 641.4 to 750.2 ps, 148.7 ps of skew at u_lane6 against the plan's 30 ps, in func and in shift alike (186.3 ps on top-ks with lane-ks); each lane's own port registers spread over 54.6 ps, the lanes' port registers come in at 641.4 (u_lane1) to 695.6 ps (u_lane6) at their earliest, the spine registers spread over 172.5 ps, and their mean lies 36.3 ps ahead of the lane port registers' (666.6 against 702.9 ps); the lane's own spread alone is over the 30 ps (scripts/signoff_checks.sh in make signoff); the top's tree now lands the spine on the routed lane's port-register latency from its views: 65.2 ps on the global route's estimate of trial top-cb4 against clean-2's lane (runs/top_clock_balance.rst)
-+cre_lane_eco:goals:cells_added            187 cells added against 150 on the global route of trial C's lane, the current RTL (runs/eco_abort_small.rst), none moved; 267 for the previous patch on the same database (261 on clean-2's lane, runs/eco_abort_trial.rst); 117 of them are the four 16-bit tag compares against the lane's candidate records with their marks and flops, and the patch adds five flops (four record marks and head_queued); the ECO lane's detailed route, drc, lvs and timing are not run (the router needed more memory than the trial had)
- cre_top_eco:electrical                    7 pins over the 320 ps slew limit at SS and FF (5 at TT), worst 374.9 ps at FF on _17410_/SE, in func and shift, in trial eco-top-1 on clean-2's top (runs/eco_top_trial.rst); they are the base top's own pins of row cre_top:electrical, since the ECO top keeps the base top's cells and wires, and they close with the base's
--cre_top_eco:levels                        the ECO lane's own sign-off run is not PASS: its detailed route is open (the patch adds 141 cells on the global route of trial C's lane, within the 150, runs/eco_abort_two.rst); in trial eco-top-1 the ECO lane's run was only frozen and equiv, which judge no GDS, so levels read 'no run of its own has judged this GDS'
-+cre_top_eco:levels                        the ECO lane's own sign-off run is not PASS: its cells_added goal (row cre_lane_eco:goals:cells_added) and its detailed route are open; in trial eco-top-1 the ECO lane's run was only frozen and equiv, which judge no GDS, so levels read 'no run of its own has judged this GDS'
 --- a/tb/cre_tb.sv
 +++ b/tb/cre_tb.sv
 @@ -20,11 +20,24 @@
