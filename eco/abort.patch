@@ -219,31 +219,35 @@
    always_ff @(posedge clk_core) begin
 --- a/rtl/cre_ctx_store.sv
 +++ b/rtl/cre_ctx_store.sv
-@@ -41,7 +41,9 @@
+@@ -41,7 +41,10 @@
    input  logic [3:0]      record_suppress,
    input  logic [3:0]      record_no_context,
    output logic            copy_done_valid,
 -  output logic [1:0]      copy_done_candidate
 +  output logic [1:0]      copy_done_candidate,
 +
-+  input  logic            abort_draining
++  input  logic [1:0]      writeback_entry,
++  input  logic [3:0]      record_shown
  );
  
    // Commit source reads, one pair a cycle
-@@ -329,6 +331,7 @@
-   end
+@@ -277,11 +280,18 @@
  
-   // Commits and initializations run only while no candidate writes its snapshot
-+  // An aborted candidate that has returned its result may still write, and a base write then takes the port from it.
-   // The check waits for a reset, because rst_n comes from a register pipe that can start high
-   // before the low level has reached it. The flag feeds nothing else, so synthesis removes it.
-   logic reset_seen = 1'b0;
-@@ -341,7 +344,7 @@
+   assign writeback_ready = !copy_write;
  
++  // Drop the snapshot writes of a candidate whose aborted word has been shown
++  // Its end snapshot is never committed, and once its word has left, a slice, initialization or commit
++  // packet can pass it and a later candidate can take the same snapshot while the lane still finishes it.
++  (* keep *) logic write_dropped;
++
++  assign write_dropped = copy_write ? record_shown[copy_entry] : record_shown[writeback_entry];
++
    always_ff @(posedge clk_core) begin
-     if (rst_n && reset_seen) begin
--      assert (!(base_write && pending_valid));
-+      assert (!(base_write && pending_valid) || abort_draining);
+     if (!rst_n) begin
+       pending_valid <= 1'b0;
+     end else begin
+-      pending_valid <= copy_write || writeback_valid;
++      pending_valid <= (copy_write || writeback_valid) && !write_dropped;
      end
    end
  
@@ -257,7 +261,23 @@
    input  logic                        end_valid,
    input  logic [1:0]                  end_bank,
    input  logic [1:0]                  end_candidate,
-@@ -225,9 +226,33 @@
+@@ -62,6 +63,7 @@
+   output logic [125:0]                writeback_data,
+   output logic [125:0]                writeback_mask,
+   input  logic                        writeback_ready,
++  output logic [1:0]                  writeback_entry,
+ 
+   output logic [B-1:0]                cost_valid,
+   output logic [B-1:0]                cost_term,
+@@ -177,6 +179,7 @@
+   end
+ 
+   assign writeback_valid = |unload_request;
++  assign writeback_entry = unload_entry;
+   assign writeback_address = 7'(record_snapshot[unload_entry]) * 7'(SNAPSHOT_PAIRS) + 7'(unload_global_pair);
+ 
+   // Mask off the positions that another phase of the candidate writes
+@@ -225,9 +228,33 @@
  
    assign load_contexts = load_return_data;
  
@@ -296,28 +316,54 @@
      .clk_in  (clk_core),
 --- a/rtl/cre_lane.sv
 +++ b/rtl/cre_lane.sv
-@@ -78,6 +78,12 @@
+@@ -64,6 +64,13 @@
+   logic         slice_direct_8x8;
+   logic [4:0]   slice_num_ref_l0_minus1;
+   logic [4:0]   slice_num_ref_l1_minus1;
++  logic [1:0]   walk_slice_type;
++  logic         walk_slice_mbaff;
++  logic         walk_slice_field_pic;
++  logic         walk_slice_t8x8_mode;
++  logic         walk_slice_direct_8x8;
++  logic         walk_slice_ref_l0_many;
++  logic         walk_slice_ref_l1_many;
+   logic         init_write_valid;
+   logic [4:0]   init_write_pair;
+   logic [125:0] init_write_data;
+@@ -78,6 +85,11 @@
    logic         coef_gnt;
    logic [255:0] coef_data;
    logic         coef_done;
 +  logic         abort_valid;
 +  logic [15:0]  abort_tag;
-+  logic [15:0]  packet_tag_q;
 +  logic [1:0]   parity_frozen;
 +  (* keep *) logic coef_hold;
-+  logic         abort_draining;
++  logic [3:0]   entry_shown;
  
    cre_lane_port u_port (
      .clk_core                (clk_core),
-@@ -125,10 +131,15 @@
+@@ -117,6 +129,13 @@
+     .slice_direct_8x8        (slice_direct_8x8),
+     .slice_num_ref_l0_minus1 (slice_num_ref_l0_minus1),
+     .slice_num_ref_l1_minus1 (slice_num_ref_l1_minus1),
++    .walk_slice_type         (walk_slice_type),
++    .walk_slice_mbaff        (walk_slice_mbaff),
++    .walk_slice_field_pic    (walk_slice_field_pic),
++    .walk_slice_t8x8_mode    (walk_slice_t8x8_mode),
++    .walk_slice_direct_8x8   (walk_slice_direct_8x8),
++    .walk_slice_ref_l0_many  (walk_slice_ref_l0_many),
++    .walk_slice_ref_l1_many  (walk_slice_ref_l1_many),
+     .init_write_valid        (init_write_valid),
+     .init_write_pair         (init_write_pair),
+     .init_write_data         (init_write_data),
+@@ -125,10 +144,14 @@
      .record_snapshot         (record_snapshot),
      .record_port_error       (record_port_error),
      .record_no_context       (record_no_context),
 -    .records_in_use          (records_in_use)
 +    .records_in_use          (records_in_use),
 +    .abort_valid             (abort_valid),
-+    .abort_tag               (abort_tag),
-+    .packet_tag_q            (packet_tag_q)
++    .abort_tag               (abort_tag)
    );
  
    // Coefficient buffer
@@ -326,7 +372,7 @@
    cre_coef_buffer u_coef_buffer (
      .clk_core      (clk_core),
      .rst_n         (rst_n),
-@@ -139,6 +150,7 @@
+@@ -139,6 +162,7 @@
      .half_full     (half_full),
      .header_half   (header_half),
      .coef_half     (coef_half),
@@ -334,7 +380,29 @@
      .hdr_req       (hdr_req),
      .hdr_word      (hdr_word),
      .hdr_gnt       (hdr_gnt),
-@@ -247,6 +259,7 @@
+@@ -199,13 +223,14 @@
+     .hdr_gnt                 (hdr_gnt),
+     .hdr_data                (hdr_data),
+     .hdr_done                (hdr_done),
+-    .slice_type              (slice_type),
+-    .slice_mbaff             (slice_mbaff),
+-    .slice_field_pic         (slice_field_pic),
+-    .slice_t8x8_mode         (slice_t8x8_mode),
+-    .slice_direct_8x8        (slice_direct_8x8),
+-    .slice_num_ref_l0_minus1 (slice_num_ref_l0_minus1),
+-    .slice_num_ref_l1_minus1 (slice_num_ref_l1_minus1),
++    .slice_type              (walk_slice_type),
++    .slice_mbaff             (walk_slice_mbaff),
++    .slice_field_pic         (walk_slice_field_pic),
++    .slice_t8x8_mode         (walk_slice_t8x8_mode),
++    .slice_direct_8x8        (walk_slice_direct_8x8),
++    // The walk tests each reference count only against one
++    .slice_num_ref_l0_minus1 ({4'd0, walk_slice_ref_l0_many}),
++    .slice_num_ref_l1_minus1 ({4'd0, walk_slice_ref_l1_many}),
+     .grp_valid               (header_grp_valid),
+     .grp_ready               (header_grp_ready),
+     .grp_count               (header_grp_count),
+@@ -247,6 +272,7 @@
      .coef_req         (coef_req),
      .coef_blk         (coef_blk),
      .coef_gnt         (coef_gnt),
@@ -342,7 +410,15 @@
      .coef_data        (coef_data),
      .coef_done        (coef_done),
      .grp_valid        (residual_grp_valid),
-@@ -404,6 +417,7 @@
+@@ -369,6 +395,7 @@
+   logic [125:0]                writeback_data;
+   logic [125:0]                writeback_mask;
+   logic                        writeback_ready;
++  logic [1:0]                  writeback_entry;
+   logic [B-1:0]                cost_valid;
+   logic [B-1:0]                cost_term;
+   logic [B-1:0]                cost_val;
+@@ -404,6 +431,7 @@
      .bin_select            (bin_select),
      .bin_first             (bin_first),
      .bin_prev              (bin_prev),
@@ -350,7 +426,15 @@
      .end_valid             (end_valid),
      .end_bank              (end_bank),
      .end_candidate         (end_candidate),
-@@ -487,6 +501,7 @@
+@@ -440,6 +468,7 @@
+     .writeback_data        (writeback_data),
+     .writeback_mask        (writeback_mask),
+     .writeback_ready       (writeback_ready),
++    .writeback_entry       (writeback_entry),
+     .cost_valid            (cost_valid),
+     .cost_term             (cost_term),
+     .cost_val              (cost_val),
+@@ -487,6 +516,7 @@
      .cost_pcm           (cost_pcm),
      .sums_clear         (sums_clear),
      .sums_clear_parity  (sums_clear_parity),
@@ -358,17 +442,18 @@
      .sums               (sums),
      .saturated          (saturated),
      .done_valid         (cost_done_valid),
-@@ -531,7 +546,8 @@
+@@ -531,7 +561,9 @@
      .record_suppress       (entry_suppress),
      .record_no_context     (entry_no_context),
      .copy_done_valid       (copy_done_valid),
 -    .copy_done_candidate   (copy_done_candidate)
 +    .copy_done_candidate   (copy_done_candidate),
-+    .abort_draining        (abort_draining)
++    .writeback_entry       (writeback_entry),
++    .record_shown          (entry_shown)
    );
  
    // Records and result
-@@ -570,7 +586,12 @@
+@@ -570,7 +602,11 @@
      .entry_no_context     (entry_no_context),
      .res_valid            (res_valid),
      .res_data             (res_data),
@@ -376,15 +461,28 @@
 +    .result_ack           (result_ack),
 +    .abort_valid          (abort_valid),
 +    .abort_tag            (abort_tag),
-+    .newest_tag           (packet_tag_q),
 +    .parity_frozen        (parity_frozen),
-+    .abort_draining       (abort_draining)
++    .entry_shown          (entry_shown)
    );
  
  endmodule
 --- a/rtl/cre_lane_port.sv
 +++ b/rtl/cre_lane_port.sv
-@@ -55,7 +55,12 @@
+@@ -45,6 +45,13 @@
+   output logic         slice_direct_8x8,
+   output logic [4:0]   slice_num_ref_l0_minus1,
+   output logic [4:0]   slice_num_ref_l1_minus1,
++  output logic [1:0]   walk_slice_type,
++  output logic         walk_slice_mbaff,
++  output logic         walk_slice_field_pic,
++  output logic         walk_slice_t8x8_mode,
++  output logic         walk_slice_direct_8x8,
++  output logic         walk_slice_ref_l0_many,
++  output logic         walk_slice_ref_l1_many,
+ 
+   output logic         init_write_valid,
+   output logic [4:0]   init_write_pair,
+@@ -55,7 +62,10 @@
    output logic [1:0]   record_snapshot,
    output logic         record_port_error,
    output logic         record_no_context,
@@ -392,21 +490,11 @@
 +  input  logic [2:0]   records_in_use,
 +
 +  output logic         abort_valid,
-+  output logic [15:0]  abort_tag,
-+  // The packet's tag register is itself the port, so that it keeps its name in synthesis
-+  output logic [15:0]  packet_tag_q
++  output logic [15:0]  abort_tag
  );
  
    // Input registers
-@@ -181,7 +186,6 @@
-   logic [3:0]  header_beats_q;
-   logic [23:0] present_left;
-   logic        packet_error_q;
--  logic [15:0] packet_tag_q;
-   logic [1:0]  packet_snapshot_q;
-   logic        fill_half;
-   logic        header_beat;
-@@ -344,6 +348,10 @@
+@@ -344,6 +354,10 @@
    assign init_beat = bcast_header && beat_type == PKT_INIT;
    assign abort_beat = bcast_header && beat_type == PKT_ABORT;
  
@@ -417,9 +505,31 @@
    always_ff @(posedge clk_core) begin
      if (!rst_n) begin
        bcast_active <= 1'b0;
+@@ -392,4 +406,21 @@
+     end
+   end
+ 
++  // Keep with each half the slice parameters that its packet was decoded with
++  // A slice packet can reach the lane while it still finishes an aborted candidate, so the header walk
++  // reads those of its own half. Of each reference count the walk needs only whether it exceeds one.
++  logic [1:0][7:0] half_slice;
++
++  always_ff @(posedge clk_core) begin
++    for (int h = 0; h < 2; h++) begin
++      if (!half_full[h]) begin
++        half_slice[h] <= {slice_type, slice_mbaff, slice_field_pic, slice_t8x8_mode, slice_direct_8x8,
++                          slice_num_ref_l0_minus1 != 5'd0, slice_num_ref_l1_minus1 != 5'd0};
++      end
++    end
++  end
++
++  assign {walk_slice_type, walk_slice_mbaff, walk_slice_field_pic, walk_slice_t8x8_mode, walk_slice_direct_8x8,
++          walk_slice_ref_l0_many, walk_slice_ref_l1_many} = half_slice[header_half];
++
+ endmodule
 --- a/rtl/cre_lane_result.sv
 +++ b/rtl/cre_lane_result.sv
-@@ -43,7 +43,13 @@
+@@ -43,7 +43,12 @@
  
    output logic                  res_valid,
    output logic [127:0]          res_data,
@@ -428,22 +538,20 @@
 +
 +  input  logic                  abort_valid,
 +  input  logic [15:0]           abort_tag,
-+  input  logic [15:0]           newest_tag,
 +  output logic [1:0]            parity_frozen,
-+  output logic                  abort_draining
++  output logic [3:0]            entry_shown
  );
  
    // Records, four candidates from packet to result
-@@ -58,6 +64,8 @@
+@@ -58,6 +63,7 @@
    logic             setup_capture;
    logic [1:0]       setup_luma_set;
    logic             result_load;
-+  logic             result_capture;
 +  (* keep *) logic  result_pop;
  
    // Take the setup fields in the first cycle they are shown, ahead of the transfer
    assign setup_capture = setup_valid && !setup_held;
-@@ -85,7 +93,7 @@
+@@ -85,7 +91,7 @@
        end else if (setup_capture) begin
          setup_held <= 1'b1;
        end
@@ -452,7 +560,7 @@
      end
    end
  
-@@ -132,18 +140,89 @@
+@@ -132,20 +138,117 @@
      end
    end
  
@@ -460,16 +568,22 @@
 -  logic [1:0] head;
 -  logic       head_plain;
 -  logic       head_format_error;
-+  // Return the oldest candidate once its sums and snapshot are complete, or at once when it is aborted
++  // Return the candidates in order, each once its sums and snapshot are complete or at once when aborted
 +  logic [1:0]       head;
-+  logic             head_plain;
-+  logic             head_format_error;
-+  logic             head_marked;
-+  logic             second_marked;
-+  logic             oldest_named;
-+  logic             newest_named;
++  logic [1:0]       second;
++  logic             head_complete;
++  logic [2:0]       word_pointer;
++  logic [1:0]       word_entry;
++  logic [2:0]       words_shown;
 +  logic             head_shown;
-+  logic             head_queued;
++  logic             word_plain;
++  logic             word_format_error;
++  logic             word_sums;
++  logic [3:0]       entry_live;
++  logic [3:0]       entry_named;
++  logic [3:0]       entry_marked;
++  logic             head_partial;
++  logic             second_frozen;
 +
 +  // The ECO gates the database's own nets with the nets marked keep, so synthesis must leave them whole
 +  (* keep *) logic  result_done;
@@ -478,93 +592,119 @@
  
    assign head = result_pointer[1:0];
 -  assign result_load = !res_valid && records_in_use != 3'd0 && entry_bank_done[head] == 3'b111 && entry_copy_done[head] && entry_cost_done[head];
-+  assign result_done = !res_valid && records_in_use != 3'd0 && entry_bank_done[head] == 3'b111 && entry_copy_done[head] && entry_cost_done[head];
-   assign head_plain = !entry_port_error[head] && !entry_no_context[head] && !entry_setup_error[head];
-   assign head_format_error = entry_port_error[head] || (entry_setup_error[head] && !entry_no_context[head]);
+-  assign head_plain = !entry_port_error[head] && !entry_no_context[head] && !entry_setup_error[head];
+-  assign head_format_error = entry_port_error[head] || (entry_setup_error[head] && !entry_no_context[head]);
 -  assign sums_clear = result_load;
-+  assign sums_clear = result_done;
++  assign second = head + 2'd1;
++  assign head_complete = records_in_use != 3'd0 && entry_bank_done[head] == 3'b111 && entry_copy_done[head] && entry_cost_done[head];
++
++  // Words load in candidate order from word_pointer, so the records from the oldest up to it have shown
++  // an aborted word and are still being finished
++  assign word_entry = word_pointer[1:0];
++  assign words_shown = word_pointer - result_pointer;
++  assign head_shown = words_shown != 3'd0;
++
++  always_comb begin
++    for (int e = 0; e < 4; e++) begin
++      entry_live[e] = {1'b0, 2'(e) - head} < records_in_use;
++      entry_shown[e] = {1'b0, 2'(e) - head} < words_shown;
++    end
++  end
++
++  // Compare an abort with every live record, and mark each that holds its tag
++  always_comb begin
++    for (int e = 0; e < 4; e++) begin
++      entry_named[e] = abort_valid && entry_live[e] && !entry_marked[e] && abort_tag == entry_tag[e];
++    end
++  end
++
++  always_ff @(posedge clk_core) begin
++    if (!rst_n) begin
++      entry_marked <= 4'b0000;
++    end else begin
++      for (int e = 0; e < 4; e++) begin
++        if (result_pop && head == 2'(e)) begin
++          entry_marked[e] <= 1'b0;
++        end else if (entry_named[e]) begin
++          entry_marked[e] <= 1'b1;
++        end
++      end
++    end
++  end
++
++  // Keep the sums only for a record that was the oldest when it was marked
++  always_ff @(posedge clk_core) begin
++    if (!rst_n) begin
++      head_partial <= 1'b0;
++    end else if (result_pop) begin
++      head_partial <= 1'b0;
++    end else if (entry_named[head]) begin
++      head_partial <= 1'b1;
++    end
++  end
++
++  // Load a complete oldest record's word and retire it, or the next marked record's word at once
++  // A marked record retires without a second word when it completes.
++  assign result_done = !res_valid && !head_shown && head_complete && !entry_marked[head];
++  assign result_early = !res_valid && word_pointer != push_pointer && entry_marked[word_entry];
++  assign result_load = result_done || result_early;
++  assign result_pop = head_complete && (head_shown || result_done);
++  assign sums_clear = result_pop;
    assign sums_clear_parity = result_pointer[0];
  
-+  // Compare an abort with the oldest and the newest record
-+  // The oldest record's tag is the one that the result word takes, and the newest record's is the
-+  // port's tag of the last packet, so neither compare needs a multiplexer of its own.
-+  assign oldest_named = abort_valid && records_in_use != 3'd0 && abort_tag == entry_tag[head];
-+  assign newest_named = abort_valid && records_in_use == 3'd2 && abort_tag == newest_tag;
-+
-+  // Mark the two oldest records, and move the second's mark to the head when the head retires
-+  // The newest record is marked only while it is the second, so a mark never stands behind the two
-+  // oldest.
-+  always_ff @(posedge clk_core) begin
-+    if (!rst_n) begin
-+      head_marked <= 1'b0;
-+      second_marked <= 1'b0;
-+    end else if (result_pop) begin
-+      head_marked <= second_marked || newest_named;
-+      second_marked <= 1'b0;
-+    end else begin
-+      if (oldest_named) begin
-+        head_marked <= 1'b1;
-+      end
-+      if (newest_named) begin
-+        second_marked <= 1'b1;
-+      end
-+    end
-+  end
-+
-+  // The aborted flag of the result register marks an early word of the head record. The record
-+  // retires when it completes, without a second word: the register loads once more with res_valid
-+  // low, which clears the flag. The register also loads in reset, so the flag starts clear.
-+  assign head_shown = res_data[FLAG_ABORTED];
-+  assign head_frozen = head_marked && !head_shown;
-+  assign result_early = (!res_valid && head_frozen) || !rst_n;
-+  assign result_capture = result_done || result_early;
-+  assign result_load = result_capture && !head_shown;
-+  assign result_pop = result_done && !head_frozen;
-+
-+  // Remember whether the new head was aborted while it queued, so that its word carries zero sums
-+  always_ff @(posedge clk_core) begin
-+    if (!rst_n) begin
-+      head_queued <= 1'b0;
-+    end else if (result_pop) begin
-+      head_queued <= second_marked;
-+    end
-+  end
-+
-+  // Freeze the two oldest records while they are aborted, the head only until its word is shown
-+  assign parity_frozen[0] = head[0] ? second_marked : head_frozen;
-+  assign parity_frozen[1] = head[0] ? head_frozen : second_marked;
-+  assign abort_draining = head_shown;
-+
-+  // Check that a mark stands only on one of the two oldest records, and that both are frozen while marked
-+  always_ff @(posedge clk_core) begin
-+    if (rst_n) begin
-+      assert (!(head_marked && records_in_use == 3'd0));
-+      assert (!(second_marked && records_in_use < 3'd2));
-+      assert (!(head_frozen && !parity_frozen[head[0]]));
-+      assert (!(second_marked && !parity_frozen[!head[0]]));
-+    end
-+  end
-+
    always_ff @(posedge clk_core) begin
      if (!rst_n) begin
++      word_pointer <= 3'd0;
++    end else begin
++      word_pointer <= word_pointer + {2'd0, result_load};
++    end
++  end
++
++  assign word_plain = !entry_port_error[word_entry] && !entry_no_context[word_entry] && !entry_setup_error[word_entry];
++  assign word_format_error = entry_port_error[word_entry] || (entry_setup_error[word_entry] && !entry_no_context[word_entry]);
++  assign word_sums = result_done || (!head_shown && head_partial);
++
++  // Freeze the two oldest records while they are marked and their word is not shown
++  // A later marked record shares its parity with an older live one, and waits behind it in the lane.
++  assign head_frozen = entry_marked[head] && !head_shown;
++  assign second_frozen = entry_marked[second] && words_shown < 3'd2;
++  assign parity_frozen[0] = head[0] ? second_frozen : head_frozen;
++  assign parity_frozen[1] = head[0] ? head_frozen : second_frozen;
++
++  // Check the pointers, that marks stand only on live records, and that a word loads one way
++  always_ff @(posedge clk_core) begin
++    if (rst_n) begin
++      assert (words_shown <= records_in_use);
++      assert ((entry_marked & ~entry_live) == 4'b0000);
++      assert (!(result_done && result_early));
++      assert (!(head_shown && !entry_marked[head]));
++    end
++  end
++
++  always_ff @(posedge clk_core) begin
++    if (!rst_n) begin
        res_valid <= 1'b0;
-@@ -155,9 +234,9 @@
-   end
- 
+     end else if (result_load) begin
+       res_valid <= 1'b1;
+@@ -157,15 +260,16 @@
    always_ff @(posedge clk_core) begin
--    if (result_load) begin
-+    if (result_capture) begin
+     if (result_load) begin
        res_data <= '0;
 -      if (head_plain) begin
-+      if (head_plain && !head_queued) begin
++      if (word_plain && word_sums) begin
          res_data[95:0] <= sums[result_pointer[0]];
          res_data[FLAG_SATURATED] <= saturated[result_pointer[0]];
        end
-@@ -166,6 +245,7 @@
-       res_data[FLAG_NO_CONTEXT] <= entry_no_context[head];
-       res_data[FLAG_FORMAT_ERROR] <= head_format_error;
-       res_data[FLAG_SNAPSHOT_LSB +: 2] <= entry_snapshot[head];
-+      res_data[FLAG_ABORTED] <= rst_n && head_frozen;
+-      res_data[111:96] <= entry_tag[head];
++      res_data[111:96] <= entry_tag[word_entry];
+       res_data[FLAG_KIND_LSB +: 2] <= KIND_CANDIDATE;
+-      res_data[FLAG_NO_CONTEXT] <= entry_no_context[head];
+-      res_data[FLAG_FORMAT_ERROR] <= head_format_error;
+-      res_data[FLAG_SNAPSHOT_LSB +: 2] <= entry_snapshot[head];
++      res_data[FLAG_NO_CONTEXT] <= entry_no_context[word_entry];
++      res_data[FLAG_FORMAT_ERROR] <= word_format_error;
++      res_data[FLAG_SNAPSHOT_LSB +: 2] <= entry_snapshot[word_entry];
++      res_data[FLAG_ABORTED] <= result_early;
      end
    end
  
@@ -588,6 +728,15 @@
 +model = ["tb/macros/fakeregfile_128x64.sv"]
 --- a/tb/cre_tb.sv
 +++ b/tb/cre_tb.sv
+@@ -4,7 +4,7 @@
+ 
+ module cre_tb;
+ 
+-  localparam int MAX_BEATS          = 16384;
++  localparam int MAX_BEATS          = 32768;
+   localparam int MAX_WORDS          = 4096;
+   localparam int RESET_CYCLES       = 16;
+   localparam int RESET_SETTLE       = 8;
 @@ -20,11 +20,24 @@
    localparam logic [3:0] TYPE_INIT      = 4'd2;
    localparam logic [3:0] TYPE_CANDIDATE = 4'd3;

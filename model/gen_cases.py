@@ -886,6 +886,7 @@ QUEUED_ABORT_DELAY = 100
 WAITING_ABORT_DELAY = 300
 DRAIN_DELAY = 300
 RETIRE_ABORT_DELAYS = range(105, 112)
+BEHIND_ABORT_DELAY = 100
 RETIRE_DRAIN_DELAY = 1500
 OUTSTANDING_DRAIN_DELAY = 3000
 
@@ -952,6 +953,23 @@ def chroma_candidate(case):
     """P_L0_16x16 with chroma residual alone, so that phase L is empty."""
     cand = inter_candidate(case, P_16X16, cbp=0x20)
     scan4 = scan_tables(cand)[0]
+    for blk in range(16, 24):
+        cand.blocks[blk] = place_4x4(block_with_bins(case.source, 15, 40), scan4, first=1)
+        cand.blocks[blk][0] = case.source.level(2)
+    return cand
+
+
+def one_beat_skip(case, beats=1):
+    """P_Skip with a header of one or two beats."""
+    return trim_header(skip_candidate(case), beats)
+
+
+def full_candidate(case):
+    """P_L0_16x16 with every block coded, about 2,400 context-coded bins."""
+    cand = inter_candidate(case, P_16X16, cbp=0x2F)
+    scan4 = scan_tables(cand)[0]
+    for blk in range(16):
+        cand.blocks[blk] = place_4x4(block_with_bins(case.source, 16, 125), scan4)
     for blk in range(16, 24):
         cand.blocks[blk] = place_4x4(block_with_bins(case.source, 15, 40), scan4, first=1)
         cand.blocks[blk][0] = case.source.level(2)
@@ -1082,6 +1100,36 @@ def case_eco_commit():
     case.idle(COMMIT_ABORT_DELAY)
     case.abort(late.tag)
     case.candidate(short_candidate(case))
+
+    # A slice packet of another type passes an aborted P_Skip whose header lane 0 has not yet walked,
+    # right behind the abort or behind one more packet, and lane 0 takes another candidate in that slice
+    for gap, between in ((1, None), (0, None), (0, "slice"), (0, "commit")):
+        case.init()
+        case.set_slice(slice_type=SLICE_P)
+        skipped = case.candidate(one_beat_skip(case))
+        case.idle(gap)
+        case.abort(skipped.tag)
+        if between == "slice":
+            case.set_slice(slice_type=SLICE_P)
+        if between == "commit":
+            case.commit(skipped.tag ^ 0x8000)
+        case.set_slice(slice_type=SLICE_I)
+        for _ in range(LANES + 1):
+            case.candidate(intra_candidate(case, I_NXN, cbp=0x01))
+
+    # An initialization passes an aborted candidate, the next candidate in lane 0 takes the same end
+    # snapshot, and its commit gives every lane the base for the candidates after it
+    for gap in range(6):
+        case.init()
+        case.set_slice(slice_type=SLICE_P, transform_8x8_mode=1)
+        aborted = case.candidate(inter_candidate(case, P_16X16, cbp=0x01, transform_8x8=0))
+        case.idle(gap)
+        case.abort(aborted.tag)
+        case.init()
+        committed = case.candidate(inter_candidate(case, P_16X16, cbp=0x01, transform_8x8=1))
+        case.commit(committed.tag)
+        for _ in range(LANES):
+            case.candidate(luma_candidate(case))
     return case
 
 
@@ -1127,6 +1175,37 @@ def case_eco_twice():
         case.idle(delay)
         case.abort(sent.tag)
         case.idle(RETIRE_DRAIN_DELAY)
+
+    # Abort lane 0's next candidate once every earlier word has left, while the lane still finishes an
+    # aborted candidate ahead of it
+    case.init()
+    case.set_slice(slice_type=SLICE_P)
+    first = case.candidate(full_candidate(case))
+    case.idle(10)
+    case.abort(first.tag)
+    for _ in range(LANES - 1):
+        case.candidate(one_beat_skip(case))
+    behind = case.candidate(full_candidate(case))
+    case.idle(BEHIND_ABORT_DELAY)
+    case.queued_abort(behind.tag)
+    case.fill_lanes()
+    case.candidate(short_candidate(case))
+
+    # Abort two candidates queued in lane 0 behind an aborted one whose half has been freed, three
+    # records in all. The other lanes hold three live tags each, so the second waits for that half.
+    case.idle(RETIRE_DRAIN_DELAY)
+    case.init()
+    case.set_slice(slice_type=SLICE_P)
+    running = case.candidate(full_candidate(case))
+    case.idle(QUEUED_ABORT_DELAY)
+    case.abort(running.tag)
+    case.fill_lanes()
+    first = case.candidate(one_beat_skip(case))
+    for _ in range(2 * (LANES - 1)):
+        case.candidate(one_beat_skip(case))
+    second = case.candidate(one_beat_skip(case, 2))
+    case.queued_abort(first.tag)
+    case.queued_abort(second.tag)
     return case
 
 
