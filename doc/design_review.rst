@@ -174,12 +174,12 @@ sum width and the port budgets, and found them within their targets.
      - The ECO cannot abort a candidate that waits in a lane, because its tag
        is held only in the coefficient buffer.
      - medium
-     - In the ECO an aborted waiting candidate is marked while it is the
-       second of the two records of its lane, which covers every waiting
-       candidate while at most 16 are unfinished. The running one is
-       untouched, and the marked one returns zero sums with the aborted flag
-       when its turn comes. The lane compares the second record's tag with
-       the port's tag of the last packet, so no tag flops were added.
+     - In the ECO each lane compares the abort's tag with every record
+       whose word has not been loaded, four at most, and marks each that
+       holds it. The running candidate is untouched, and a marked waiting
+       one returns zero sums with the aborted flag as soon as the words
+       before it have been loaded, also behind an aborted candidate that
+       the lane still finishes.
      - ECO runs ``eco_queued`` and ``eco_twice`` on the patched RTL
    * - DR-16
      - At a phase change a chroma bin on bank 2 slot 27 and a header bin on

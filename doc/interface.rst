@@ -347,8 +347,12 @@ Concurrent requests
    * - Broadcast and candidate beats
      - They cannot meet (see Broadcast beats). A lane takes broadcast beats
        while it costs candidates. Slice and initialization packets reach the
-       lanes only when no candidate is in any lane, and unknown packets are
-       dropped, so no candidate sees a change of its parameters or base.
+       lanes only when every earlier result word has left the block, and
+       unknown packets are dropped, so no candidate sees a change of its
+       parameters or base. In the base revision no candidate is then in any
+       lane. In the ECO revision a lane can still be finishing aborted
+       candidates, which keep the slice parameters of their buffer half and
+       write no snapshot (specification, section "Abort ECO").
    * - Slice or initialization with candidates buffered
      - It waits as the specification's Ordering section states, also when it
        has a format error. The earlier

@@ -1422,23 +1422,14 @@ waits behind any earlier packet that waits for a lane, and behind a slice,
 initialization or commit packet until that packet has been applied. An abort
 packet of more than one beat is consumed whole and has no effect.
 
-A record exists from the last beat of its packet until the lane has loaded
-the candidate's result word into its result register, and an aborted
-candidate keeps its record until the lane has finished it. The oldest record
-of a lane is its running candidate, and the others (at most three) are queued
-behind it. Each lane compares the tag with the tag of its oldest record and,
-while it holds exactly two records, with the tag of the second, and marks each
-of them that holds the tag.
-
-While a lane holds one or two records, an abort therefore acts on every
-unfinished candidate with its tag in that lane. A lane holds three or four
-records only when more than 16 candidates have been unfinished since the last
-initialization (interface specification, Unfinished candidates), or while an
-aborted candidate finishes after its half has been freed with two candidates
-behind it. Only the oldest record is compared then, and the others return
-complete words without ``aborted``, as after an abort that comes too late.
-Results leave a lane in candidate order, so only the oldest record's word can
-come back within the response limit, whichever records are compared.
+A record exists from the last beat of its packet until the lane has finished
+the candidate. A lane holds at most four records and loads their result words
+into its result register in candidate order. A plain record retires when its
+word is loaded. An aborted record has its word loaded early and stays until
+the lane has finished the candidate, so records whose word has been loaded
+can stand ahead of the others. Each lane compares the tag with the tag of
+every record whose word has not been loaded, and marks each that holds it. An
+abort therefore acts on every unfinished candidate with its tag in the lane.
 
 Response
 --------
@@ -1453,13 +1444,22 @@ candidate's result word is loaded, the lane freezes the candidate:
 * its half of the coefficient buffer is not enabled, the binarizer gets no
   grant on it and the scanner takes no step for it, so its readers wait.
 
-A marked running candidate has its word loaded in cycle t+2, and ``res_valid``
-of the lane is 1 with it from cycle t+3, against a limit of 6 cycles. The word
-waits only while the lane's result register still holds an earlier word that
-the collector has not taken. A marked queued candidate has its word loaded as
-soon as the candidates before it have left, in candidate order.
+The freeze acts by candidate parity on the two oldest records. A marked
+record further back waits behind an older live record of its own parity and
+costs nothing until that one retires, when it becomes one of the two oldest.
 
-The word carries the held sums with ``aborted`` set:
+A marked candidate has its word loaded as soon as every earlier word of its
+lane has been loaded and the result register is free, also while the lane
+still finishes an aborted candidate ahead of it. When the earlier words have
+already left, the word is loaded in cycle t+2 and ``res_valid`` of the lane is
+1 with it from cycle t+3, against a limit of 6 cycles. The word waits only
+while the result register still holds an earlier word that the collector has
+not taken, or while an earlier record of the lane has not yet had its word
+loaded.
+
+The word carries the held sums with ``aborted`` set. A candidate counts as
+running when it was the oldest record of its lane when it was marked, and as
+queued otherwise:
 
 .. list-table:: Sums of an aborted word
    :header-rows: 1
@@ -1474,7 +1474,7 @@ The word carries the held sums with ``aborted`` set:
      - the bins that entered the window up to cycle t, with the bypass and
        I_PCM costs of each phase whose end entered the window at least four
        cycles before the word is loaded
-   * - marked while queued
+   * - queued
      - zero, whatever it had costed
 
 The bypass and I_PCM costs of a phase are taken with its end marker, which
@@ -1487,13 +1487,24 @@ snapshot field are as for any candidate.
 
 Once its word is loaded, the freeze ends and the lane finishes the candidate
 without returning anything more: its readers take the rest of the half, its
-bins pass the window, its sums are discarded when the candidate completes, and
-it writes an end snapshot that is incomplete. A bank that loaded during the
-freeze kept its old contexts, so the rest of the candidate is costed from them
-and discarded with it. Its buffer half is freed and its
-credit returned when its readers finish, as for any candidate. The next
-candidate then loads its contexts and runs normally. The lane is busy for
-about as long as the candidate would have taken.
+bins pass the window and its sums are discarded when the candidate completes.
+It writes nothing more into the context store, because the store drops its
+copies of the base and its write-backs, so its end snapshot is left
+incomplete. A bank that loaded during the freeze kept its old contexts, so the
+rest of the candidate is costed from them and discarded with it. Its buffer
+half is freed and its credit returned when its readers finish, as for any
+candidate. The lane is busy for about as long as the candidate would have
+taken.
+
+Because the top releases a slice, initialization or commit packet once every
+earlier word has left the block, such a packet can reach a lane while the lane
+still finishes aborted candidates. It changes nothing that they use. The
+header walk reads the slice parameters of its own buffer half, which the port
+copies from the slice registers while the half is empty, so a candidate keeps
+the parameters that its packet was decoded with. The store writes no snapshot
+for them, so a later candidate can take the same end snapshot (after an
+initialization, or when their tag is evicted) and a base write never meets
+one of their writes.
 
 Settled cases
 -------------
@@ -1507,9 +1518,10 @@ Settled cases
    * - Tag that no record of the lane holds
      - No effect, no result word. This includes a candidate whose word the lane
        has already loaded, even if the word has not yet left the block.
-   * - Tag of a queued record while the lane holds three or four
-     - No effect on that candidate, whose word is complete and has no
-       ``aborted`` flag.
+   * - Tag of a record behind an aborted candidate that the lane still
+       finishes
+     - The record is marked as any queued record, and its word, with zero
+       sums, is loaded as soon as the words before it have been loaded.
    * - Abort at a phase change
      - The freeze acts on each bank whose sequencer serves the aborted
        candidate, and only that candidate's bins write a bank. At its own
@@ -1533,12 +1545,17 @@ Settled cases
    * - Abort after a slice, initialization or commit packet
      - It reaches the lanes only after that packet is applied, so it finds only
        candidates sent after it.
+   * - Slice or initialization packet after an abort
+     - It waits for the aborted candidate's word, not for its lane to finish
+       the candidate. The aborted candidate keeps its slice parameters and its
+       base reads are discarded with it. Candidates sent after the packet are
+       costed with the new parameters or base, also when one of them takes the
+       aborted candidate's end snapshot.
    * - Commit after an abort
      - The commit waits for the aborted candidate's word, not for its lane to
-       finish the candidate. Its base writes can meet the aborted candidate's
-       last snapshot writes in that lane, and the base write takes the store's
-       write port. Candidates after the commit are costed from the new base.
-       Slice and initialization packets behave the same way.
+       finish the candidate. The aborted candidate writes no snapshot by then,
+       so the commit's base writes meet none of its writes. Candidates after
+       the commit are costed from the new base.
    * - Commit of an aborted tag
      - Its end snapshot is incomplete. You must not commit a tag whose word
        came back with ``aborted`` set. A word without the flag means the abort
@@ -1559,27 +1576,27 @@ Names
      - type 5 on a broadcast header beat, present in the base
    * - ``abort_valid``, ``abort_tag``
      - a one-beat abort and its tag, from the port to the records
-   * - ``u_port.packet_tag_q``
-     - the tag of the last dispatched packet, present in the base, which is
-       the second record's tag while the lane holds two
-   * - ``u_result.oldest_named``, ``newest_named``
-     - the abort's tag equals the oldest record's tag (from the result word's
-       tag multiplexer), or the second's while the lane holds two records
-   * - ``u_result.head_marked``, ``second_marked``
-     - marks of the oldest and the second record, cleared in reset. When the
-       oldest record retires, the second's mark becomes the oldest's
-   * - ``u_result.head_shown``
-     - result bit 118 (``aborted``) read back from the result register: the
-       oldest record's word was loaded before the record completed. The
-       completion loads the register once more with ``res_valid`` low, which
-       clears the bit and shows no second word. The register also loads in
-       reset.
-   * - ``u_result.head_queued``
-     - the oldest record was marked while it was the second, so its word
-       carries zero sums
+   * - ``u_result.entry_named[3:0]``
+     - the abort's tag equals the tag of a record that is live and not yet
+       marked
+   * - ``u_result.entry_marked[3:0]``
+     - marks of the four record entries, cleared when the record retires and
+       in reset
+   * - ``u_result.word_pointer``
+     - the record whose word is loaded next. The records from the oldest
+       (``result_pointer``) up to it have shown an aborted word
+   * - ``u_result.entry_shown[3:0]``
+     - the entry's record has shown an aborted word and is still being
+       finished
+   * - ``u_result.result_done``, ``result_early``, ``result_pop``
+     - load of a complete oldest record's word, load of a marked record's
+       word, and retirement of the oldest record
+   * - ``u_result.head_partial``
+     - the oldest record was marked while it was the oldest, so its word keeps
+       its sums
    * - ``u_result.head_frozen``, ``parity_frozen[1:0]``
-     - frozen by candidate parity: a marked second record, and the marked
-       oldest record until its word is shown
+     - frozen by candidate parity: the marked oldest and second records until
+       their word is loaded
    * - ``u_window.bank_frozen[2:0]``
      - the candidate that the bank's sequencer serves is frozen
    * - ``bank0_clock_enable`` to ``bank2_clock_enable``
@@ -1594,20 +1611,26 @@ Names
      - low while the scanner's half is held
    * - ``sums_hold[1:0]``, ``u_bit_cost.cost_frozen``
      - bit cost input, the bins that the first cost stage does not take in
+   * - ``u_store.write_dropped``
+     - the copy or write-back about to enter the store's write register
+       belongs to a record in ``entry_shown`` (``writeback_entry`` from the
+       window names a write-back's record)
+   * - ``u_port.half_slice``, ``walk_slice_*``
+     - the slice parameters of each half, copied while the half is empty, and
+       those of the header half, which the header walk reads. Each reference
+       count is kept only as whether it exceeds one
    * - ``candidate_start``
      - unchanged, the next candidate's strobe after its contexts are loaded
 
-The change adds three flops in each lane (two record marks and
-``head_queued``), gives the flop of result bit 118 a data input, which also
-serves as the shown flag, and adds logic next to the records, the buffer's
-half enables and binarizer grant, the scanner's step, the bank enables and the
-first cost stage. The two tag compares read the result word's tag
-multiplexer and the port's tag of the last packet, both present in the base.
-The new control nets are kept whole in synthesis, so that the ECO reaches them
-as single nets. It may add at most 150 cells and move at most 300 in each
-lane. On the global route of trial C's lane the ECO stage added 141 cells and
-moved none (run eco-abort-two). The macros, power grid, clock tree, pins and
-top are frozen. New flops join existing clock leaves and scan chains.
+The change adds 24 flops in each lane (four record marks, the three bits of
+``word_pointer``, ``head_partial`` and the 16 bits of ``half_slice``), gives the flop of result bit 118 a data input, and adds
+logic next to the records, the store's write register, the header walk's
+slice inputs, the buffer's half enables and binarizer grant, the scanner's
+step, the bank enables and the first cost stage. The new control nets are kept
+whole in synthesis, so that the ECO reaches them as single nets. It may add at
+most 150 cells and move at most 300 in each lane. The macros, power grid,
+clock tree, pins and top are frozen. New flops join existing clock leaves and
+scan chains.
 
 Verification of the ECO
 -----------------------
@@ -1619,8 +1642,8 @@ complete sums in that word. The testbench takes such a word as a bound: the
 lane's word either has ``aborted`` set, each sum at most the model's, and
 ``saturated`` and ``format_error`` set only where the model sets them, or it is
 the model's word without the flag. The generator writes the word of a
-candidate aborted while it was the second record with zero sums, and the
-testbench compares it exactly. The directed runs require the flag, except
+candidate aborted while it was queued with zero sums, and the testbench
+compares it exactly. The directed runs require the flag, except
 ``eco_unknown`` and ``eco_outstanding``, and ``eco_header``,
 ``eco_residual`` (a luma and a chroma phase), ``eco_stale``, ``eco_reset``
 and ``eco_queued`` also require the cut that the bench reads from the sums: a
@@ -1637,7 +1660,18 @@ These directed runs cover the record control and its limits:
      - Case
    * - ``eco_twice``
      - besides repeated aborts, aborts lane 0's second candidate in each of
-       seven cycles around the one in which the oldest record retires
+       seven cycles around the one in which the oldest record retires. It
+       then aborts lane 0's next candidate while the lane still finishes an
+       aborted one, with the response timed, and aborts two candidates
+       queued behind an aborted one whose half has been freed, with three
+       records in the lane
+   * - ``eco_commit``
+     - besides a commit right behind an abort, sends a slice packet of
+       another type right behind the abort of a P_Skip whose header lane 0
+       has not walked (with no gap, a one-cycle gap, or one more packet
+       between), and an initialization right behind the abort of lane 0's
+       candidate, whose end snapshot the next candidate in that lane takes
+       and which is then committed
    * - ``eco_waiting``
      - aborts a finished candidate whose word waits behind an earlier word in
        its lane, and checks the lane's next word
