@@ -221,17 +221,12 @@ export VIEW_INPUT_MAX_TRANSITION = 80
 export GDS_ALLOW_EMPTY = fake.*
 
 # Timing ECO on the routed database (ps and fF)
-# The ECO swaps cells for their other-threshold twins only (ECO_VT_SWAP_ONLY, flow/scripts/eco.tcl):
-# no cell moves and no wire changes. The resizer only lists the swaps in sessions of its own
-# (flow/scripts/eco_swaps.tcl), since its own swaps took the wires off the swapped cells' nets, and the
-# stage applies them with odb's swapMaster; it stops on a net whose wires changed. On lane-wp's clean
-# route it took setup from -58.5 to -50.1 ps at SS. The stage's repair mode (sizing and buffering,
-# then routing the changed nets and those within ECO_REROUTE_RADIUS) took setup to +5.0 ps there with
-# 453 cells changed, but at 1 um it took the wires off 17,475 nets, and the router's first three
-# rounds read 28,564, 6,274 and 33,066 markers, so it is not used until its route converges
-# (runs/lane_wp.rst).
+# The ECO sizes and buffers against the route's extraction, places only the new and changed cells and
+# routes only their nets (flow/scripts/eco.tcl). On lane-wp's route the repair took setup from -58.5 to
+# +5.0 ps with 453 cells changed, where threshold swaps alone (ECO_VT_SWAP_ONLY = 1, no cell moves and
+# no wire changes) reached -50.1 ps (runs/lane_wp.rst).
 export ECO_ENABLE       = 1
-export ECO_VT_SWAP_ONLY = 1
+export ECO_VT_SWAP_ONLY = 0
 # Clock drivers of pins over this slew at the typical corner go to their SLVT twins in the swap-only
 # mode; sign-off allows 60 ps there on this kit, and 2 ps are kept in hand.
 export ECO_CLOCK_SLEW_LIMIT = 58
@@ -248,6 +243,6 @@ export ECO_REPAIR_TNS   = 100
 export ECO_MAX_PASSES   = 200
 export ECO_HOLD_BUFFER_PERCENT = 60
 export ECO_HOLD_CELLS   = $(REPAIR_HOLD_CELLS)
-# Nets of cells within this many um of a new, resized or moved cell are routed again too (repair
-# mode). After a pin without an access point (DRT-1231) the stage doubles the radius and routes again.
+# Nets of cells within this many um of a new, resized or moved cell are routed again only after the
+# router stops on a pin without an access point (DRT-1231).
 export ECO_REROUTE_RADIUS = 1

@@ -209,9 +209,11 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Take the wires off every net whose pins changed or whose cells moved, and off the nets of the cells
-# around them: an ECO route on a routed block can stop with DRT-1231 (a pin without an access point)
-# on an untouched net beside a new cell, whose old wires cover the pin's access points.
+# Take the wires off every net of a new, resized or moved cell and every net whose pins changed
+# A route of the nets around the changed cells too (1 um on lane-wp, 17,475 nets) ran as long as a route
+# from scratch and did not converge, so the nets around them lose their wires only when the router
+# stops with DRT-1231 (a pin without an access point), where an untouched net's old wires cover the
+# access points of a new cell's pin.
 set moved_cells [dict create]
 foreach name $changed_cells {
     dict set moved_cells $name 1
@@ -273,7 +275,19 @@ proc unroute {nets} {
     }
     return $count
 }
-set touched [nets_near [dict keys $moved_cells] $::env(ECO_REROUTE_RADIUS)]
+set touched [dict create]
+dict for {name flag} $moved_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -291,14 +305,14 @@ if {[dict size $touched] == 0} {
 }
 
 # Route the changed nets
-# Should the router still find a pin without access, the nets around every changed cell within twice
-# the radius lose their wires and the route runs again; after that, every net.
+# Should the router find a pin without access, the nets within ECO_REROUTE_RADIUS of every changed cell
+# lose their wires and the route runs again; after that, every net.
 proc eco_route {} {
     detailed_route -verbose 1 -output_drc $::env(LEVEL_DIR)/reports/$::env(STAGE)_drc.rpt
 }
 if {[catch eco_route message]} {
-    puts "eco: detailed route stopped ($message); routing the nets within [expr {2 * $::env(ECO_REROUTE_RADIUS)}] um again"
-    puts "eco: [unroute [nets_near [dict keys $moved_cells] [expr {2 * $::env(ECO_REROUTE_RADIUS)}]]] more nets lose their wires"
+    puts "eco: detailed route stopped ($message); routing the nets within $::env(ECO_REROUTE_RADIUS) um again"
+    puts "eco: [unroute [nets_near [dict keys $moved_cells] $::env(ECO_REROUTE_RADIUS)]] more nets lose their wires"
     if {[catch eco_route message]} {
         puts "eco: detailed route stopped again ($message); routing every net again from its guides"
         set all [dict create]
