@@ -1373,10 +1373,10 @@ With 16 cycles, a transfer that a unit launches just before it enters reset
 still finds the receiving unit in reset, so no beat, credit, acknowledge or
 commit word survives the reset. Beats can still be accepted at the first two
 edges that sample ``rst_core_n`` low, and they are dropped. From the third
-such edge ``cand_ready`` and ``res_valid`` are 0. ``cand_ready`` can first be
-1 at the seventh edge after the first edge that samples ``rst_core_n`` high,
-within 8 cycles, so no port accepts a transfer while the logic behind it is
-in reset.
+such edge ``cand_ready`` and ``res_valid`` are 0. The first beat can be
+transferred at the sixth edge after the first edge that samples
+``rst_core_n`` high, so no port accepts a transfer while the logic behind it
+is in reset.
 
 .. list-table::
    :header-rows: 1
