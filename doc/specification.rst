@@ -697,7 +697,7 @@ with format_error set. It has no effect beyond the one that the table gives.
      - beats other than the expected length, mb_type or sub_mb_type out of
        range for the slice type (P_8x8ref0 is out of range because CABAC has
        no code for it), chroma cbp 3, or mb_qp_delta outside -26 to 25
-       (checked on every candidate, whether or not it is coded)
+       (checked on every candidate with context, whether or not it is coded)
      - zero sums, end snapshot a copy of the base
 
 Result word
@@ -764,11 +764,11 @@ error writes a copy of the base as its end snapshot.
 
 A candidate sets format_error when its beat count differs from the expected
 length. It also sets format_error for an error in its header fields, but only
-when it has context. A no-context candidate is still checked, and it returns
-both no_context and format_error when both apply. The lane
-and snapshot fields depend on dispatch timing, and the reference model writes
-them as 0. The lane fills the snapshot field and the collector fills the lane
-field, so a lane does not need to know its index.
+when it has context. A no-context candidate is still checked for its beat
+count, and it returns both no_context and format_error when both apply. The
+lane and snapshot fields depend on dispatch timing, and the reference model
+writes them as 0. The lane fills the snapshot field and the collector fills
+the lane field, so a lane does not need to know its index.
 
 Costing rules
 =============
