@@ -663,7 +663,8 @@ in bits 16k+15:16k, where k is the raster position 4y + x in the block.
 * Skip and I_PCM candidates have no coefficient beats.
 
 The expected length of a candidate is its header beats plus its luma and
-chroma beats, at most 32.
+chroma beats, at most 32. A candidate whose mb_type is out of range for the
+slice type has no coefficient beats in its expected length.
 
 Commit
 ------
