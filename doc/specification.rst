@@ -693,7 +693,7 @@ with format_error set. It has no effect beyond the one that the table gives.
      - not broadcast, base and tag table unchanged
    * - commit
      - beats other than 1
-     - no lane changes
+     - no lane changes, commit_miss 0 and lane 0
    * - candidate
      - beats other than the expected length, mb_type or sub_mb_type out of
        range for the slice type (P_8x8ref0 is out of range because CABAC has
