@@ -695,9 +695,11 @@ with format_error set. It has no effect beyond the one that the table gives.
      - beats other than 1
      - no lane changes, commit_miss 0 and lane 0
    * - candidate
-     - beats other than the expected length, mb_type or sub_mb_type out of
-       range for the slice type (P_8x8ref0 is out of range because CABAC has
-       no code for it), chroma cbp 3, or mb_qp_delta outside -26 to 25
+     - beats other than the expected length, mb_type out of range for the
+       slice type (not checked for skip, and P_8x8ref0 is out of range
+       because CABAC has no code for it), sub_mb_type out of range (checked
+       for P_8x8 and B_8x8 only), chroma cbp 3 (checked where cbp is read),
+       or mb_qp_delta outside -26 to 25
        (checked on every candidate with context, whether or not it is coded)
      - zero sums, end snapshot a copy of the base
 
