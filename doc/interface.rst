@@ -411,13 +411,15 @@ number, no beat or word is lost and the order is kept.
 
 If, since the last initialization or reset, you have sent each candidate only
 while at most 15 earlier candidates were unfinished (16 with it, two per
-lane), no packet waits for a lane. Under that condition the dispatch rules
-give the lanes their candidates in turn, so candidate n (counted from 0 after
-the initialization or reset) goes to lane n mod 8. Eight consecutive
-candidates are therefore costed once in each lane. That lane then holds at
-most one unfinished candidate (n - 8) and has a free half. An abort therefore
-reaches the lanes as soon as the bus is free, unless it waits behind a slice,
-initialization or commit packet, which waits for all earlier candidates.
+lane), no packet waits for a lane. In the ECO revision an aborted candidate
+counts as unfinished until its lane has finished it. Under that condition the
+dispatch rules give the lanes their candidates in turn, so candidate n
+(counted from 0 after the initialization or reset) goes to lane n mod 8. Eight
+consecutive candidates are therefore costed once in each lane. That lane then
+holds at most one unfinished candidate (n - 8) and has a free half. An abort
+therefore reaches the lanes as soon as the bus is free, unless it waits behind
+a slice, initialization or commit packet, which waits for all earlier
+candidates.
 
 If more candidates have been unfinished since the last initialization, for
 example 24 sent behind one long candidate, the rules can give one lane two
