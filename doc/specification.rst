@@ -89,7 +89,7 @@ Targets
      - 60% of the period outside the lane
    * - Throughput
      - 960 / (8 ``BINS_PER_CYCLE``) cycles per 960-bin candidate between
-       commits, 40 at the setting of 3
+       commits at the setting of 3, which is 40
    * - Commit
      - at most 40 cycles
    * - Lane utilization
@@ -1329,7 +1329,10 @@ Throughput
 The target is one 960-bin candidate every 960 / (8 ``BINS_PER_CYCLE``) cycles
 between commits, which is 40 cycles at the setting of 3. A lane costs such a
 candidate in 320 cycles and loses no cycle at phase or candidate changes (cycle
-model), so eight lanes return one every 40 cycles.
+model), so eight lanes return one every 40 cycles. The formula holds at the
+setting of 3. At the setting of 6 a lane takes about 170 cycles for a 960-bin
+P_L0_16x16 candidate with full residual, not 160, because the binarizer and
+the scanner supply fewer than six bins in some cycles.
 
 The workload run sends 64 P_L0_16x16 candidates with full residual in an MBAFF
 P slice, 29 beats each, after an initialization, then a commit and 4 more. Each
