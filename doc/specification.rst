@@ -89,7 +89,7 @@ Targets
      - 60% of the period outside the lane
    * - Throughput
      - 960 / (8 ``BINS_PER_CYCLE``) cycles per 960-bin candidate between
-       commits, 40 at the setting of 3
+       commits at the setting of 3, which is 40
    * - Commit
      - at most 40 cycles
    * - Lane utilization
@@ -663,7 +663,8 @@ in bits 16k+15:16k, where k is the raster position 4y + x in the block.
 * Skip and I_PCM candidates have no coefficient beats.
 
 The expected length of a candidate is its header beats plus its luma and
-chroma beats, at most 32.
+chroma beats, at most 32. A candidate whose mb_type is out of range for the
+slice type has no coefficient beats in its expected length.
 
 Commit
 ------
@@ -692,12 +693,14 @@ with format_error set. It has no effect beyond the one that the table gives.
      - not broadcast, base and tag table unchanged
    * - commit
      - beats other than 1
-     - no lane changes
+     - no lane changes, commit_miss 0 and lane 0
    * - candidate
-     - beats other than the expected length, mb_type or sub_mb_type out of
-       range for the slice type (P_8x8ref0 is out of range because CABAC has
-       no code for it), chroma cbp 3, or mb_qp_delta outside -26 to 25
-       (checked on every candidate, whether or not it is coded)
+     - beats other than the expected length, mb_type out of range for the
+       slice type (not checked for skip, and P_8x8ref0 is out of range
+       because CABAC has no code for it), sub_mb_type out of range (checked
+       for P_8x8 and B_8x8 only), chroma cbp 3 (checked where cbp is read),
+       or mb_qp_delta outside -26 to 25
+       (checked on every candidate with context, whether or not it is coded)
      - zero sums, end snapshot a copy of the base
 
 Result word
@@ -764,11 +767,11 @@ error writes a copy of the base as its end snapshot.
 
 A candidate sets format_error when its beat count differs from the expected
 length. It also sets format_error for an error in its header fields, but only
-when it has context. A no-context candidate is still checked, and it returns
-both no_context and format_error when both apply. The lane
-and snapshot fields depend on dispatch timing, and the reference model writes
-them as 0. The lane fills the snapshot field and the collector fills the lane
-field, so a lane does not need to know its index.
+when it has context. A no-context candidate is still checked for its beat
+count, and it returns both no_context and format_error when both apply. The
+lane and snapshot fields depend on dispatch timing, and the reference model
+writes them as 0. The lane fills the snapshot field and the collector fills
+the lane field, so a lane does not need to know its index.
 
 Costing rules
 =============
@@ -1326,7 +1329,10 @@ Throughput
 The target is one 960-bin candidate every 960 / (8 ``BINS_PER_CYCLE``) cycles
 between commits, which is 40 cycles at the setting of 3. A lane costs such a
 candidate in 320 cycles and loses no cycle at phase or candidate changes (cycle
-model), so eight lanes return one every 40 cycles.
+model), so eight lanes return one every 40 cycles. The formula holds at the
+setting of 3. At the setting of 6 a lane takes about 170 cycles for a 960-bin
+P_L0_16x16 candidate with full residual, not 160, because the binarizer and
+the scanner supply fewer than six bins in some cycles.
 
 The workload run sends 64 P_L0_16x16 candidates with full residual in an MBAFF
 P slice, 29 beats each, after an initialization, then a commit and 4 more. Each
@@ -1373,10 +1379,10 @@ With 16 cycles, a transfer that a unit launches just before it enters reset
 still finds the receiving unit in reset, so no beat, credit, acknowledge or
 commit word survives the reset. Beats can still be accepted at the first two
 edges that sample ``rst_core_n`` low, and they are dropped. From the third
-such edge ``cand_ready`` and ``res_valid`` are 0. ``cand_ready`` can first be
-1 at the seventh edge after the first edge that samples ``rst_core_n`` high,
-within 8 cycles, so no port accepts a transfer while the logic behind it is
-in reset.
+such edge ``cand_ready`` and ``res_valid`` are 0. The first beat can be
+transferred at the sixth edge after the first edge that samples
+``rst_core_n`` high, so no port accepts a transfer while the logic behind it
+is in reset.
 
 .. list-table::
    :header-rows: 1
