@@ -26,18 +26,20 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells 
 }
 
 # Read the constraints in the mode under test
-# The shift mode holds scan_en at 1, and OpenSTA then passes no edge through the clock gates, so its
-# gated registers read as unclocked. Endpoints are therefore counted in func and in the flow's mode.
 set mode $::env(CHECK_MODE)
 set ::env(SIGNOFF_MODE) [expr {$mode eq "flow" ? "" : $mode}]
 if {[catch {read_sdc $::env(SDC_FILE)} message]} {
     verdict 0 "sdc:$mode" $message
+} elseif {$mode eq "shift"} {
+    verdict 1 "sdc:$mode" "every query matched"
+    source $::env(FLOW_SCRIPTS)/shift_coverage.tcl
+    set faults [shift_coverage_faults "ci_checks: shift" scan_out*]
+    verdict [expr {![llength $faults]}] "endpoints:$mode" \
+        [expr {[llength $faults] ? [join $faults ", "] : "every endpoint constrained, every register clocked, every scan input and output timed"}]
 } else {
     verdict 1 "sdc:$mode" "every query matched"
-    if {$mode ne "shift"} {
-        set clean [check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay]
-        verdict $clean "endpoints:$mode" "[expr {$clean ? "every endpoint constrained" : "unconstrained endpoints or unclocked registers, listed above"}]"
-    }
+    set clean [check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay]
+    verdict $clean "endpoints:$mode" "[expr {$clean ? "every endpoint constrained" : "unconstrained endpoints or unclocked registers, listed above"}]"
 }
 if {$mode ne "func"} {
     puts "ci_checks: $passed passed, $failed failed"
