@@ -35,13 +35,13 @@ proc register_clock {pin} {
     return ""
 }
 
-# Shift mode holds scan_en at 1, and with it the test enable of every clock gate. OpenSTA passes no
-# rising edge through a clock gate whose SE is held at 1, so the registers behind the gates would get
-# no clock arrival at all. The clock network is the same in both modes, so the case analysis on
-# scan_en is lifted here: it changes which data paths are timed, not where the clock edges arrive.
+# Require full coverage in shift
 if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    puts "$tag: case analysis on scan_en lifted for the clock arrivals (clock gates' test enable)"
+    source [file join [file dirname [info script]] ../flow/scripts/shift_coverage.tcl]
+    set faults [shift_coverage_faults $tag {scan_out*}]
+    if {[llength $faults]} {
+        fail [join $faults ", "]
+    }
 }
 
 # Give the mean of the early and late arrival of a clock edge at a pin, or nothing where the edge

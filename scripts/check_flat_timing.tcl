@@ -5,6 +5,15 @@ set mode $::env(SIGNOFF_MODE)
 set tag "check_flat_timing: $corner $mode"
 source [file join [file dirname [info script]] read_flat_design.tcl]
 
+# Require full coverage in shift
+if {$mode eq "shift"} {
+    source [file join [file dirname [info script]] ../flow/scripts/shift_coverage.tcl]
+    set faults [shift_coverage_faults $tag {scan_out*}]
+    if {[llength $faults]} {
+        fail [join $faults ", "]
+    }
+}
+
 # Report setup and hold
 puts "$tag: timing"
 set failures {}
