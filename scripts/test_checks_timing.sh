@@ -42,10 +42,56 @@ expect_lines() {
   echo "test_checks_timing: $name also shows the other $# lines it must"
 }
 
+# Run a check that must pass on the sound twin of a bad input
+expect_success() {
+  local name=$1
+  shift
+  local log=$work/$name.log
+  if ! "$@" > "$log" 2>&1; then
+    echo "test_checks_timing: $name failed, but it must pass (log $log):"
+    tail -n 5 "$log" | sed 's/^/  /'
+    return 1
+  fi
+  echo "test_checks_timing: $name passed as it must"
+}
+
+# Run the constraint check of CI on the clock-gate case
+# The case's lane stands in for the placed lane, and its own constraints for the lane's.
+ci_check() {
+  make -s --no-print-directory -C "$root" -f flow/stage.mk FLOW_HOME=/opt/orfs/flow CONFIG="$root/flow/cre_lane/config.mk" \
+    NUM_CORES=1 LEVEL=cre_lane FLOW_SCRIPTS="$root/flow/scripts" INPUT_DB="$cases/shift_gate_lane.v" \
+    SDC_FILE="$cases/$1.sdc" CHECK_MODE=shift SCRIPT="$root/flow/scripts/ci_checks.tcl" LOG="$work/ci_$1.openroad.log" run
+}
+echo "test_checks_timing: CI's shift check with scan_en held at the port, so a clock gate stops the clock"
+expect_failure ci_shift_port "FAIL endpoints:shift: .*registers get no rising clock edge" ci_check shift_gate_port \
+  && expect_lines ci_shift_port "1 of 3 register clock pins get no rising clock edge, first f1/CLK" \
+  "2 of 4 SI pins and scan outputs without a setup or hold check, first f1/SI, f2/SI" \
+  && expect_success ci_shift_sound ci_check shift_gate \
+  || failures=$((failures + 1))
+
+# Run both flat checks on the clock-gate case, eight lanes on one chain
+# The case's parasitics are a lumped capacitance on each net, and the nets that enter the lanes read as
+# partly annotated, so the case allows them.
+flat_case() {
+  FLAT_MAX_UNANNOTATED=40 "$root/scripts/run_flat_sta.sh" "$1" --lane-netlist "$cases/shift_gate_lane.v" \
+    --top-netlist "$cases/shift_gate_top.v" --lane-spef "$cases/shift_gate_lane.spef" --top-spef "$cases/shift_gate_top.spef" \
+    --sdc "$cases/$2.sdc" --corners slow --modes shift --work "$work/flat_$1_$2"
+}
+echo "test_checks_timing: flat timing in shift with scan_en held at the port"
+expect_failure flat_shift_port "8 registers get no rising clock edge" flat_case timing shift_gate_port \
+  && expect_lines flat_shift_port "8 of 24 register clock pins get no rising clock edge, first u_lane0/f1/CLK" \
+  "unconstrained endpoints or ports without delays" "16 of 25 SI pins and scan outputs without a setup or hold check" \
+  && expect_success flat_shift_sound flat_case timing shift_gate \
+  || failures=$((failures + 1))
+echo "test_checks_timing: clock skew in shift with scan_en held at the port"
+expect_failure skew_shift_port "8 registers get no rising clock edge" flat_case skew shift_gate_port \
+  || failures=$((failures + 1))
+
 # Require the routed data of both levels
 for file in "$lane_dir/layout/final.v" "$top_dir/layout/final.v" "$lane_dir/parasitics/SS.spef" "$top_dir/parasitics/SS.spef"; do
   if [ ! -f "$file" ]; then
-    echo "test_checks_timing: missing $file, so the flat checks cannot be tested"
+    echo "test_checks_timing: missing $file, so the flat checks cannot be tested on the routed block"
+    echo "test_checks_timing: $failures of 3 clock-gate cases were not caught, the 6 other bad inputs were not run"
     echo "test_checks_timing: FAIL"
     exit 1
   fi
@@ -94,18 +140,19 @@ for job in $uncertainty $missing_nets $slew_limit; do
   wait $job || failures=$((failures + 1))
 done
 
-# A lane whose clock is stopped at its entry, in shift mode: its port registers get no arrival
+# A lane whose clock is stopped at its entry: its port registers get no arrival
+# The run is in func, because in shift the coverage check would stop the session first.
 echo "test_checks_timing: clock skew with lane 3's clock stopped"
 expect_failure skew_clock_stopped "registers get no clock arrival" \
   "$root/scripts/run_flat_sta.sh" skew --lane "$lane_dir" --top "$top_dir" --sdc "$cases/clock_stopped.sdc" \
-  --corners slow --modes shift --work "$work/skew_clock_stopped" \
+  --corners slow --modes func --work "$work/skew_clock_stopped" \
   || failures=$((failures + 1))
 
 # Give the verdict
 if [ $failures -ne 0 ]; then
-  echo "test_checks_timing: $failures of 6 bad inputs were not caught"
+  echo "test_checks_timing: $failures of 9 bad inputs were not caught"
   echo "test_checks_timing: FAIL"
   exit 1
 fi
-echo "test_checks_timing: all 6 bad inputs were caught"
+echo "test_checks_timing: all 9 bad inputs were caught"
 echo "test_checks_timing: PASS"
