@@ -101,7 +101,8 @@ through the middle channel has not been built as a trunk of its own.
      - 598.8 to 771.3 ps, mean 666.6 ps
    * - insertion delay from ``clk_core`` to the lane port registers at SS
      - 641.4 to 750.2 ps, mean 702.9 ps
-   * - port registers against their mean at SS (sign-off allows 55.6 ps)
+   * - port registers against their mean at SS (sign-off allows 55.6 ps),
+       without the 64 scan stage flops, which that run exempted
      - within 52.5 ps
    * - clock-pin slew at TT (limit 60 ps)
      - 58.0 ps
@@ -190,9 +191,12 @@ Every minimum delay is 0.
 
 Both modes use a clock uncertainty of 35 ps for setup and 8 ps for hold, and
 derates of 5% early and late on cells and nets. Setup is required at SS
-(0.63 V, 100 C), and hold also at FF. ``scan_en`` is held at 0 in ``func``
-and at 1 in ``shift``. The 64 south scan stage flops are clocked apart from
-the mean, and the top's sign-off configuration lists them with the reason.
+(0.63 V, 100 C), and hold also at FF. The ``func`` constraints hold
+``scan_en`` at 0. The ``shift`` constraints hold the SE pin of every scan flop
+at 1 instead, so that the clock passes the clock gates and every chain link is
+timed, and ``scan_en`` itself is timed to the gates' test enables. The 64
+south scan stage flops are held to the sign-off limit on port registers
+against their mean like every other port register.
 
 In clean-2's sign-off run of the top, setup passed with +42.4 ps at SS in
 ``func``, output setup with +39.3 ps, and hold with +1.2 ps at FF.

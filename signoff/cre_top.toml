@@ -34,11 +34,6 @@ sdc = ["flow/sdc/cre_top.sdc"]
 name = "shift"
 sdc = ["flow/sdc/cre_top.sdc"]
 
-# The south scan stage flops
-[[timing.offset]]
-name = ["scan_in_stage*", "scan_out_stage*"]
-reason = "the scan stage flops register the lane chains at the south scan pins, up to 300 um from the spine, for the pins' timing; the clock tree reaches the south edge 50 to 120 ps after the mean register arrival, and hanging them higher on the tree left them later still"
-
 [[inserted]]
 hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]

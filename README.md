@@ -70,7 +70,7 @@ Open, as listed in `signoff/pending`:
 | setup at SS in func, flat over both levels | -82.4 ps, inside every lane | not built | clean-2 at 4bb1616, own checks |
 | hold at FF | lane +2.7 ps (lane-wp), top +1.2 ps, flat +0.4 ps (clean-2) | not built | lane-wp at 35a8cc3; clean-2 at 4bb1616, sign-off runs and own checks |
 | flat clock skew, spine to lane port registers, 30 ps at SS | 148.7 ps | not built | clean-2 at 4bb1616, own checks |
-| top port registers against their mean, 55.6 ps at SS | 52.5 ps | not built | clean-2 at 4bb1616, top sign-off run |
+| top port registers against their mean, 55.6 ps at SS | 52.5 ps with the 64 scan stage flops exempt, which sign-off no longer allows | not built | clean-2 at 4bb1616, top sign-off run |
 | clock-pin slew at TT, 60 ps | lane 52.8 ps, top 58.0 ps | not built | clean-2 at 4bb1616, sign-off runs |
 | slew, 320 ps | lane 48 pins over at SS (lane-wp), top 7 pins over (374.9 ps at FF, clean-2) | not built | lane-wp at 35a8cc3; clean-2 at 4bb1616, sign-off runs |
 | lane utilization 56%, channels at most 10 um | 56.6%, channels 9.666 um | not built | clean-2 at 4bb1616, own checks |
