@@ -133,12 +133,13 @@ foreach row [$block getRows] {
 set utilization [expr {100.0 * $cell_area / $row_area}]
 set target [setting FLOORPLAN_UTILIZATION]
 set growth [setting FLOORPLAN_GROWTH]
+set areas [format "%.1f um2 of cells over %.1f um2 of rows" $cell_area $row_area]
 if {$routed} {
-    verdict [expr {$utilization >= $target}] "utilization" [format "%.1f%% on the routed lane, target %s%%" $utilization $target]
+    verdict [expr {$utilization >= $target}] "utilization" [format "%.1f%% on the routed lane (%s), target %s%%" $utilization $areas $target]
 } else {
     set lowest [expr {$target / (1.0 + $growth / 100.0) - 2.0}]
     verdict [expr {$utilization <= $target && $utilization >= $lowest}] "utilization" \
-        [format "%.1f%% before the tree, within %.1f%% to %s%% for %s%% growth" $utilization $lowest $target $growth]
+        [format "%.1f%% before the tree (%s), within %.1f%% to %s%% for %s%% growth" $utilization $areas $lowest $target $growth]
 }
 
 # Macro positions and orientation

@@ -88,6 +88,9 @@ spoil slvt_swap "$lane_db"
 spoil utilization_thin "$lane_db"
 if [ -n "$bad" ]; then
     expect_fail utilization "FAIL utilization:" "$root/scripts/check_physical.tcl" utilization -lane "$bad"
+    # Read no pending list, which would turn the floorplan check's miss into an open item
+    expect_fail floorplan_utilization "check_floorplan: FAIL utilization:" \
+        env DB="$bad" PENDING=/dev/null openroad -no_init -no_splash -threads 3 -exit "$root/scripts/check_floorplan.tcl"
     "$root/scripts/check_physical.tcl" utilization -lane "$lane_db" > "$work/utilization_good.out" 2>&1
     good_figure=$(figure utilization_good "utilization:" '[0-9.]+%')
     bad_figure=$(figure utilization "utilization:" '[0-9.]+%')
