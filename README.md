@@ -32,7 +32,7 @@ trials (`runs/eco_abort_two.rst`, `runs/eco_abort_trial.rst`, `runs/eco_top_tria
 
 Closed: the function checks (bench, equivalence and RTL comparison at both levels, gate simulation,
 coverage, mutants), throughput and commit latency, the lane's drc and lvs (lane-wp), the lane's hold,
-the top's timing at every corner and mode and its clocks check, IR drop, utilization, channels, SLVT
+the top's timing at every corner and mode and its clocks check, IR drop, channels, SLVT
 share, scan chains, reset, cell counts and sizes under the revised plan, the top's routing, and the
 ECO's cell budget on a trial (141 cells added, 0 moved).
 
@@ -52,6 +52,10 @@ Open, as listed in `signoff/pending`:
 - Flat timing and clock skew (`flat_timing`, `clock_skew`, clean-2). The lane's own port registers
   spread over 29.2 ps at SS at lane-wp's tree stage (54.6 ps on clean-2), so the 30 ps flat skew
   target is not reachable until that window narrows.
+- Lane utilization (`lane_utilization`). The placed lane of the frozen outline is at 51.9%
+  (10,075.9 um2 of cells over 19,424.7 um2 of rows), before the clock tree and hold buffers, and no
+  lane on this outline has been measured routed. Lane-wp's sign-off cell area with this lane's taps
+  gives about 55.3% over the same rows. Clean-2's 56.6% was taken on the previous outline.
 - ECO revision (`cre_top_eco:electrical`, `cre_top_eco:levels`). The ECO lane has not been routed in
   detail on a base of record, so no sign-off run of its own has judged its GDS, and its top keeps the
   base top's seven slew pins.
@@ -73,7 +77,7 @@ Open, as listed in `signoff/pending`:
 | top port registers against their mean, 55.6 ps at SS | 52.5 ps with the 64 scan stage flops exempt, which sign-off no longer allows | not built | clean-2 at 4bb1616, top sign-off run |
 | clock-pin slew at TT, 60 ps | lane 52.8 ps, top 58.0 ps | not built | clean-2 at 4bb1616, sign-off runs |
 | slew, 320 ps | lane 48 pins over at SS (lane-wp), top 7 pins over (374.9 ps at FF, clean-2) | not built | lane-wp at 35a8cc3; clean-2 at 4bb1616, sign-off runs |
-| lane utilization 56%, channels at most 10 um | 56.6%, channels 9.666 um | not built | clean-2 at 4bb1616, own checks |
+| lane utilization 56%, channels at most 10 um | 51.9% placed on the frozen outline, not measured routed (56.6% on clean-2's outline); channels 9.666 um | not built | placed lane of the flow at dbfab51, own floorplan check; clean-2 at 4bb1616, own checks |
 | SLVT share, at most 25% of each level's cells | lane 15.5% (lane-wp, ECO log), top 9.9% (clean-2) | not built | lane-wp at 35a8cc3, flow log; clean-2 at 4bb1616, own checks |
 | static IR drop, lane 1%, top 2% | lane 0.56%, top 1.74% (1.97% with the lanes' power) | not built | clean-2 at 4bb1616, top sign-off run and own checks |
 | scan, 36 chains of at most 2,300 flops | lane chains of 2,198, 2,200 with the top's stage flops, shift passes in all 36 | not built | clean-2 at 4bb1616, own checks and floorplan check |
