@@ -1118,11 +1118,13 @@ def case_eco_commit():
             case.candidate(intra_candidate(case, I_NXN, cbp=0x01))
 
     # An initialization passes an aborted candidate, the next candidate in lane 0 takes the same end
-    # snapshot, and its commit gives every lane the base for the candidates after it
-    for gap in range(6):
+    # snapshot, and its commit gives every lane the base for the candidates after it. The aborted
+    # candidate's luma phase lasts long enough at six bins a cycle too for its write-back to come after
+    # the next candidate's copy of the base.
+    for gap in range(0, 12, 2):
         case.init()
         case.set_slice(slice_type=SLICE_P, transform_8x8_mode=1)
-        aborted = case.candidate(inter_candidate(case, P_16X16, cbp=0x01, transform_8x8=0))
+        aborted = case.candidate(trim_header(inter_candidate(case, P_16X16, cbp=0x0F, transform_8x8=0), 1))
         case.idle(gap)
         case.abort(aborted.tag)
         case.init()
