@@ -505,26 +505,33 @@
    always_ff @(posedge clk_core) begin
      if (!rst_n) begin
        bcast_active <= 1'b0;
-@@ -392,4 +406,21 @@
+@@ -392,4 +406,28 @@
      end
    end
  
 +  // Keep with each half the slice parameters that its packet was decoded with
 +  // A slice packet can reach the lane while it still finishes an aborted candidate, so the header walk
 +  // reads those of its own half. Of each reference count the walk needs only whether it exceeds one.
-+  logic [1:0][7:0] half_slice;
++  // The type and frame fields are copied while the half is empty and the others at its header beat:
++  // with one enable the eight flops would take a clock gate in synthesis, which the ECO cannot add.
++  logic [1:0][3:0] half_frame;
++  logic [1:0][3:0] half_coding;
 +
 +  always_ff @(posedge clk_core) begin
 +    for (int h = 0; h < 2; h++) begin
 +      if (!half_full[h]) begin
-+        half_slice[h] <= {slice_type, slice_mbaff, slice_field_pic, slice_t8x8_mode, slice_direct_8x8,
-+                          slice_num_ref_l0_minus1 != 5'd0, slice_num_ref_l1_minus1 != 5'd0};
++        half_frame[h] <= {slice_type, slice_mbaff, slice_field_pic};
++      end
++      if (header_beat && fill_half == 1'(h)) begin
++        half_coding[h] <= {slice_t8x8_mode, slice_direct_8x8, slice_num_ref_l0_minus1 != 5'd0,
++                           slice_num_ref_l1_minus1 != 5'd0};
 +      end
 +    end
 +  end
 +
-+  assign {walk_slice_type, walk_slice_mbaff, walk_slice_field_pic, walk_slice_t8x8_mode, walk_slice_direct_8x8,
-+          walk_slice_ref_l0_many, walk_slice_ref_l1_many} = half_slice[header_half];
++  assign {walk_slice_type, walk_slice_mbaff, walk_slice_field_pic} = half_frame[header_half];
++  assign {walk_slice_t8x8_mode, walk_slice_direct_8x8, walk_slice_ref_l0_many, walk_slice_ref_l1_many} =
++      half_coding[header_half];
 +
  endmodule
 --- a/rtl/cre_lane_result.sv
