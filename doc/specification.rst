@@ -1504,10 +1504,11 @@ taken.
 
 Because the top releases a slice, initialization or commit packet once every
 earlier word has left the block, such a packet can reach a lane while the lane
-still finishes aborted candidates. It changes nothing that they use. The
-header walk reads the slice parameters of its own buffer half, which the port
-copies from the slice registers while the half is empty, so a candidate keeps
-the parameters that its packet was decoded with. The store writes no snapshot
+still finishes aborted candidates. It changes nothing that they use. The port
+decodes each packet with the latest slice parameters and keeps a copy of them
+with the packet's buffer half, and the header walk reads the copy of the half
+that it walks, so a candidate keeps the parameters that its packet was decoded
+with. The store writes no snapshot
 for them, so a later candidate can take the same end snapshot (after an
 initialization, or when their tag is evicted) and a base write never meets
 one of their writes.
@@ -1621,15 +1622,21 @@ Names
      - the copy or write-back about to enter the store's write register
        belongs to a record in ``entry_shown`` (``writeback_entry`` from the
        window names a write-back's record)
-   * - ``u_port.half_slice``, ``walk_slice_*``
-     - the slice parameters of each half, copied while the half is empty, and
-       those of the header half, which the header walk reads. Each reference
-       count is kept only as whether it exceeds one
+   * - ``u_port.latest_slice_*``
+     - the parameters of the latest slice packet, which the port's own decode
+       reads. Each reference count is kept only as whether it exceeds one
+   * - ``u_port.half_frame``, ``half_coding``
+     - each half's copy of them: the type and frame fields, copied while the
+       half is empty, and the coding fields, copied at the half's header beat
+   * - ``u_port.slice_*``
+     - present in the base, now the copy of the header half, which the header
+       walk reads one cycle after the header half changes
    * - ``candidate_start``
      - unchanged, the next candidate's strobe after its contexts are loaded
 
-The change adds 24 flops in each lane (four record marks, the three bits of
-``word_pointer``, ``head_partial`` and the 16 bits of ``half_slice``), gives the flop of result bit 118 a data input, and adds
+The change adds 32 flops in each lane (four record marks, the three bits of
+``word_pointer``, ``head_partial``, eight bits of the latest slice parameters
+and 16 of the halves' copies), gives the flop of result bit 118 a data input, and adds
 logic next to the records, the store's write register, the header walk's
 slice inputs, the buffer's half enables and binarizer grant, the scanner's
 step, the bank enables and the first cost stage. The new control nets are kept

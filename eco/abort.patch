@@ -316,21 +316,7 @@
      .clk_in  (clk_core),
 --- a/rtl/cre_lane.sv
 +++ b/rtl/cre_lane.sv
-@@ -64,6 +64,13 @@
-   logic         slice_direct_8x8;
-   logic [4:0]   slice_num_ref_l0_minus1;
-   logic [4:0]   slice_num_ref_l1_minus1;
-+  logic [1:0]   walk_slice_type;
-+  logic         walk_slice_mbaff;
-+  logic         walk_slice_field_pic;
-+  logic         walk_slice_t8x8_mode;
-+  logic         walk_slice_direct_8x8;
-+  logic         walk_slice_ref_l0_many;
-+  logic         walk_slice_ref_l1_many;
-   logic         init_write_valid;
-   logic [4:0]   init_write_pair;
-   logic [125:0] init_write_data;
-@@ -78,6 +85,11 @@
+@@ -78,6 +78,11 @@
    logic         coef_gnt;
    logic [255:0] coef_data;
    logic         coef_done;
@@ -342,21 +328,7 @@
  
    cre_lane_port u_port (
      .clk_core                (clk_core),
-@@ -117,6 +129,13 @@
-     .slice_direct_8x8        (slice_direct_8x8),
-     .slice_num_ref_l0_minus1 (slice_num_ref_l0_minus1),
-     .slice_num_ref_l1_minus1 (slice_num_ref_l1_minus1),
-+    .walk_slice_type         (walk_slice_type),
-+    .walk_slice_mbaff        (walk_slice_mbaff),
-+    .walk_slice_field_pic    (walk_slice_field_pic),
-+    .walk_slice_t8x8_mode    (walk_slice_t8x8_mode),
-+    .walk_slice_direct_8x8   (walk_slice_direct_8x8),
-+    .walk_slice_ref_l0_many  (walk_slice_ref_l0_many),
-+    .walk_slice_ref_l1_many  (walk_slice_ref_l1_many),
-     .init_write_valid        (init_write_valid),
-     .init_write_pair         (init_write_pair),
-     .init_write_data         (init_write_data),
-@@ -125,10 +144,14 @@
+@@ -125,10 +130,14 @@
      .record_snapshot         (record_snapshot),
      .record_port_error       (record_port_error),
      .record_no_context       (record_no_context),
@@ -372,7 +344,7 @@
    cre_coef_buffer u_coef_buffer (
      .clk_core      (clk_core),
      .rst_n         (rst_n),
-@@ -139,6 +162,7 @@
+@@ -139,6 +148,7 @@
      .half_full     (half_full),
      .header_half   (header_half),
      .coef_half     (coef_half),
@@ -380,29 +352,7 @@
      .hdr_req       (hdr_req),
      .hdr_word      (hdr_word),
      .hdr_gnt       (hdr_gnt),
-@@ -199,13 +223,14 @@
-     .hdr_gnt                 (hdr_gnt),
-     .hdr_data                (hdr_data),
-     .hdr_done                (hdr_done),
--    .slice_type              (slice_type),
--    .slice_mbaff             (slice_mbaff),
--    .slice_field_pic         (slice_field_pic),
--    .slice_t8x8_mode         (slice_t8x8_mode),
--    .slice_direct_8x8        (slice_direct_8x8),
--    .slice_num_ref_l0_minus1 (slice_num_ref_l0_minus1),
--    .slice_num_ref_l1_minus1 (slice_num_ref_l1_minus1),
-+    .slice_type              (walk_slice_type),
-+    .slice_mbaff             (walk_slice_mbaff),
-+    .slice_field_pic         (walk_slice_field_pic),
-+    .slice_t8x8_mode         (walk_slice_t8x8_mode),
-+    .slice_direct_8x8        (walk_slice_direct_8x8),
-+    // The walk tests each reference count only against one
-+    .slice_num_ref_l0_minus1 ({4'd0, walk_slice_ref_l0_many}),
-+    .slice_num_ref_l1_minus1 ({4'd0, walk_slice_ref_l1_many}),
-     .grp_valid               (header_grp_valid),
-     .grp_ready               (header_grp_ready),
-     .grp_count               (header_grp_count),
-@@ -247,6 +272,7 @@
+@@ -247,6 +257,7 @@
      .coef_req         (coef_req),
      .coef_blk         (coef_blk),
      .coef_gnt         (coef_gnt),
@@ -410,7 +360,7 @@
      .coef_data        (coef_data),
      .coef_done        (coef_done),
      .grp_valid        (residual_grp_valid),
-@@ -369,6 +395,7 @@
+@@ -369,6 +380,7 @@
    logic [125:0]                writeback_data;
    logic [125:0]                writeback_mask;
    logic                        writeback_ready;
@@ -418,7 +368,7 @@
    logic [B-1:0]                cost_valid;
    logic [B-1:0]                cost_term;
    logic [B-1:0]                cost_val;
-@@ -404,6 +431,7 @@
+@@ -404,6 +416,7 @@
      .bin_select            (bin_select),
      .bin_first             (bin_first),
      .bin_prev              (bin_prev),
@@ -426,7 +376,7 @@
      .end_valid             (end_valid),
      .end_bank              (end_bank),
      .end_candidate         (end_candidate),
-@@ -440,6 +468,7 @@
+@@ -440,6 +453,7 @@
      .writeback_data        (writeback_data),
      .writeback_mask        (writeback_mask),
      .writeback_ready       (writeback_ready),
@@ -434,7 +384,7 @@
      .cost_valid            (cost_valid),
      .cost_term             (cost_term),
      .cost_val              (cost_val),
-@@ -487,6 +516,7 @@
+@@ -487,6 +501,7 @@
      .cost_pcm           (cost_pcm),
      .sums_clear         (sums_clear),
      .sums_clear_parity  (sums_clear_parity),
@@ -442,7 +392,7 @@
      .sums               (sums),
      .saturated          (saturated),
      .done_valid         (cost_done_valid),
-@@ -531,7 +561,9 @@
+@@ -531,7 +546,9 @@
      .record_suppress       (entry_suppress),
      .record_no_context     (entry_no_context),
      .copy_done_valid       (copy_done_valid),
@@ -453,7 +403,7 @@
    );
  
    // Records and result
-@@ -570,7 +602,11 @@
+@@ -570,7 +587,11 @@
      .entry_no_context     (entry_no_context),
      .res_valid            (res_valid),
      .res_data             (res_data),
@@ -468,21 +418,7 @@
  endmodule
 --- a/rtl/cre_lane_port.sv
 +++ b/rtl/cre_lane_port.sv
-@@ -45,6 +45,13 @@
-   output logic         slice_direct_8x8,
-   output logic [4:0]   slice_num_ref_l0_minus1,
-   output logic [4:0]   slice_num_ref_l1_minus1,
-+  output logic [1:0]   walk_slice_type,
-+  output logic         walk_slice_mbaff,
-+  output logic         walk_slice_field_pic,
-+  output logic         walk_slice_t8x8_mode,
-+  output logic         walk_slice_direct_8x8,
-+  output logic         walk_slice_ref_l0_many,
-+  output logic         walk_slice_ref_l1_many,
- 
-   output logic         init_write_valid,
-   output logic [4:0]   init_write_pair,
-@@ -55,7 +62,10 @@
+@@ -55,7 +55,10 @@
    output logic [1:0]   record_snapshot,
    output logic         record_port_error,
    output logic         record_no_context,
@@ -494,7 +430,37 @@
  );
  
    // Input registers
-@@ -344,6 +354,10 @@
+@@ -98,6 +101,15 @@
+   assign beat_type = cand_data_q[3:0];
+   assign beat_total = cand_data_q[9:4] == 6'd0 ? 6'd1 : cand_data_q[9:4];
+ 
++  // Slice parameters of the latest slice packet
++  logic [1:0] latest_slice_type;
++  logic       latest_slice_mbaff;
++  logic       latest_slice_field_pic;
++  logic       latest_slice_t8x8_mode;
++  logic       latest_slice_direct_8x8;
++  logic       latest_slice_ref_l0_many;
++  logic       latest_slice_ref_l1_many;
++
+   // Decode the macroblock type for the slice type
+   logic       skip_now;
+   logic [5:0] mb_type;
+@@ -108,11 +120,11 @@
+   logic       pcm_now;
+   logic [1:0] i16_chroma;
+ 
+-  assign skip_now = cand_data_q[35] && slice_type != SLICE_I;
++  assign skip_now = cand_data_q[35] && latest_slice_type != SLICE_I;
+   assign mb_type = cand_data_q[45:40];
+ 
+   always_comb begin
+-    case (slice_type)
++    case (latest_slice_type)
+       SLICE_I: begin
+         type_in_range = mb_type <= 6'd25;
+         intra_now = 1'b1;
+@@ -344,6 +356,10 @@
    assign init_beat = bcast_header && beat_type == PKT_INIT;
    assign abort_beat = bcast_header && beat_type == PKT_ABORT;
  
@@ -505,35 +471,79 @@
    always_ff @(posedge clk_core) begin
      if (!rst_n) begin
        bcast_active <= 1'b0;
-@@ -392,4 +406,28 @@
-     end
-   end
+@@ -371,7 +387,50 @@
+   assign init_write_valid = cand_bcast_q && bcast_active && bcast_init && init_write_pair < 5'(SNAPSHOT_PAIRS);
+   assign init_write_data = {cand_data_q[126:64], cand_data_q[62:0]};
  
+-  // Apply slice parameters
++  // Take the parameters of a slice packet
++  // Of each reference count the header walk needs only whether it exceeds one.
++  always_ff @(posedge clk_core) begin
++    if (!rst_n) begin
++      latest_slice_type <= SLICE_P;
++      latest_slice_mbaff <= 1'b0;
++      latest_slice_field_pic <= 1'b0;
++      latest_slice_t8x8_mode <= 1'b0;
++      latest_slice_direct_8x8 <= 1'b0;
++      latest_slice_ref_l0_many <= 1'b0;
++      latest_slice_ref_l1_many <= 1'b0;
++    end else if (slice_beat) begin
++      latest_slice_type <= cand_data_q[33:32];
++      latest_slice_mbaff <= cand_data_q[34];
++      latest_slice_field_pic <= cand_data_q[35];
++      latest_slice_t8x8_mode <= cand_data_q[36];
++      latest_slice_direct_8x8 <= cand_data_q[37];
++      latest_slice_ref_l0_many <= cand_data_q[42:38] != 5'd0;
++      latest_slice_ref_l1_many <= cand_data_q[47:43] != 5'd0;
++    end
++  end
++
 +  // Keep with each half the slice parameters that its packet was decoded with
-+  // A slice packet can reach the lane while it still finishes an aborted candidate, so the header walk
-+  // reads those of its own half. Of each reference count the walk needs only whether it exceeds one.
-+  // The type and frame fields are copied while the half is empty and the others at its header beat:
-+  // with one enable the eight flops would take a clock gate in synthesis, which the ECO cannot add.
++  // A slice packet can reach the lane while it still finishes an aborted candidate, so each header is
++  // walked with the parameters of its own half. The type and frame fields are copied while the half is
++  // empty and the others at its header beat: with one enable the eight flops would take a clock gate in
++  // synthesis, which the ECO cannot add.
 +  logic [1:0][3:0] half_frame;
 +  logic [1:0][3:0] half_coding;
 +
 +  always_ff @(posedge clk_core) begin
 +    for (int h = 0; h < 2; h++) begin
 +      if (!half_full[h]) begin
-+        half_frame[h] <= {slice_type, slice_mbaff, slice_field_pic};
++        half_frame[h] <= {latest_slice_type, latest_slice_mbaff, latest_slice_field_pic};
 +      end
 +      if (header_beat && fill_half == 1'(h)) begin
-+        half_coding[h] <= {slice_t8x8_mode, slice_direct_8x8, slice_num_ref_l0_minus1 != 5'd0,
-+                           slice_num_ref_l1_minus1 != 5'd0};
++        half_coding[h] <= {latest_slice_t8x8_mode, latest_slice_direct_8x8, latest_slice_ref_l0_many,
++                           latest_slice_ref_l1_many};
 +      end
 +    end
 +  end
 +
-+  assign {walk_slice_type, walk_slice_mbaff, walk_slice_field_pic} = half_frame[header_half];
-+  assign {walk_slice_t8x8_mode, walk_slice_direct_8x8, walk_slice_ref_l0_many, walk_slice_ref_l1_many} =
-+      half_coding[header_half];
-+
- endmodule
++  // Give the header walk the parameters of the header half
++  // They follow a change of header half one cycle later, before the walk reads them in its decode step.
+   always_ff @(posedge clk_core) begin
+     if (!rst_n) begin
+       slice_type <= SLICE_P;
+@@ -381,14 +440,12 @@
+       slice_direct_8x8 <= 1'b0;
+       slice_num_ref_l0_minus1 <= 5'd0;
+       slice_num_ref_l1_minus1 <= 5'd0;
+-    end else if (slice_beat) begin
+-      slice_type <= cand_data_q[33:32];
+-      slice_mbaff <= cand_data_q[34];
+-      slice_field_pic <= cand_data_q[35];
+-      slice_t8x8_mode <= cand_data_q[36];
+-      slice_direct_8x8 <= cand_data_q[37];
+-      slice_num_ref_l0_minus1 <= cand_data_q[42:38];
+-      slice_num_ref_l1_minus1 <= cand_data_q[47:43];
++    end else begin
++      {slice_type, slice_mbaff, slice_field_pic} <= half_frame[header_half];
++      slice_t8x8_mode <= half_coding[header_half][3];
++      slice_direct_8x8 <= half_coding[header_half][2];
++      slice_num_ref_l0_minus1 <= {4'd0, half_coding[header_half][1]};
++      slice_num_ref_l1_minus1 <= {4'd0, half_coding[header_half][0]};
+     end
+   end
+ 
 --- a/rtl/cre_lane_result.sv
 +++ b/rtl/cre_lane_result.sv
 @@ -43,7 +43,12 @@

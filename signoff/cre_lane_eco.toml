@@ -16,8 +16,8 @@ gds = "build/eco/cre_lane/6_final.gds"
 [frozen]
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_result.head_marked*", "u_result.second_marked*", "u_result.head_queued*"]
-reason = "the abort ECO adds logic and three scan flops (the marks of the two oldest records and head_queued) on the routed lane, and the flops join existing clock leaves"
+except = ["u_result.entry_marked*", "u_result.word_pointer*", "u_result.head_partial*", "u_port.latest_slice_*", "u_port.half_frame*", "u_port.half_coding*"]
+reason = "the abort ECO adds logic and 32 scan flops on the routed lane (four record marks, the word pointer, head_partial, the latest slice parameters and each buffer half's copy of them), and the flops join existing clock leaves"
 
 # the ECO's budget in each lane
 [[goal]]
