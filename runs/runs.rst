@@ -591,6 +591,16 @@ runs used the lane's views from its clock-tree database.
      - not routed in detail
      -
      - 86,178 placed
+   * - `eco-abort-settled <eco_abort_settled.rst>`_
+     - cre_lane
+     - trial: the abort patch that acts on every record and keeps each half's slice parameters, on the global route of the base lane of the flow of e12fc27; synthesis and the patch stage, which took the copied cones (the rectified patch failed its proof) and stopped before placing them; 1,467 cells added, 32 flops
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     -
    * - `lane-w <lane_window.rst>`_
      - cre_lane
      - trial: the restructured window (ba42e74), outline sized again at 56% (153.846 x 153.900 um core), flow of 76acd2f; global route, then the detailed route bounded at its third round (30,444, 5,581 and 4,166 markers after rounds 0 to 2)

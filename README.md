@@ -28,13 +28,12 @@ figures still come from run clean-2, `make signoff` from a clean checkout of com
 (`runs/clean_signoff.rst`), whose lane had the window before the restructure. No top has been built
 against lane-wp. The bench figures (function, throughput, commit) are from commit a979b42. The ECO
 revision's function passes its runs on the patched RTL, and its lane and top have been built only as
-trials (`runs/eco_abort_two.rst`, `runs/eco_abort_trial.rst`, `runs/eco_top_trial.rst`).
+trials (`runs/eco_abort_settled.rst`, `runs/eco_abort_trial.rst`, `runs/eco_top_trial.rst`).
 
 Closed: the function checks (bench, equivalence and RTL comparison at both levels, gate simulation,
 coverage, mutants), throughput and commit latency, the lane's drc and lvs (lane-wp), the lane's hold,
 the top's timing at every corner and mode and its clocks check, IR drop, channels, SLVT
-share, scan chains, reset, cell counts and sizes under the revised plan, the top's routing, and the
-ECO's cell budget on a trial (141 cells added, 0 moved).
+share, scan chains, reset, cell counts and sizes under the revised plan, and the top's routing.
 
 Open, as listed in `signoff/pending`:
 
@@ -56,6 +55,10 @@ Open, as listed in `signoff/pending`:
   (10,075.9 um2 of cells over 19,424.7 um2 of rows), before the clock tree and hold buffers, and no
   lane on this outline has been measured routed. Lane-wp's sign-off cell area with this lane's taps
   gives about 55.3% over the same rows. Clean-2's 56.6% was taken on the previous outline.
+- ECO cell budget (`cre_lane_eco:goals:cells_added`). The abort patch that acts on every record and
+  keeps each buffer half's slice parameters adds 1,467 cells, 32 of them flops, on the base lane's
+  global route against the limit of 150 (run eco-abort-settled, `runs/eco_abort_settled.rst`). The
+  stage stopped before it placed them, so no moved count exists.
 - ECO revision (`cre_top_eco:electrical`, `cre_top_eco:levels`). The ECO lane has not been routed in
   detail on a base of record, so no sign-off run of its own has judged its GDS, and its top keeps the
   base top's seven slew pins.
@@ -90,8 +93,8 @@ Open, as listed in `signoff/pending`:
 | routing, no router marker | lane 1 marker (lane-wp), top none (clean-2) | not built | lane-wp at 35a8cc3, lane sign-off run; clean-2 at 4bb1616, top sign-off run |
 | drc, no violation | lane none (lane-wp), top 3,368 (clean-2, all inside clean-2's lanes) | not built | lane-wp at 35a8cc3; clean-2 at 4bb1616, sign-off runs |
 | lvs, clean | lane clean (lane-wp), top 41 shorts (clean-2, all in clean-2's lanes) | not built | lane-wp at 35a8cc3; clean-2 at 4bb1616, sign-off runs |
-| ECO: at most 150 cells added and 300 moved a lane | not applicable | 141 added, 0 moved (trial on trial C's global route, not routed in detail) | ECO trial eco-abort-two (`runs/eco_abort_two.rst`) |
-| ECO: abort answered within 6 cycles | not applicable | 3 cycles, the base runs and 12 abort runs pass on the patched RTL | ECO bench of eco-abort-two (`runs/eco_abort_two.rst`) |
+| ECO: at most 150 cells added and 300 moved a lane | not applicable | 1,467 added (missed), moved not counted (global route of the base lane, stage stopped before placement) | run eco-abort-settled at 80dc63d (`runs/eco_abort_settled.rst`) |
+| ECO: abort answered within 6 cycles | not applicable | 3 cycles, the 12 abort runs pass on the patched RTL at BINS_PER_CYCLE 3 | abort bench at 80dc63d (`runs/eco_abort_settled.rst`) |
 | ECO: equivalence of the ECO netlist to the patched RTL, frozen items | not applicable | equiv 6 of 6, frozen 7 of 7 (trial) | ECO trial at aef100b |
 
 Every figure of clean-2 is in `runs/clean_signoff.rst` or `runs/signoff.csv`. Its total cells and
