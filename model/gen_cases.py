@@ -1076,6 +1076,10 @@ def case_eco_unknown():
     case.set_slice(slice_type=SLICE_P, mbaff=1, num_ref_l0_minus1=1)
     case.abort(running.tag)
     case.candidate(luma_candidate(case))
+
+    # A round of candidates puts one into that entry of lane 0, which the abort must have left unmarked
+    for _ in range(LANES):
+        case.candidate(short_candidate(case))
     return case
 
 
