@@ -67,7 +67,7 @@ runs is kept. Scratch copies of the four new cases alone were run as well.
    * - Case
      - Previous patch, BINS_PER_CYCLE 3
      - Previous patch, 6
-     - This patch, 3 and 6
+     - This patch, 3 (and 6 on the first form of the port)
    * - slice after abort
      - hang: no beat for 6,000 cycles, 39 of 177 packets
      - hang, 16 of 59 packets (case alone)
@@ -125,10 +125,37 @@ no structure of it meets the budget. The count stands in ``signoff/pending``.
 Moved cells were not counted, because the stage stopped before placement. A
 third structure was not tried.
 
+Sign-off groups
+---------------
+
+``signoff run signoff/cre_top_abort.toml --only design,bench -j 1`` on the
+patched sources: design 14 of 14, bench 15 of 15 (164 s) at BINS_PER_CYCLE 3,
+with ``abort_response_cycles`` 3. ``signoff run signoff/cre_top.toml`` on the
+same sources: design 14 of 14, bench 15 of 15, ``cycles_per_candidate`` 40 and
+``commit_cycles`` 36. The abort configuration at 6 (a copy with the package
+parameter changed): bench 11 of 15, the four runs named above.
+
+Mutants
+-------
+
+Hand mutants of the new logic, one edit of the patched RTL each, were built
+with a scratch Verilator script and run through the twelve abort runs until one
+failed or hung. The unmutated copy passed all twelve through the same script.
+Of 18 mutants, 15 were killed (compares, liveness, marks, ``head_partial``,
+early load, retirement, word pointer, sums and tag of a queued word, the
+store's drop, the halves' coding copy). A mark on the entry past the live
+records first survived, and a last round of ``eco_unknown`` now kills it
+(result 35 of 37 flagged). Three survive and have no better test yet: the
+second record never frozen, the frame copy taken while a half is full, and the
+port decoding a header with the walk's slice type instead of the latest.
+
 Not run or unchecked
 --------------------
 
+- Tests for the three surviving mutants.
+- The four new cases alone at BINS_PER_CYCLE 6 on the committed RTL. They
+  passed at 6 on the first form of the halves' copies, before the last two
+  changes of the port.
+
 - The ECO lane's placement, route, final stage, frozen and equivalence checks,
   timing and scan shift.
-- The base runs on the patched RTL through sign-off were not repeated after
-  the last RTL change.
