@@ -641,6 +641,16 @@ runs used the lane's views from its clock-tree database.
      - 1 router marker, deck clean
      - 10,669 (sign-off cell area)
      - 79,835 synthesized
+   * - `lane-sg <lane_sg.rst>`_
+     - cre_lane
+     - make cre_lane-route at dbfab51 from synthesis: the macro gap and the shift constraints; port registers 37.2 ps at SS after the tree stage; detailed route at 32,430, 5,805, 4,425, 160, 27, 25 and 25 markers after rounds 0 to 6, then ended by the kernel for memory (30.8 GB, a CI run beside it)
+     - -8.1 (global route)
+     - -56.7
+     - +8.1
+     - 0
+     - 25 router markers after round 6, not finished
+     - 10,661 (54.9% of the rows)
+     -
    * - `lane-wpe <lane_wp.rst>`_
      - cre_lane
      - trial: lane-wp's route with the ECO in repair mode (7c86c6a): 453 cells changed, setup +5.0 ps before the route of the changed nets; 17,475 nets without wires at a 1 um radius, router rounds 0 to 2 at 28,564, 6,274 and 33,066 markers, stopped

@@ -19,7 +19,8 @@ in `runs/runs.rst`, and `runs/history.rst` tells how they led to run clean-2.
 ## Status
 
 The block is **not signed off**: no sign-off run has said SIGNOFF PASS at either level. `make` builds
-both levels of both revisions to GDS and hand-off views.
+both levels of the base revision to GDS and hand-off views. It stops at the ECO revision's lane, whose
+ECO stage finds no placement for the patch's cells (see the open list).
 
 The lane's layout figures come from run lane-wp, `make signoff-lane` at commit 35a8cc3 in a build folder
 that held only lane-w's synthesis (`runs/lane_wp.rst`). It is the first lane of the restructured window
@@ -30,35 +31,50 @@ against lane-wp. The bench figures (function, throughput, commit) are from commi
 revision's function passes its runs on the patched RTL, and its lane and top have been built only as
 trials (`runs/eco_abort_settled.rst`, `runs/eco_abort_trial.rst`, `runs/eco_top_trial.rst`).
 
+The flow of the current commit differs from lane-wp's in three ways that no routed lane has seen yet:
+the macros are stacked 0.288 um apart, shift is constrained at the scan flops' SE pins, and the ECO
+sizes and buffers instead of only swapping thresholds. Run lane-sg built that lane from synthesis to its
+detailed route, which was ended by the kernel for memory in round 7 at 25 markers, so its figures stop
+at global route (`runs/lane_sg.rst`).
+
 Closed: the function checks (bench, equivalence and RTL comparison at both levels, gate simulation,
 coverage, mutants), throughput and commit latency, the lane's drc and lvs (lane-wp), the lane's hold,
-the top's timing at every corner and mode and its clocks check, IR drop, channels, SLVT
+the top's func timing at every corner and its clocks check, IR drop, channels, SLVT
 share, scan chains, reset, cell counts and sizes under the revised plan, and the top's routing.
 
 Open, as listed in `signoff/pending`:
 
 - Lane route (`cre_lane:routing`, lane-wp). The route converges in 49 rounds to one marker: the upper
   coefficient buffer's lowest read pin stands 48 nm from the abutting lower macro's M4 obstruction,
-  where the wide-metal rule wants 72 nm. The floorplan now stacks the macros 0.288 um apart, which has
-  not been routed yet.
+  where the wide-metal rule wants 72 nm. The floorplan now stacks the macros 0.288 um apart. Lane-sg's
+  route with that gap had 25 markers (M2 and M3 spacing) after round 6 when it was ended, so no
+  route on the gap has been finished.
 - Lane setup and slew (`cre_lane:slack`, `cre_lane:electrical`, lane-wp). Setup is -50.1 ps at SS on
   the window loop and 48 pins are over 320 ps, after an ECO of threshold swaps alone. The ECO's repair
   mode reached +5.0 ps with 453 cells changed, but its route of the changed nets and their neighbours
-  (17,475 nets) did not converge (run lane-wpe, `runs/lane_wp.rst`), so the flow keeps the swaps.
+  (17,475 nets) did not converge (run lane-wpe, `runs/lane_wp.rst`). The flow now runs the repair mode
+  and routes only the nets of the changed cells, widening to their neighbours only after DRT-1231. That
+  has not run on a route.
 - Top drc, lvs, slew and levels (`cre_top:drc`, `cre_top:lvs`, `cre_top:electrical`, `cre_top:levels`,
   clean-2). Every deck violation and short of clean-2's top lies in clean-2's lanes, whose layout is now
   replaced by lane-wp's clean one, and the top has not been rebuilt against it.
 - Flat timing and clock skew (`flat_timing`, `clock_skew`, clean-2). The lane's own port registers
-  spread over 29.2 ps at SS at lane-wp's tree stage (54.6 ps on clean-2), so the 30 ps flat skew
-  target is not reachable until that window narrows.
-- Lane utilization (`lane_utilization`). The placed lane of the frozen outline is at 51.9%
-  (10,075.9 um2 of cells over 19,424.7 um2 of rows), before the clock tree and hold buffers, and no
-  lane on this outline has been measured routed. Lane-wp's sign-off cell area with this lane's taps
-  gives about 55.3% over the same rows. Clean-2's 56.6% was taken on the previous outline.
+  spread over 29.2 ps at SS at lane-wp's tree stage and 37.2 ps at lane-sg's (54.6 ps on clean-2), so
+  the 30 ps flat skew target is not reachable until that window narrows. The latest register of both is
+  a window entry behind its own entry gate, which the tree stage cannot move.
+- Shift timing at both levels and in both revisions. The shift runs of clean-2 and lane-wp held
+  `scan_en` at its port, which stopped the clock at every clock gate, so no chain link at a gated
+  register was timed. The constraints now hold the scan flops' SE pins instead, and CI's constraint
+  check, the flat timing check and the skew check fail a shift session on an unclocked register or an
+  untimed scan link. No sign-off run has timed shift with the new constraints.
+- Lane utilization (`lane_utilization`). Lane-sg's global route of the frozen outline is at 54.9%
+  (10,661.0 um2 of cells over 19,424.7 um2 of rows), with its tree, hold buffers and route repair, and no
+  lane on this outline has been measured routed. Clean-2's 56.6% was taken on the previous outline.
 - ECO cell budget (`cre_lane_eco:goals:cells_added`). The abort patch that acts on every record and
   keeps each buffer half's slice parameters adds 1,467 cells, 32 of them flops, on the base lane's
   global route against the limit of 150 (run eco-abort-settled, `runs/eco_abort_settled.rst`). The
-  stage stopped before it placed them, so no moved count exists.
+  stage then stopped ("eco_abort_19 connects to no placed cell"), so no moved count exists and `make`
+  stops there.
 - ECO revision (`cre_top_eco:electrical`, `cre_top_eco:levels`). The ECO lane has not been routed in
   detail on a base of record, so no sign-off run of its own has judged its GDS, and its top keeps the
   base top's seven slew pins.
@@ -70,7 +86,7 @@ Open, as listed in `signoff/pending`:
 | function, bit-exact with the reference model | bench 15 of 15 at both levels, gate simulation of the top passes | not built | bench at a979b42, clean-2 at 4bb1616 (top sign-off run) |
 | coverage, 90% of lines and branches | 99.79% lines, 99.21% branches | not built | coverage at 3f09171 |
 | mutants killed, 26 of 30 and 14 of 20 in control | 28 of 30, 18 of 20 | not built | mutation check at 46db7c2 |
-| throughput, 960 / (8 `BINS_PER_CYCLE`) cycles a 960-bin candidate, 40 at 3 | 40.00, each lane 320.00 | not built | bench at a979b42 (`runs/throughput_figure.rst`) |
+| throughput, 960 / (8 `BINS_PER_CYCLE`) cycles a 960-bin candidate at the setting of 3, which is 40 | 40.00, each lane 320.00 | not built | bench at a979b42 (`runs/throughput_figure.rst`) |
 | commit latency, at most 40 cycles | 36 | not built | bench at a979b42 |
 | setup at SS in func (1.111 ns), lane | -50.1 ps over 1,186 endpoints (clean-2: -82.4 ps) | not built | lane-wp at 35a8cc3, lane sign-off run |
 | setup at SS in func, top, ports at 450 ps and 500 ps | +42.4 ps, output setup +39.3 ps | not built | clean-2 at 4bb1616, top sign-off run |
@@ -80,7 +96,7 @@ Open, as listed in `signoff/pending`:
 | top port registers against their mean, 55.6 ps at SS | 52.5 ps with the 64 scan stage flops exempt, which sign-off no longer allows | not built | clean-2 at 4bb1616, top sign-off run |
 | clock-pin slew at TT, 60 ps | lane 52.8 ps, top 58.0 ps | not built | clean-2 at 4bb1616, sign-off runs |
 | slew, 320 ps | lane 48 pins over at SS (lane-wp), top 7 pins over (374.9 ps at FF, clean-2) | not built | lane-wp at 35a8cc3; clean-2 at 4bb1616, sign-off runs |
-| lane utilization 56%, channels at most 10 um | 51.9% placed on the frozen outline, not measured routed (56.6% on clean-2's outline); channels 9.666 um | not built | placed lane of the flow at dbfab51, own floorplan check; clean-2 at 4bb1616, own checks |
+| lane utilization 56%, channels at most 10 um | 54.9% at global route on the frozen outline, not measured routed (56.6% on clean-2's outline); channels 9.666 um | not built | lane-sg at dbfab51, own floorplan check on its global route; clean-2 at 4bb1616, own checks |
 | SLVT share, at most 25% of each level's cells | lane 15.5% (lane-wp, ECO log), top 9.9% (clean-2) | not built | lane-wp at 35a8cc3, flow log; clean-2 at 4bb1616, own checks |
 | static IR drop, lane 1%, top 2% | lane 0.56%, top 1.74% (1.97% with the lanes' power) | not built | clean-2 at 4bb1616, top sign-off run and own checks |
 | scan, 36 chains of at most 2,300 flops | lane chains of 2,198, 2,200 with the top's stage flops, shift passes in all 36 | not built | clean-2 at 4bb1616, own checks and floorplan check |
