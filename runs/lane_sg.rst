@@ -39,6 +39,34 @@ it, with hold at +8.1 ps. The lane's own floorplan check on this database
 so the lane stands at 54.9% with its tree, hold buffers and route repair,
 under the 56% that the specification asks of the routed lane.
 
+Shift mode at global route
+--------------------------
+
+With the new shift constraints, a session on this database (global route
+estimate, both corners, the shift coverage procedure of the flow's scripts)
+found every register clocked and every scan link timed::
+
+    shift: every endpoint constrained
+    shift: 0 of 8796 register clock pins get no rising clock edge
+    shift: 0 of 8796 SI pins and scan outputs without a setup or hold check
+
+Worst shift slacks on that estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - SS
+     - +2,829.9 ps (scan_en to an entry gate's SE pin)
+     - +26.7 ps (u_binarizer.u_neighbor.mvd_above[6] SI)
+   * - FF
+     - +3,307.0 ps
+     - +8.1 ps (u_packer.u_header_queue.marker_res[0][7] SI)
+
+These are estimates before the detailed route, not sign-off figures.
+
 Detailed route
 --------------
 
