@@ -26,7 +26,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
-    set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
+    # A netlist before scan insertion has no scan flops, so shift holds nothing there.
+    set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+    if {[llength $scan_flops]} {
+        set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+    }
 }
 
 # Drivers and loads
