@@ -94,10 +94,30 @@ Verilator builds took the rest of the memory. The router writes its database
 only at its end, so no routed lane exists from this run, and the ECO, final
 stage and sign-off did not run.
 
+Top at global route (trial)
+---------------------------
+
+The top was built to global route against this lane's tree-stage views
+(``make CRE_LANE_ABSTRACT_DB=build/cre_lane/4_1_cts.odb
+build/cre_top/5_1_grt.odb``, four threads), to time shift at the top with the
+new constraints. Its own estimate in the flow's mode read -28.6 ps of setup
+and -16.3 ps of hold after the stage's repair, which the top's ECO rounds
+would take up after the detailed route. The same shift session on it::
+
+    shift: every endpoint constrained
+    shift: 0 of 3500 register clock pins get no rising clock edge
+    shift: 0 of 3464 SI pins and scan outputs without a setup or hold check
+
+Shift setup holds +3,145.0 ps at SS. Shift hold reads -3.0 ps at SS and
+-16.3 ps at FF on ``u_scheduler.credit_pulse_q[2]`` SI, and -12.9 ps at FF on
+``u_bus_stage.out_bcast`` SI, the same links as the flow's own hold figure.
+These rest on the global route's estimate and the lane's tree-stage views.
+
 Not run
 -------
 
 The 25 markers were not located, since the router's report is written at its
 end. The ECO's repair mode with its narrower reroute (commit e12fc27) has not
-run on any route. No sign-off check ran on this lane. A lane route must have
-the machine to itself apart from jobs of a few GB.
+run on any route. No sign-off check ran on this lane or on the trial top, and
+the top was not routed in detail. A lane route must have the machine to itself
+apart from jobs of a few GB.

@@ -651,6 +651,16 @@ runs used the lane's views from its clock-tree database.
      - 25 router markers after round 6, not finished
      - 10,661 (54.9% of the rows)
      -
+   * - `top-sg <lane_sg.rst>`_
+     - cre_top
+     - trial: make to global route at 21f2675 against lane-sg's tree-stage views, for shift timing at the top with the new constraints (every register clocked, every scan link timed; shift hold -16.3 ps at FF on the estimate)
+     - -28.6 (global route)
+     - -45.4
+     - -16.3
+     - 0
+     -
+     -
+     -
    * - `lane-wpe <lane_wp.rst>`_
      - cre_lane
      - trial: lane-wp's route with the ECO in repair mode (7c86c6a): 453 cells changed, setup +5.0 ps before the route of the changed nets; 17,475 nets without wires at a 1 um radius, router rounds 0 to 2 at 28,564, 6,274 and 33,066 markers, stopped
