@@ -653,7 +653,7 @@ runs used the lane's views from its clock-tree database.
      -
    * - `top-sg <lane_sg.rst>`_
      - cre_top
-     - trial: make to global route at 21f2675 against lane-sg's tree-stage views, for shift timing at the top with the new constraints (every register clocked, every scan link timed; shift hold -16.3 ps at FF on the estimate)
+     - trial: make to global route, started at 9e49127, against lane-sg's tree-stage views, for shift timing at the top with the new constraints (every register clocked, every scan link timed; shift hold -16.3 ps at FF on the estimate)
      - -28.6 (global route)
      - -45.4
      - -16.3
