@@ -1136,6 +1136,19 @@ def case_eco_commit():
         case.commit(committed.tag)
         for _ in range(LANES):
             case.candidate(luma_candidate(case))
+
+    # An I slice passes an aborted candidate whose long header lane 0 still walks under the P slice. The
+    # next candidate in lane 0 sets mb_skip_flag, which the port must ignore under the I slice.
+    case.init()
+    case.set_slice(slice_type=SLICE_P)
+    walked = case.candidate(inter_candidate(case, P_8X8, (3, 3, 3, 3), cbp=0x0F, mvd_scale=200))
+    case.abort(walked.tag)
+    case.set_slice(slice_type=SLICE_I)
+    for _ in range(LANES - 1):
+        case.candidate(intra_candidate(case, I_NXN, cbp=0x00))
+    case.candidate(intra_candidate(case, I_NXN, cbp=0x01, skip=1))
+    for _ in range(LANES):
+        case.candidate(intra_candidate(case, I_NXN, cbp=0x01))
     return case
 
 
