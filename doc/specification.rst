@@ -1684,7 +1684,9 @@ These directed runs cover the record control and its limits:
        has not walked (with no gap, a one-cycle gap, or one more packet
        between), and an initialization right behind the abort of lane 0's
        candidate, whose end snapshot the next candidate in that lane takes
-       and which is then committed
+       and which is then committed. Last, an I slice passes an aborted
+       candidate whose long header lane 0 still walks, and lane 0's next
+       candidate is an I macroblock with mb_skip_flag set
    * - ``eco_waiting``
      - aborts a finished candidate whose word waits behind an earlier word in
        its lane, and checks the lane's next word
