@@ -145,17 +145,120 @@ Of 18 mutants, 15 were killed (compares, liveness, marks, ``head_partial``,
 early load, retirement, word pointer, sums and tag of a queued word, the
 store's drop, the halves' coding copy). A mark on the entry past the live
 records first survived, and a last round of ``eco_unknown`` now kills it
-(result 35 of 37 flagged). Three survive and have no better test yet: the
-second record never frozen, the frame copy taken while a half is full, and the
-port decoding a header with the walk's slice type instead of the latest.
+(result 35 of 37 flagged). Three survived: the second record never frozen,
+the frame copy taken while a half is full, and the port decoding a header with
+the walk's slice type instead of the latest. The next section gives what became
+of them.
+
+Surviving mutants
+-----------------
+
+The three survivors were rebuilt from the committed patch with the same
+scratch script and run through the twelve abort runs again.
+
+The port decoding mb_skip_flag with the walk's slice type is now killed by a
+last round of ``eco_commit``. An I slice passes an aborted P_8x8 of four
+P_L0_4x4 with wide motion vector differences, whose header lane 0 still walks
+under the P slice, and lane 0's next candidate is an I_NxN with mb_skip_flag
+set, which an I slice ignores. The mutant takes it as a skip::
+
+    [cycle 7414] BENCH FAIL: result 164 of 173: expected 0000009c00eb1f0000000000000050eb
+        seen 1010009c000000000000000000000000
+
+The unmutated patch passes the run (13 aborts found, ``abort_response_cycles``
+3, 7,525 cycles).
+
+The other two survive every run, and no value at the block's ports tells them
+from the patch:
+
+- Second record never frozen. A record marked while it is the second is
+  queued, so its word carries zero sums whatever it costed. Until its word
+  loads, no slice, initialization or commit packet can pass it. Its copies and
+  write-backs go only to its own end snapshot, which nothing reads: a commit
+  must not name an aborted tag, and a later candidate that takes the snapshot
+  first copies the base over it. What the freeze changes is the reads of its
+  half, the clocks of its banks and the cycle in which the lane frees the
+  half.
+- Frame copy taken while a half is full. A slice packet reaches a lane only
+  after every earlier word has left the block, so a full half then holds only a
+  candidate whose aborted word has been loaded, and everything that it still
+  does is discarded. The header decoder and the binarizer both read the walk's
+  slice type, so a walk under the new type ends normally. The previous patch
+  hung because the port's skip decode disagreed with the walk. Scratch vectors
+  that pass an I, B or MBAFF P slice over an aborted P_8x8, B_8x8 or MBAFF
+  P_8x8, with 0 to 47 idle beats before the abort, pass on this mutant (432
+  forms). Of 150 more forms with other candidates and slices, 144 pass, and
+  the other six fail on the patch alike, because their abort comes after the
+  candidate's word.
+
+Both differences are internal activity and timing. The sign-off bench must not
+reach inside the design, and the specification gives a discarded candidate's
+lane time only as about its full length, so no bench check can see them. They
+remain listed survivors.
+
+.. list-table:: Hand mutants
+   :header-rows: 1
+
+   * - Vectors
+     - Killed
+     - Surviving
+   * - previous record
+     - 15 of 18
+     - 3
+   * - with the last ``eco_commit`` round
+     - 16 of 18
+     - 2, no port-visible difference
+
+BINS_PER_CYCLE 6
+----------------
+
+A scratch Verilator build of the committed patch with BINS_PER_CYCLE 6 ran
+each new section alone, under the name of the run that holds it, and the new
+``eco_commit`` round alone as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section alone
+     - Run
+     - Result at 6
+   * - slice after abort
+     - ``eco_commit``
+     - fail: ``no abort response could be timed``. All 54 words match and the
+       4 aborts find their candidates, but each abort is taken before the
+       initialization word has left, so none is timed. The same happens at 3.
+       Under the settings of ``eco_waiting`` (flag required, not timed) it
+       passes.
+   * - initialization after abort
+     - ``eco_commit``
+     - pass, 6 aborts, response 3 cycles, 3,795 cycles
+   * - abort behind an aborted candidate
+     - ``eco_twice``
+     - pass, 2 aborts, response 3 cycles, 490 cycles
+   * - two queued aborts, three records
+     - ``eco_twice``
+     - pass, 3 aborts, response 3 cycles, 2,052 cycles
+   * - I slice over a walked header
+     - ``eco_commit``
+     - pass, 1 abort, response 3 cycles, 451 cycles
+
+The slice section's failure is a limit of running it alone, and it stays listed
+here. The whole runs at 6 were not repeated. Their earlier sections place
+aborts by beat counts taken at 3, as described above.
+
+Sign-off groups after the new round
+-----------------------------------
+
+``signoff run signoff/cre_top_abort.toml --only design,bench -j 2`` on the
+copy that ``make eco-src`` writes, at BINS_PER_CYCLE 3: design 14 of 14,
+bench 15 of 15 in 118 s, ``abort_response_cycles`` 3. The patch was written
+again as ``eco/eco.mk`` describes and came out unchanged, because the new round
+changes only the generator and the vectors, and it applies with no fuzz.
 
 Not run or unchecked
 --------------------
 
-- Tests for the three surviving mutants.
-- The four new cases alone at BINS_PER_CYCLE 6 on the committed RTL. They
-  passed at 6 on the first form of the halves' copies, before the last two
-  changes of the port.
-
+- A test that sees the two remaining survivors.
+- The whole abort runs at BINS_PER_CYCLE 6.
 - The ECO lane's placement, route, final stage, frozen and equivalence checks,
   timing and scan shift.
