@@ -94,7 +94,7 @@ Open, as listed in `signoff/pending`:
 | drc, no violation | lane none (lane-wp), top 3,368 (clean-2, all inside clean-2's lanes) | not built | lane-wp at 35a8cc3; clean-2 at 4bb1616, sign-off runs |
 | lvs, clean | lane clean (lane-wp), top 41 shorts (clean-2, all in clean-2's lanes) | not built | lane-wp at 35a8cc3; clean-2 at 4bb1616, sign-off runs |
 | ECO: at most 150 cells added and 300 moved a lane | not applicable | 1,467 added (missed), moved not counted (global route of the base lane, stage stopped before placement) | run eco-abort-settled at 80dc63d (`runs/eco_abort_settled.rst`) |
-| ECO: abort answered within 6 cycles | not applicable | 3 cycles, the 12 abort runs pass on the patched RTL at BINS_PER_CYCLE 3 | abort bench at 80dc63d (`runs/eco_abort_settled.rst`) |
+| ECO: abort answered within 6 cycles | not applicable | 3 cycles, the 12 abort runs pass on the patched RTL at BINS_PER_CYCLE 3; 16 of 18 hand mutants killed, the other two with no port-visible difference | abort bench at 7689e6b (`runs/eco_abort_settled.rst`) |
 | ECO: equivalence of the ECO netlist to the patched RTL, frozen items | not applicable | equiv 6 of 6, frozen 7 of 7 (trial) | ECO trial at aef100b |
 
 Every figure of clean-2 is in `runs/clean_signoff.rst` or `runs/signoff.csv`. Its total cells and
