@@ -75,6 +75,11 @@ Open, as listed in `signoff/pending`:
   global route against the limit of 150 (run eco-abort-settled, `runs/eco_abort_settled.rst`). The
   stage then stopped ("eco_abort_19 connects to no placed cell"), so no moved count exists and `make`
   stops there.
+- ECO tests (`runs/eco_abort_settled.rst`). Two of 18 hand mutants of the abort logic survive: the
+  second record never frozen, and the slice copy taken while its half is full. Neither changes a value
+  at the block's ports in any case tried, so no bench check sees them. The older abort runs fail at
+  `BINS_PER_CYCLE` 6 because their aborts are placed by beat counts taken at 3, and case A run alone
+  fails there and at 3 because none of its aborts can be timed.
 - ECO revision (`cre_top_eco:electrical`, `cre_top_eco:levels`). The ECO lane has not been routed in
   detail on a base of record, so no sign-off run of its own has judged its GDS, and its top keeps the
   base top's seven slew pins.
