@@ -42,7 +42,7 @@ coverage, mutants), throughput and commit latency, the lane's drc and lvs (lane-
 the top's func timing at every corner and its clocks check, IR drop, channels, SLVT
 share, scan chains, reset, cell counts and sizes under the revised plan, and the top's routing.
 
-Open, as listed in `signoff/pending`:
+Open (the names in parentheses are rows of `signoff/pending`):
 
 - Lane route (`cre_lane:routing`, lane-wp). The route converges in 49 rounds to one marker: the upper
   coefficient buffer's lowest read pin stands 48 nm from the abutting lower macro's M4 obstruction,
