@@ -166,6 +166,37 @@ for {set sweep 0} {$sweep < 20} {incr sweep} {
         }
     }
 }
+
+# Seat the cells left over at the mean of every placed cell they connect to
+# A copied cone can hold cells whose nets are all of many pins (a tie or an enable), which the sweeps
+# above skip.
+foreach inst $new_cells {
+    if {[dict exists $position [$inst getName]]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set name [[$other getInst] getName]
+            if {$name ne [$inst getName] && [dict exists $position $name]} {
+                lassign [dict get $position $name] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+    }
+    if {$count} {
+        dict set position [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        puts "eco abort: [$inst getName] seated by its nets of many pins"
+    }
+}
 foreach inst $new_cells {
     if {![dict exists $position [$inst getName]]} {
         error "eco abort: [$inst getName] connects to no placed cell"
