@@ -113,6 +113,24 @@ Shift setup holds +3,145.0 ps at SS. Shift hold reads -3.0 ps at SS and
 ``u_bus_stage.out_bcast`` SI, the same links as the flow's own hold figure.
 These rest on the global route's estimate and the lane's tree-stage views.
 
+Abort ECO on the global route (run eco-sg)
+------------------------------------------
+
+The ECO revision's stage ran on a copy of this lane's global route
+(``make eco-lane-check ECO_BASE_DB=... ECO_DETAIL_ROUTE=0``, four threads).
+As in run eco-abort-settled, no rectified patch passed its proof in eight
+rounds, and the copied cones were taken (1,293 s). The stage had stopped
+there before, because one copied cell (``eco_abort_19``) sat only on nets of
+more than 32 pins, which its seeding skips. It now seats such a cell at the
+mean of the placed cells on those nets (commit 0f17997)::
+
+    eco abort: eco_abort_19 seated by its nets of many pins
+    eco abort: 1467 cells added, 0 moved, 0 removed
+
+Legalization moved the new cells by 27.9 um at most. The final stage then
+found no wires to extract, as expected of a base without a detailed route,
+so the ECO lane's route, equivalence and timing were not run.
+
 Not run
 -------
 

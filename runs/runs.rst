@@ -661,6 +661,16 @@ runs used the lane's views from its clock-tree database.
      -
      -
      -
+   * - `eco-sg <lane_sg.rst>`_
+     - cre_lane (ECO)
+     - trial: the abort ECO stage at 0f17997 on a copy of lane-sg's global route: copied cones, 1,467 cells added, 0 moved; no route
+     -
+     -
+     -
+     -
+     -
+     -
+     - 1,467 added
    * - `lane-wpe <lane_wp.rst>`_
      - cre_lane
      - trial: lane-wp's route with the ECO in repair mode (7c86c6a): 453 cells changed, setup +5.0 ps before the route of the changed nets; 17,475 nets without wires at a 1 um radius, router rounds 0 to 2 at 28,564, 6,274 and 33,066 markers, stopped

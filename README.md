@@ -19,8 +19,8 @@ in `runs/runs.rst`, and `runs/history.rst` tells how they led to run clean-2.
 ## Status
 
 The block is **not signed off**: no sign-off run has said SIGNOFF PASS at either level. `make` builds
-both levels of the base revision to GDS and hand-off views. It stops at the ECO revision's lane, whose
-ECO stage finds no placement for the patch's cells (see the open list).
+both levels of both revisions to GDS and hand-off views. The ECO lane's route of its 1,467 added cells
+has not been run, so whether `make` gets through it is open.
 
 The lane's layout figures come from run lane-wp, `make signoff-lane` at commit 35a8cc3 in a build folder
 that held only lane-w's synthesis (`runs/lane_wp.rst`). It is the first lane of the restructured window
@@ -72,9 +72,9 @@ Open (the names in parentheses are rows of `signoff/pending`):
   lane on this outline has been measured routed. Clean-2's 56.6% was taken on the previous outline.
 - ECO cell budget (`cre_lane_eco:goals:cells_added`). The abort patch that acts on every record and
   keeps each buffer half's slice parameters adds 1,467 cells, 32 of them flops, on the base lane's
-  global route against the limit of 150 (run eco-abort-settled, `runs/eco_abort_settled.rst`). The
-  stage then stopped ("eco_abort_19 connects to no placed cell"), so no moved count exists and `make`
-  stops there.
+  global route against the limit of 150 (run eco-abort-settled, `runs/eco_abort_settled.rst`). On
+  lane-sg's global route the stage places them with no existing cell moved (run eco-sg,
+  `runs/lane_sg.rst`).
 - ECO tests (`runs/eco_abort_settled.rst`). Two of 18 hand mutants of the abort logic survive: the
   second record never frozen, and the slice copy taken while its half is full. Neither changes a value
   at the block's ports in any case tried, so no bench check sees them. The older abort runs fail at
@@ -114,7 +114,7 @@ Open (the names in parentheses are rows of `signoff/pending`):
 | routing, no router marker | lane 1 marker (lane-wp), top none (clean-2) | not built | lane-wp at 35a8cc3, lane sign-off run; clean-2 at 4bb1616, top sign-off run |
 | drc, no violation | lane none (lane-wp), top 3,368 (clean-2, all inside clean-2's lanes) | not built | lane-wp at 35a8cc3; clean-2 at 4bb1616, sign-off runs |
 | lvs, clean | lane clean (lane-wp), top 41 shorts (clean-2, all in clean-2's lanes) | not built | lane-wp at 35a8cc3; clean-2 at 4bb1616, sign-off runs |
-| ECO: at most 150 cells added and 300 moved a lane | not applicable | 1,467 added (missed), moved not counted (global route of the base lane, stage stopped before placement) | run eco-abort-settled at 80dc63d (`runs/eco_abort_settled.rst`) |
+| ECO: at most 150 cells added and 300 moved a lane | not applicable | 1,467 added (missed), 0 moved (global route of the base lane, not routed) | run eco-abort-settled at 80dc63d for the added count, run eco-sg at 0f17997 for the moved count (`runs/lane_sg.rst`) |
 | ECO: abort answered within 6 cycles | not applicable | 3 cycles, the 12 abort runs pass on the patched RTL at BINS_PER_CYCLE 3; 16 of 18 hand mutants killed, the other two with no port-visible difference | abort bench at 7689e6b (`runs/eco_abort_settled.rst`) |
 | ECO: equivalence of the ECO netlist to the patched RTL, frozen items | not applicable | equiv 6 of 6, frozen 7 of 7 (trial) | ECO trial at aef100b |
 
