@@ -122,8 +122,9 @@ of commit e12fc27 (RTL of dbfab51). Commands::
 The limit is 150 added and 300 moved. The function needs 32 new flops, and the
 four 16-bit compares take about 84 cells on their own (previous record), so
 no structure of it meets the budget. The count stands in ``signoff/pending``.
-Moved cells were not counted, because the stage stopped before placement. A
-third structure was not tried.
+Moved cells were not counted here, because the stage stopped before
+placement. Run eco-sg counted them after the stage's seating fix: 0 moved
+(``runs/lane_sg.rst``).
 
 Sign-off groups
 ---------------
