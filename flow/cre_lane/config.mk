@@ -224,9 +224,13 @@ export GDS_ALLOW_EMPTY = fake.*
 # The ECO sizes and buffers against the route's extraction, places only the new and changed cells and
 # routes only their nets (flow/scripts/eco.tcl). On lane-wp's route the repair took setup from -58.5 to
 # +5.0 ps with 453 cells changed, where threshold swaps alone (ECO_VT_SWAP_ONLY = 1, no cell moves and
-# no wire changes) reached -50.1 ps (runs/lane_wp.rst).
+# no wire changes) reached -50.1 ps (runs/lane_wp.rst). On lane-sg2's clean route the repair took setup
+# from -85.6 to +5.2 ps with 529 cells changed and 1,424 nets to route again, but the router's first
+# round worked over the whole lane (15,072 markers at 90%, as many as a route from scratch) and then
+# stopped on a pin without access (DRT-1231) after 18 minutes, so the lane takes threshold swaps alone
+# until the changed nets can be routed without the others (runs/lane_sg2.rst).
 export ECO_ENABLE       = 1
-export ECO_VT_SWAP_ONLY = 0
+export ECO_VT_SWAP_ONLY = 1
 # Clock drivers of pins over this slew at the typical corner go to their SLVT twins in the swap-only
 # mode; sign-off allows 60 ps there on this kit, and 2 ps are kept in hand.
 export ECO_CLOCK_SLEW_LIMIT = 58
