@@ -163,8 +163,5 @@ whose pins changed, about 1,800 nets, is the next attempt. The stage's log of
 this run was overwritten when the swap-only files were put back, and the
 figures above were read from it while it ran.
 
-.. image:: cre_lane_route.png
-   :width: 600
-
-Lane-wp's final layout (``flow/scripts/lane_image.tcl``): coefficient buffers
-west, context stores east.
+The layout picture ``cre_lane_route.png`` now shows run lane-sg2's lane
+(``runs/lane_sg2.rst``).

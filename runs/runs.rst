@@ -681,3 +681,13 @@ runs used the lane's views from its clock-tree database.
      - 33,066 router markers after round 2
      -
      -
+   * - `lane-sg2 <lane_sg2.rst>`_
+     - cre_lane
+     - make cre_lane-eco at 92ffa15 with the machine to itself, then the ECO with threshold swaps alone at 104fca2, make cre_lane-final and make signoff-lane: clean route in 2 h 8 min (round 7 took the last 25 markers to 0); the repair-mode ECO (+5.2 ps, 529 cells) stopped in its route's first round on DRT-1231 after 15,072 markers at 90%; swaps alone 2,920 cells; shift passes at every corner
+     - -67.6 (sign-off)
+     - -29,680
+     - +3.2
+     - 0
+     - 0 router markers; sign-off drc and lvs pass
+     - 10,661 (54.9% of the rows, routed)
+     -

@@ -22,54 +22,48 @@ The block is **not signed off**: no sign-off run has said SIGNOFF PASS at either
 both levels of both revisions to GDS and hand-off views. The ECO lane's route of its 1,467 added cells
 has not been run, so whether `make` gets through it is open.
 
-The lane's layout figures come from run lane-wp, `make signoff-lane` at commit 35a8cc3 in a build folder
-that held only lane-w's synthesis (`runs/lane_wp.rst`). It is the first lane of the restructured window
-(commit ba42e74) on the frozen outline, and its detailed route runs without a bound. The top's layout
-figures still come from run clean-2, `make signoff` from a clean checkout of commit 4bb1616
-(`runs/clean_signoff.rst`), whose lane had the window before the restructure. No top has been built
-against lane-wp. The bench figures (function, throughput, commit) are from commit a979b42. The ECO
+The lane's layout figures come from run lane-sg2: `make cre_lane-eco` from synthesis at commit 92ffa15,
+then the ECO, final stage and `make signoff-lane` at commit 104fca2 (`runs/lane_sg2.rst`). It is the
+lane of the frozen outline with the macros stacked 0.288 um apart and shift constrained at the scan
+flops' SE pins, and its detailed route ends with no marker. The top's layout figures still come from
+run clean-2, `make signoff` from a clean checkout of commit 4bb1616 (`runs/clean_signoff.rst`), whose
+lane had the window before the restructure. No top has been built against lane-sg2. The bench figures (function, throughput, commit) are from commit a979b42. The ECO
 revision's function passes its runs on the patched RTL, and its lane and top have been built only as
 trials (`runs/eco_abort_settled.rst`, `runs/eco_abort_trial.rst`, `runs/eco_top_trial.rst`).
 
-The flow of the current commit differs from lane-wp's in three ways that no routed lane has seen yet:
-the macros are stacked 0.288 um apart, shift is constrained at the scan flops' SE pins, and the ECO
-sizes and buffers instead of only swapping thresholds. Run lane-sg built that lane from synthesis to its
-detailed route, which was ended by the kernel for memory in round 7 at 25 markers, so its figures stop
-at global route (`runs/lane_sg.rst`).
+The lane's ECO takes threshold swaps alone. Its repair mode, which sizes and buffers, reached +5.2 ps
+on lane-sg2's extraction, but the router's first round over the changed nets worked the whole lane and
+stopped on DRT-1231, so that mode is not used (`runs/lane_sg2.rst`).
 
 Closed: the function checks (bench, equivalence and RTL comparison at both levels, gate simulation,
-coverage, mutants), throughput and commit latency, the lane's drc and lvs (lane-wp), the lane's hold,
+coverage, mutants), throughput and commit latency, the lane's route, drc and lvs (lane-sg2), the lane's
+hold and its shift timing at every corner (lane-sg2),
 the top's func timing at every corner and its clocks check, IR drop, channels, SLVT
 share, scan chains, reset, cell counts and sizes under the revised plan, and the top's routing.
 
 Open (the names in parentheses are rows of `signoff/pending`):
 
-- Lane route (`cre_lane:routing`, lane-wp). The route converges in 49 rounds to one marker: the upper
-  coefficient buffer's lowest read pin stands 48 nm from the abutting lower macro's M4 obstruction,
-  where the wide-metal rule wants 72 nm. The floorplan now stacks the macros 0.288 um apart. Lane-sg's
-  route with that gap had 25 markers (M2 and M3 spacing) after round 6 when it was ended, so no
-  route on the gap has been finished.
-- Lane setup and slew (`cre_lane:slack`, `cre_lane:electrical`, lane-wp). Setup is -50.1 ps at SS on
-  the window loop and 48 pins are over 320 ps, after an ECO of threshold swaps alone. The ECO's repair
-  mode reached +5.0 ps with 453 cells changed, but its route of the changed nets and their neighbours
-  (17,475 nets) did not converge (run lane-wpe, `runs/lane_wp.rst`). The flow now runs the repair mode
-  and routes only the nets of the changed cells, widening to their neighbours only after DRT-1231. That
-  has not run on a route.
+- Lane setup and slew (`cre_lane:slack`, `cre_lane:electrical`, lane-sg2). Setup is -67.6 ps at SS in
+  func on the window loop (1,567 endpoints), and 29 pins are over 320 ps at SS (59 at FF), after an ECO
+  of threshold swaps alone. The route's extraction read -85.6 ps where the global route's estimate read
+  -8.1 ps. The ECO's repair mode reached +5.2 ps with 529 cells changed, but the router's first round
+  over its 1,424 changed nets worked the whole lane (15,072 markers at 90%) and stopped on DRT-1231 (run
+  lane-sg2); on lane-wp, rerouting the neighbours as well did not converge (run lane-wpe).
 - Top drc, lvs, slew and levels (`cre_top:drc`, `cre_top:lvs`, `cre_top:electrical`, `cre_top:levels`,
   clean-2). Every deck violation and short of clean-2's top lies in clean-2's lanes, whose layout is now
-  replaced by lane-wp's clean one, and the top has not been rebuilt against it.
+  replaced by lane-sg2's clean one, and the top has not been rebuilt against it.
 - Flat timing and clock skew (`flat_timing`, `clock_skew`, clean-2). The lane's own port registers
   spread over 29.2 ps at SS at lane-wp's tree stage and 37.2 ps at lane-sg's (54.6 ps on clean-2), so
   the 30 ps flat skew target is not reachable until that window narrows. The latest register of both is
   a window entry behind its own entry gate, which the tree stage cannot move.
-- Shift timing at both levels and in both revisions. The shift runs of clean-2 and lane-wp held
-  `scan_en` at its port, which stopped the clock at every clock gate, so no chain link at a gated
-  register was timed. The constraints now hold the scan flops' SE pins instead, and CI's constraint
-  check, the flat timing check and the skew check fail a shift session on an unclocked register or an
-  untimed scan link. No sign-off run has timed shift with the new constraints.
-- Lane utilization (`lane_utilization`). Lane-sg's global route of the frozen outline is at 54.9%
-  (10,661.0 um2 of cells over 19,424.7 um2 of rows), with its tree, hold buffers and route repair, and no
-  lane on this outline has been measured routed. Clean-2's 56.6% was taken on the previous outline.
+- Shift timing at the top and in the ECO revision. The constraints hold the scan flops' SE pins, so the
+  clock passes the clock gates, and CI's constraint check, the flat timing check and the skew check fail
+  a shift session on an unclocked register or an untimed scan link. The lane's sign-off run of lane-sg2
+  times shift with them and passes at SS, TT and FF (hold +3.2 ps at FF). No top and no ECO lane has
+  been timed in shift with them; clean-2's shift runs held `scan_en` at its port, which left every
+  chain link at a gated register untimed.
+- Lane utilization (`lane_utilization`). The routed lane of lane-sg2 is at 54.9% (10,661.0 um2 of
+  cells over 19,424.7 um2 of rows), against 56%. Clean-2's 56.6% was taken on the previous outline.
 - ECO cell budget (`cre_lane_eco:goals:cells_added`). The abort patch that acts on every record and
   keeps each buffer half's slice parameters adds 1,467 cells, 32 of them flops, on the base lane's
   global route against the limit of 150 (run eco-abort-settled, `runs/eco_abort_settled.rst`). On
@@ -93,27 +87,28 @@ Open (the names in parentheses are rows of `signoff/pending`):
 | mutants killed, 26 of 30 and 14 of 20 in control | 28 of 30, 18 of 20 | not built | mutation check at 46db7c2 |
 | throughput, 960 / (8 `BINS_PER_CYCLE`) cycles a 960-bin candidate at the setting of 3, which is 40 | 40.00, each lane 320.00 | not built | bench at a979b42 (`runs/throughput_figure.rst`) |
 | commit latency, at most 40 cycles | 36 | not built | bench at a979b42 |
-| setup at SS in func (1.111 ns), lane | -50.1 ps over 1,186 endpoints (clean-2: -82.4 ps) | not built | lane-wp at 35a8cc3, lane sign-off run |
+| setup at SS in func (1.111 ns), lane | -67.6 ps over 1,567 endpoints (lane-wp: -50.1 ps) | not built | lane-sg2 at 104fca2, lane sign-off run |
 | setup at SS in func, top, ports at 450 ps and 500 ps | +42.4 ps, output setup +39.3 ps | not built | clean-2 at 4bb1616, top sign-off run |
 | setup at SS in func, flat over both levels | -82.4 ps, inside every lane | not built | clean-2 at 4bb1616, own checks |
-| hold at FF | lane +2.7 ps (lane-wp), top +1.2 ps, flat +0.4 ps (clean-2) | not built | lane-wp at 35a8cc3; clean-2 at 4bb1616, sign-off runs and own checks |
+| hold at FF | lane +3.2 ps (lane-sg2), top +1.2 ps, flat +0.4 ps (clean-2) | not built | lane-sg2 at 104fca2; clean-2 at 4bb1616, sign-off runs and own checks |
+| shift, setup and hold at SS, TT and FF | lane passes, hold +3.2 ps at FF (lane-sg2); top not timed with the SE-pin constraints | not built | lane-sg2 at 104fca2, lane sign-off run |
 | flat clock skew, spine to lane port registers, 30 ps at SS | 148.7 ps | not built | clean-2 at 4bb1616, own checks |
 | top port registers against their mean, 55.6 ps at SS | 52.5 ps with the 64 scan stage flops exempt, which sign-off no longer allows | not built | clean-2 at 4bb1616, top sign-off run |
 | clock-pin slew at TT, 60 ps | lane 52.8 ps, top 58.0 ps | not built | clean-2 at 4bb1616, sign-off runs |
-| slew, 320 ps | lane 48 pins over at SS (lane-wp), top 7 pins over (374.9 ps at FF, clean-2) | not built | lane-wp at 35a8cc3; clean-2 at 4bb1616, sign-off runs |
-| lane utilization 56%, channels at most 10 um | 54.9% at global route on the frozen outline, not measured routed (56.6% on clean-2's outline); channels 9.666 um | not built | lane-sg at dbfab51, own floorplan check on its global route; clean-2 at 4bb1616, own checks |
-| SLVT share, at most 25% of each level's cells | lane 15.5% (lane-wp, ECO log), top 9.9% (clean-2) | not built | lane-wp at 35a8cc3, flow log; clean-2 at 4bb1616, own checks |
+| slew, 320 ps | lane 29 pins over at SS, 59 at FF (lane-sg2), top 7 pins over (374.9 ps at FF, clean-2) | not built | lane-sg2 at 104fca2; clean-2 at 4bb1616, sign-off runs |
+| lane utilization 56%, channels at most 10 um | 54.9% on the routed lane (56.6% on clean-2's outline); channels 9.666 um | not built | lane-sg2 at 104fca2, own floorplan check on its 6_final database; clean-2 at 4bb1616, own checks |
+| SLVT share, at most 25% of each level's cells | lane 15.6% (lane-sg2, ECO log), top 9.9% (clean-2) | not built | lane-sg2 at 104fca2, flow log; clean-2 at 4bb1616, own checks |
 | static IR drop, lane 1%, top 2% | lane 0.56%, top 1.74% (1.97% with the lanes' power) | not built | clean-2 at 4bb1616, top sign-off run and own checks |
 | scan, 36 chains of at most 2,300 flops | lane chains of 2,198, 2,200 with the top's stage flops, shift passes in all 36 | not built | clean-2 at 4bb1616, own checks and floorplan check |
 | SRAM macros, 32 | 32 | not built | clean-2 at 4bb1616, own checks |
-| cells, lane about 80,000, top about 14,000 | lane 79,835 synthesized (lane-wp; 85,052 and 89,420 placed on clean-2), top 31,499 placed (11,609 synthesized, clean-2) | not built | lane-wp at 35a8cc3, lane sign-off run; clean-2 at 4bb1616, sign-off runs and own checks |
+| cells, lane about 80,000, top about 14,000 | lane 79,839 synthesized (lane-sg2; 85,052 and 89,420 placed on clean-2), top 31,499 placed (11,609 synthesized, clean-2) | not built | lane-sg2 at 104fca2, lane sign-off run; clean-2 at 4bb1616, sign-off runs and own checks |
 | total cells, about 654,000, at most 981,000 | 746,859 placed | not built | clean-2 at 4bb1616, own checks (`check_physical.tcl cells`) |
 | size check, lane 160,000 cells, top 28,000 | lane 72,983, top passes | not built | lane: synthesis at ba42e74 or later; top: clean-2 at 4bb1616 |
 | outlines, die 238,647 um2, lane 24,126 um2 | die 238,647 um2, lane 24,126 um2 on clean-2; frozen since at die 236,474.7 um2, lane 23,843.1 um2 | not built | clean-2 at 4bb1616, sign-off runs; outline of 5859cfd |
 | routing layers, lane to M6, top to M7 | not measured | not built | |
-| routing, no router marker | lane 1 marker (lane-wp), top none (clean-2) | not built | lane-wp at 35a8cc3, lane sign-off run; clean-2 at 4bb1616, top sign-off run |
-| drc, no violation | lane none (lane-wp), top 3,368 (clean-2, all inside clean-2's lanes) | not built | lane-wp at 35a8cc3; clean-2 at 4bb1616, sign-off runs |
-| lvs, clean | lane clean (lane-wp), top 41 shorts (clean-2, all in clean-2's lanes) | not built | lane-wp at 35a8cc3; clean-2 at 4bb1616, sign-off runs |
+| routing, no router marker | lane none (lane-sg2), top none (clean-2) | not built | lane-sg2 at 104fca2, lane sign-off run; clean-2 at 4bb1616, top sign-off run |
+| drc, no violation | lane none (lane-sg2), top 3,368 (clean-2, all inside clean-2's lanes) | not built | lane-sg2 at 104fca2; clean-2 at 4bb1616, sign-off runs |
+| lvs, clean | lane clean (lane-sg2), top 41 shorts (clean-2, all in clean-2's lanes) | not built | lane-sg2 at 104fca2; clean-2 at 4bb1616, sign-off runs |
 | ECO: at most 150 cells added and 300 moved a lane | not applicable | 1,467 added (missed), 0 moved (global route of the base lane, not routed) | run eco-abort-settled at 80dc63d for the added count, run eco-sg at 0f17997 for the moved count (`runs/lane_sg.rst`) |
 | ECO: abort answered within 6 cycles | not applicable | 3 cycles, the 12 abort runs pass on the patched RTL at BINS_PER_CYCLE 3; 16 of 18 hand mutants killed, the other two with no port-visible difference | abort bench at 7689e6b (`runs/eco_abort_settled.rst`) |
 | ECO: equivalence of the ECO netlist to the patched RTL, frozen items | not applicable | equiv 6 of 6, frozen 7 of 7 (trial) | ECO trial at aef100b |
