@@ -138,6 +138,23 @@ Every other item of that check passes (25 of 26): the four scan chains of
 Lane-sg2's final layout (``flow/scripts/lane_image.tcl`` on its ``6_final``
 database): coefficient buffers west, context stores east.
 
+Trial: the repair mode's route with the other nets' guides taken off
+-----------------------------------------------------------------------
+
+Run ``lane-sg2-eg``: the same ECO stage in repair mode on lane-sg2's routed
+database, in a scratch folder, from a copy of ``flow/scripts/eco.tcl`` that
+takes the global-route guides off every net except the 1,424 to be routed
+again (as the abort ECO's route does) and bounds the router to its first
+round. The repair came out the same (529 cells, +5.2 ps on the extraction)::
+
+    eco try: guides taken off 83122 nets, 1424 keep them
+
+The first round still worked over the whole lane: 0 markers at 20%, 7,373 at
+30%, 12,228 at 60% and 17,175 at 80% (16 minutes, 28.1 GB), as in the
+unscoped run. It was stopped there, before the session's end, so the copy is
+not in the tree. Taking the guides off is therefore not enough to keep the
+router to the changed nets on this lane.
+
 Not run
 -------
 
