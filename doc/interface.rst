@@ -415,14 +415,13 @@ number, no beat or word is lost and the order is kept.
 
 If, since the last initialization or reset, you have sent each candidate only
 while at most 15 earlier candidates were unfinished (16 with it, two per
-lane), no packet waits for a lane. In the ECO revision an aborted candidate
-counts as unfinished until its lane has finished it. An initialization that
-reaches the lanes while one of them still finishes an aborted candidate does
-not start the count again, and the lanes can take candidates out of turn until
-the next initialization or reset at which no lane finishes one. Under the
-first condition, and with no such initialization, the dispatch rules give the
-lanes their candidates in turn, so candidate n (counted from 0 after the
-initialization or reset) goes to lane n mod 8. Eight
+lane), no packet waits for a lane. In the ECO revision this holds only until
+a result word with ``aborted`` set. From then on the lanes can take candidates
+out of turn and a candidate can wait for its lane, as the next paragraph
+describes, until the next initialization or reset at which no lane still
+finishes an aborted candidate. Under the first condition, and before any such
+word, the dispatch rules give the lanes their candidates in turn, so candidate
+n (counted from 0 after the initialization or reset) goes to lane n mod 8. Eight
 consecutive candidates are therefore costed once in each lane. That lane then
 holds at most one unfinished candidate (n - 8) and has a free half. An abort
 therefore reaches the lanes as soon as the bus is free, unless it waits behind
