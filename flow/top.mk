@@ -2,7 +2,8 @@
 
 TOP_DIR     := $(BUILD_DIR)/cre_top
 TOP_CONFIG  := $(FLOW_DIR)/cre_top/config.mk
-TOP_THREADS := 4
+# The top runs alone once the lane is routed, so it takes eight threads as the lane does
+TOP_THREADS := 8
 
 TOP_STAGE_MAKE = $(STAGE_MAKE) NUM_CORES=$(TOP_THREADS) FLOW_SCRIPTS=$(FLOW_DIR)/scripts
 TOP_ORFS_MAKE  = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f Makefile NUM_CORES=$(TOP_THREADS) \
