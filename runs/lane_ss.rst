@@ -1,0 +1,182 @@
+Lane of record: slew margin at placement and global route
+=========================================================
+
+Run ``lane-ss``: ``make cre_lane-final`` in the main checkout at commit
+7f94fb7, eight threads, with the machine to itself during the detailed route,
+in the build folder of run lane-sg2, then ``make signoff-lane`` at commit
+7657818 (the lane's inputs are those of 7f94fb7). The flow change of 7f94fb7
+(a 50% slew margin in design repair at placement and global route, and setup
+repair at global route toward a 30 ps margin with a TNS range of 100%) changed
+the stamps from detailed placement on, so synthesis, floorplan, global
+placement and scan stitching were kept from lane-sg2 and everything after ran
+again.
+
+Why the change
+--------------
+
+On lane-sg2's route the global route's estimate and the extraction gave about
+the same Elmore delay per net over the whole lane, but long nets carried 6 to
+25% more capacitance in the extraction. On its worst path the estimate read
++11.0 ps and the extraction -80.2 ps; 82 ps of that lay in the data path,
+most of it on two of the window's select nets (30 and 48 loads), whose wire
+delay rose from 73 to 94 ps and from 91 to 115 ps and whose far-load slew rose
+from 221 to 282 ps and from 275 to 347 ps. The estimate showed no slew
+violation where the extraction showed 36. Keeping half of each pin's slew
+limit in hand makes the resizer split such nets before the route.
+
+Placement, tree and global route
+--------------------------------
+
+From the flow's own timer (SS, func), as the stage logs print them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Area (um2)
+     - What it did
+   * - detailed placement
+     - -111.6
+     -
+     - 13,876
+     - repair_design at the 50% margin: 603 slew violations found, 1,013
+       buffers in 502 nets, 108 cells resized
+   * - placement repair
+     - -5.0
+     -
+     - 13,890
+     - 2,266 endpoints repaired: 73 buffers, 465 cells resized (325 of them
+       threshold), 3 clones
+   * - clock tree
+     - -4.8
+     - -12.2
+     - 14,445
+     - 70 hold buffers, port registers at 517.7 to 554.8 ps (37.2 ps)
+   * - global route
+     - +1.1
+     - +8.1
+     - 14,682
+     - no overflow, 816,914 um of wire; -89.6 ps before repair; 173
+       buffers, 2,095 cells resized (1,693 threshold), 22 clones, 19 hold
+       buffers
+
+Detailed route
+--------------
+
+The route ran to the router's own end in 2 h 1 min (7,357 s for the stage),
+with a peak of 29.7 GB, and left no marker::
+
+    [INFO DRT-0199]   Number of violations = 32955.
+    [INFO DRT-0199]   Number of violations = 6074.
+    [INFO DRT-0199]   Number of violations = 4781.
+    [INFO DRT-0199]   Number of violations = 209.
+    [INFO DRT-0199]   Number of violations = 31.
+    [INFO DRT-0199]   Number of violations = 22.
+    [INFO DRT-0199]   Number of violations = 21.
+    [INFO DRT-0199]   Number of violations = 21.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The last round (stubborn tiles) took 21 minutes and cleared the last 21
+markers. 674,349 um of wire and 1,046,647 vias.
+
+ECO, threshold swaps alone
+--------------------------
+
+On the route's extraction setup read -54.7 ps at SS (TNS -41,542 ps), against
++1.1 ps on the global route's estimate, and hold +5.6 ps. Two rounds of swaps
+(734 cells listed, then 1,521) took setup to -40.4 ps (TNS -6,167 ps), with no
+cell moved and no wire changed; 14.6% of 85,560 core cells are SLVT. The
+stage took 897 s.
+
+Sign-off run
+------------
+
+``make signoff-lane`` at commit 7657818 (1,512 s with eight jobs)::
+
+    SIGNOFF FAIL cre_lane (not signed off): 26 passed; failed: electrical, record; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+- electrical failed on its pending row alone ("nothing fails under the
+  pending row cre_lane:electrical: remove the row"): no pin is over the slew
+  or capacitance limit at any corner in either mode, worst slew 252.9 ps at
+  FF on ``_090534_/A2`` against 320 ps. The row is removed.
+- record failed on the cell area, 10,935 um2 against the 10,669 um2 of the
+  last recorded run (2% allowed), which the slew buffers and the global
+  route's repair explain; the run was repeated with ``--record``.
+- drc, lvs, routing, equiv, gatesim, bench (15 of 15), mutants, power, ir,
+  clocks and the rest pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func
+     - SS
+     - -40.4 (832 of 18,733 endpoints, 6.17 ns in all)
+     - +22.5
+   * - func
+     - TT
+     - +169.5
+     - +13.8
+   * - func
+     - FF
+     - +230.4
+     - +5.6
+   * - shift
+     - SS
+     - +2,908.8
+     - +22.5
+   * - shift
+     - TT
+     - +3,189.3
+     - +13.8
+   * - shift
+     - FF
+     - +3,331.0
+     - +5.6
+
+The worst setup path runs from ``u_packer.bin_slot[19]`` to
+``u_window.u_bank0.g_entry[22].context_state[4]``, the window loop of
+lane-sg2's. Shift is timed with the scan flops' SE pins held; its worst hold
+is the SI link ``u_binarizer.mvd_inc_q[1]`` to ``u_scanner.p2_valid`` at FF,
+the same path as func hold.
+
+Utilization
+-----------
+
+``scripts/check_floorplan.tcl`` on the routed ``6_final`` database::
+
+    check_floorplan: PASS utilization: 56.7% on the routed lane (11008.1 um2 of cells over 19424.7 um2 of rows), target 56%
+
+Every item of that check passes (26 of 26): the four scan chains of 2,198
+flops, pins, keep-outs and no signal above M6. The ``lane_utilization``
+pending row is removed.
+
+.. image:: cre_lane_route.png
+   :width: 600
+
+Lane-ss's final layout (``flow/scripts/lane_image.tcl`` on its ``6_final``
+database): coefficient buffers west, context stores east.
+
+Seen and not acted on
+---------------------
+
+- The gap between the global route's estimate and the extraction is still
+  56 ps on the worst path. The setup repair at global route stopped at
+  +1.1 ps and did not reach its 30 ps margin.
+- 5% on-chip variation on a clock path of about 470 ps that the launch and
+  capture do not share costs about 47 ps. The packer's flops hang on the
+  register tree behind eight delay buffers, and the window's entries sit
+  behind two clock gates, so the loop's launch and capture share little of the
+  tree.
+- A trial of the router alone on lane-sg2's routed database, with no change
+  to it (``detailed_route -droute_end_iter 1``, four threads), read 2,348,
+  3,777 and 5,334 markers at 30, 60 and 80 to 90% of its first round (24 to
+  25 GB) and stopped after 31 minutes on the same DRT-1231 at
+  ``u_window.u_bank1.g_entry[65].context_state[3]`` SE as the repair-mode ECO
+  of lane-sg2. So the markers and the stop come from the router reading the
+  routed lane again, not from the ECO's changes.
