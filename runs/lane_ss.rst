@@ -104,6 +104,21 @@ Sign-off run
 - record failed on the cell area, 10,935 um2 against the 10,669 um2 of the
   last recorded run (2% allowed), which the slew buffers and the global
   route's repair explain; the run was repeated with ``--record``.
+
+The repeat (``signoff run signoff/cre_lane.toml -j 8 --record`` at commit
+cdff389, with the two pending rows removed) renewed ``runs/signoff.csv``
+and read::
+
+    SIGNOFF FAIL cre_lane (not signed off): 26 passed; failed: rtl; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its rtl check failed because the kernel's out-of-memory killer ended its Yosys
+session (14.9 GB resident) beside the top's detailed route (about 10 GB) and
+the run's other jobs; the rtl check of the first run, on the same lane and RTL,
+passed (7 of 7). An earlier start of the repeat was ended the same way, in its
+own process (18.1 GB), beside the top's flow, the ECO stage below and a
+timing session. electrical now passes with no row, and every other figure
+equals the first run's. A whole run of the lane with eight jobs needs about
+35 GB beside nothing else.
 - drc, lvs, routing, equiv, gatesim, bench (15 of 15), mutants, power, ir,
   clocks and the rest pass.
 
@@ -180,3 +195,69 @@ Seen and not acted on
   ``u_window.u_bank1.g_entry[65].context_state[3]`` SE as the repair-mode ECO
   of lane-sg2. So the markers and the stop come from the router reading the
   routed lane again, not from the ECO's changes.
+
+Window entries' clock: what a later capture would buy
+-----------------------------------------------------
+
+A scratch timing session (both corners, lane-ss's ``6_final`` database and
+its extraction, the lane SDC with propagated clocks) split the registers into
+the 2,592 flops of the window's entries (``u_window.u_bank*.g_entry*``) and
+the 6,524 others. All 832 failing endpoints at SS are entry flops. Delaying
+the entries' clock by a common amount would move these worst slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Check, corner
+     - Worst slack now (ps)
+     - With a later capture
+   * - others to entries
+     - setup, SS
+     - -40.4
+     - gains the delay
+   * - entries to others
+     - setup, SS
+     - +61.2 (``u_window.cost_next[16]``)
+     - loses it
+   * - entries to entries
+     - setup, SS
+     - +37.1
+     - unchanged
+   * - others to entries
+     - hold, FF
+     - +12.8 (``u_window.u_bank1.g_entry[13].context_state[1]`` D)
+     - loses it
+   * - others to entries
+     - hold, SS
+     - +31.1
+     - loses it
+   * - entries to others
+     - hold, FF
+     - +8.2
+     - gains it
+
+A delay of about 45 ps on the entries' branch of the tree would leave setup
+at about +5 ps into the entries and +16 ps out of them, but the hold paths into the entries with less
+than about 45 ps at FF would need hold buffers. This was not tried: it is a
+change of the tree stage, and the lane's route after it takes about two hours
+that the top's build against lane-ss needed in this session.
+
+ECO stage on lane-ss (run eco-ss)
+---------------------------------
+
+``make build/eco/cre_lane/5_4_abort.odb`` at commit 7f47aad, four threads,
+on lane-ss's routed database (``5_3_eco.odb``), with the patched RTL's
+synthesis kept from the earlier ECO runs (its inputs unchanged)::
+
+    eco abort: 1466 cells added, 32 of them scan flops
+    eco abort: 1466 cells added, 0 moved, 0 removed
+    eco abort: 18290 nets to route again, 16824 of them had wires
+
+The cone search's rectified patch (489 gates, 32 flops) failed its proof at
+``u_result.head_partial`` in all eight rounds, as on the earlier base, so the
+stage took the copied cones (1,434 gates, 32 flops; 1,848 of 1,848 endpoints
+proved equal by the stage's own check). The stage took 1,325 s for the cone
+search. Its route (``5_5_abort_route``) was not run: 18,290 nets, about a
+fifth of the lane, lose their wires, and the router's memory (25 GB or more
+at four threads on this lane) did not fit beside the top's build.

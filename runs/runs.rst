@@ -691,3 +691,13 @@ runs used the lane's views from its clock-tree database.
      - 0 router markers; sign-off drc and lvs pass
      - 10,661 (54.9% of the rows, routed)
      -
+   * - `lane-ss <lane_ss.rst>`_
+     - cre_lane
+     - make cre_lane-final at 7f94fb7 (50% slew margin in design repair at placement and global route, setup repair at global route toward 30 ps), from detailed placement on, then make signoff-lane: clean route in 2 h 1 min (round 8 took the last 21 markers to 0); +1.1 ps at global route, -54.7 ps on the extraction, swaps alone 1,521 cells; slew, hold and shift pass at every corner
+     - -40.4 (sign-off)
+     - -6,167
+     - +5.6
+     - 0
+     - 0 router markers; sign-off drc and lvs pass
+     - 11,008 (56.7% of the rows, routed)
+     - 85,560 core cells

@@ -12,18 +12,18 @@ cre_lane,bench_lane6_cycles_per_candidate,320
 cre_lane,bench_lane7_cycles_per_candidate,320
 cre_lane,bench_workload_from_ns,847.1
 cre_lane,bench_workload_to_ns,2980.3
-cre_lane,cell_area_um2,10668.6
+cre_lane,cell_area_um2,10935
 cre_lane,core_area_um2,23676.9
 cre_lane,die_area_um2,23843.1
 cre_lane,excepted_endpoints,0
 cre_lane,exceptions,2
-cre_lane,hold_slack_ns,0.002706
+cre_lane,hold_slack_ns,0.005558
 cre_lane,period_ns,1.111
-cre_lane,power_mw,39.8884
-cre_lane,setup_slack_ns,-0.050082
+cre_lane,power_mw,40.1981
+cre_lane,setup_slack_ns,-0.04044
 cre_lane,synth_cells,79835
-cre_lane,timed_endpoints,37992
-cre_lane,wire_length_um,670066
+cre_lane,timed_endpoints,38409
+cre_lane,wire_length_um,674350
 cre_top,bench_commit_cycles,36
 cre_top,bench_cycles,3461
 cre_top,bench_cycles_per_candidate,40

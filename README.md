@@ -19,56 +19,58 @@ in `runs/runs.rst`, and `runs/history.rst` tells how they led to run clean-2.
 ## Status
 
 The block is **not signed off**: no sign-off run has said SIGNOFF PASS at either level. `make` builds
-both levels of both revisions to GDS and hand-off views. The ECO lane's route of its 1,467 added cells
-has not been run, so whether `make` gets through it is open.
+both levels of both revisions to GDS and hand-off views. The ECO lane's route of its 1,466 added cells
+has not been run on a base of record, so whether `make` gets through it is open.
 
-The lane's layout figures come from run lane-sg2: `make cre_lane-eco` from synthesis at commit 92ffa15,
-then the ECO, final stage and `make signoff-lane` at commit 104fca2 (`runs/lane_sg2.rst`). It is the
-lane of the frozen outline with the macros stacked 0.288 um apart and shift constrained at the scan
-flops' SE pins, and its detailed route ends with no marker. The top's layout figures still come from
-run clean-2, `make signoff` from a clean checkout of commit 4bb1616 (`runs/clean_signoff.rst`), whose
-lane had the window before the restructure. No top has been built against lane-sg2. The bench figures (function, throughput, commit) are from commit a979b42. The ECO
+The lane's layout figures come from run lane-ss: `make cre_lane-final` at commit 7f94fb7 from detailed
+placement on (synthesis to scan stitching as run lane-sg2 made them), and its sign-off run with
+`--record` at commit cdff389, whose lane inputs are those of 7f94fb7 (`runs/lane_ss.rst`). It is the lane of the frozen
+outline with the macros stacked 0.288 um apart, shift constrained at the scan flops' SE pins, and half
+of each pin's slew limit kept in hand by design repair at placement and global route; its detailed
+route ends with no marker. The top's layout figures still come from run clean-2, `make signoff` from a
+clean checkout of commit 4bb1616 (`runs/clean_signoff.rst`), whose lane had the window before the
+restructure. No top built against lane-ss has finished. The bench figures (function, throughput,
+commit) are from commit a979b42. The ECO
 revision's function passes its runs on the patched RTL, and its lane and top have been built only as
 trials (`runs/eco_abort_settled.rst`, `runs/eco_abort_trial.rst`, `runs/eco_top_trial.rst`).
 
 The lane's ECO takes threshold swaps alone. Its repair mode, which sizes and buffers, reached +5.2 ps
 on lane-sg2's extraction, but the router's first round over the changed nets worked the whole lane and
-stopped on DRT-1231, so that mode is not used (`runs/lane_sg2.rst`).
+stopped on DRT-1231, so that mode is not used (`runs/lane_sg2.rst`). The router alone on lane-sg2's
+unchanged routed database did the same (`runs/lane_ss.rst`).
 
 Closed: the function checks (bench, equivalence and RTL comparison at both levels, gate simulation,
-coverage, mutants), throughput and commit latency, the lane's route, drc and lvs (lane-sg2), the lane's
-hold and its shift timing at every corner (lane-sg2),
+coverage, mutants), throughput and commit latency, the lane's route, drc and lvs, its hold, slew and
+capacitance and its shift timing at every corner, and its utilization (lane-ss),
 the top's func timing at every corner and its clocks check, IR drop, channels, SLVT
 share, scan chains, reset, cell counts and sizes under the revised plan, and the top's routing.
 
 Open (the names in parentheses are rows of `signoff/pending`):
 
-- Lane setup and slew (`cre_lane:slack`, `cre_lane:electrical`, lane-sg2). Setup is -67.6 ps at SS in
-  func on the window loop (1,567 endpoints), and 29 pins are over 320 ps at SS (59 at FF), after an ECO
-  of threshold swaps alone. The route's extraction read -85.6 ps where the global route's estimate read
-  -8.1 ps. The ECO's repair mode reached +5.2 ps with 529 cells changed, but the router's first round
-  over its 1,424 changed nets worked the whole lane (15,072 markers at 90%) and stopped on DRT-1231 (run
-  lane-sg2); on lane-wp, rerouting the neighbours as well did not converge (run lane-wpe).
+- Lane setup (`cre_lane:slack`, lane-ss). Setup is -40.4 ps at SS in func on the window loop (832
+  endpoints, all of them window entries), after an ECO of threshold swaps alone; the route's extraction
+  read -54.7 ps before the swaps where the global route's estimate read +1.1 ps. The ECO's repair mode
+  needs a route of its changed nets, which on lane-sg2 worked the whole lane and stopped on DRT-1231
+  (run lane-sg2). On lane-ss's extraction every path that starts at a window entry and ends elsewhere
+  has at least +61.2 ps at SS, and every hold path into a window entry from elsewhere at least +12.8 ps
+  at FF (`runs/lane_ss.rst`).
 - Top drc, lvs, slew and levels (`cre_top:drc`, `cre_top:lvs`, `cre_top:electrical`, `cre_top:levels`,
   clean-2). Every deck violation and short of clean-2's top lies in clean-2's lanes, whose layout is now
-  replaced by lane-sg2's clean one, and the top has not been rebuilt against it.
+  replaced by lane-ss's clean one, and no top built against it has finished.
 - Flat timing and clock skew (`flat_timing`, `clock_skew`, clean-2). The lane's own port registers
   spread over 29.2 ps at SS at lane-wp's tree stage and 37.2 ps at lane-sg's (54.6 ps on clean-2), so
   the 30 ps flat skew target is not reachable until that window narrows. The latest register of both is
   a window entry behind its own entry gate, which the tree stage cannot move.
 - Shift timing at the top and in the ECO revision. The constraints hold the scan flops' SE pins, so the
   clock passes the clock gates, and CI's constraint check, the flat timing check and the skew check fail
-  a shift session on an unclocked register or an untimed scan link. The lane's sign-off run of lane-sg2
-  times shift with them and passes at SS, TT and FF (hold +3.2 ps at FF). No top and no ECO lane has
+  a shift session on an unclocked register or an untimed scan link. The lane's sign-off run of lane-ss
+  times shift with them and passes at SS, TT and FF (hold +5.6 ps at FF). No top and no ECO lane has
   been timed in shift with them; clean-2's shift runs held `scan_en` at its port, which left every
   chain link at a gated register untimed.
-- Lane utilization (`lane_utilization`). The routed lane of lane-sg2 is at 54.9% (10,661.0 um2 of
-  cells over 19,424.7 um2 of rows), against 56%. Clean-2's 56.6% was taken on the previous outline.
 - ECO cell budget (`cre_lane_eco:goals:cells_added`). The abort patch that acts on every record and
-  keeps each buffer half's slice parameters adds 1,467 cells, 32 of them flops, on the base lane's
-  global route against the limit of 150 (run eco-abort-settled, `runs/eco_abort_settled.rst`). On
-  lane-sg's global route the stage places them with no existing cell moved (run eco-sg,
-  `runs/lane_sg.rst`).
+  keeps each buffer half's slice parameters adds 1,466 cells, 32 of them flops, on lane-ss's routed
+  database against the limit of 150, with no existing cell moved (run eco-ss, `runs/lane_ss.rst`); its
+  route of 18,290 nets has not been run.
 - ECO tests (`runs/eco_abort_settled.rst`). Two of 18 hand mutants of the abort logic survive: the
   second record never frozen, and the slice copy taken while its half is full. Neither changes a value
   at the block's ports in any case tried, so no bench check sees them. The older abort runs fail at
@@ -87,29 +89,29 @@ Open (the names in parentheses are rows of `signoff/pending`):
 | mutants killed, 26 of 30 and 14 of 20 in control | 28 of 30, 18 of 20 | not built | mutation check at 46db7c2 |
 | throughput, 960 / (8 `BINS_PER_CYCLE`) cycles a 960-bin candidate at the setting of 3, which is 40 | 40.00, each lane 320.00 | not built | bench at a979b42 (`runs/throughput_figure.rst`) |
 | commit latency, at most 40 cycles | 36 | not built | bench at a979b42 |
-| setup at SS in func (1.111 ns), lane | -67.6 ps over 1,567 endpoints (lane-wp: -50.1 ps) | not built | lane-sg2 at 104fca2, lane sign-off run |
+| setup at SS in func (1.111 ns), lane | -40.4 ps over 832 endpoints (lane-sg2: -67.6 ps) | not built | lane-ss at 7f94fb7, lane sign-off run at cdff389 |
 | setup at SS in func, top, ports at 450 ps and 500 ps | +42.4 ps, output setup +39.3 ps | not built | clean-2 at 4bb1616, top sign-off run |
 | setup at SS in func, flat over both levels | -82.4 ps, inside every lane | not built | clean-2 at 4bb1616, own checks |
-| hold at FF | lane +3.2 ps (lane-sg2), top +1.2 ps, flat +0.4 ps (clean-2) | not built | lane-sg2 at 104fca2; clean-2 at 4bb1616, sign-off runs and own checks |
-| shift, setup and hold at SS, TT and FF | lane passes, hold +3.2 ps at FF (lane-sg2); top not timed with the SE-pin constraints | not built | lane-sg2 at 104fca2, lane sign-off run |
+| hold at FF | lane +5.6 ps (lane-ss), top +1.2 ps, flat +0.4 ps (clean-2) | not built | lane-ss at 7f94fb7, lane sign-off run at cdff389; clean-2 at 4bb1616, sign-off runs and own checks |
+| shift, setup and hold at SS, TT and FF | lane passes, hold +5.6 ps at FF (lane-ss); top not timed with the SE-pin constraints | not built | lane-ss at 7f94fb7, lane sign-off run at cdff389 |
 | flat clock skew, spine to lane port registers, 30 ps at SS | 148.7 ps | not built | clean-2 at 4bb1616, own checks |
 | top port registers against their mean, 55.6 ps at SS | 52.5 ps with the 64 scan stage flops exempt, which sign-off no longer allows | not built | clean-2 at 4bb1616, top sign-off run |
 | clock-pin slew at TT, 60 ps | lane 52.8 ps, top 58.0 ps | not built | clean-2 at 4bb1616, sign-off runs |
-| slew, 320 ps | lane 29 pins over at SS, 59 at FF (lane-sg2), top 7 pins over (374.9 ps at FF, clean-2) | not built | lane-sg2 at 104fca2; clean-2 at 4bb1616, sign-off runs |
-| lane utilization 56%, channels at most 10 um | 54.9% on the routed lane (56.6% on clean-2's outline); channels 9.666 um | not built | lane-sg2 at 104fca2, own floorplan check on its 6_final database; clean-2 at 4bb1616, own checks |
-| SLVT share, at most 25% of each level's cells | lane 15.6% (lane-sg2, ECO log), top 9.9% (clean-2) | not built | lane-sg2 at 104fca2, flow log; clean-2 at 4bb1616, own checks |
+| slew, 320 ps | lane none over, worst 252.9 ps at FF (lane-ss), top 7 pins over (374.9 ps at FF, clean-2) | not built | lane-ss at 7f94fb7, lane sign-off run at cdff389; clean-2 at 4bb1616, top sign-off run |
+| lane utilization 56%, channels at most 10 um | 56.7% on the routed lane (11,008.1 um2 of cells over 19,424.7 um2 of rows); channels 9.666 um | not built | lane-ss at 7f94fb7, own floorplan check on its 6_final database; clean-2 at 4bb1616, own checks |
+| SLVT share, at most 25% of each level's cells | lane 14.6% (lane-ss, ECO log), top 9.9% (clean-2) | not built | lane-ss at 7f94fb7, flow log; clean-2 at 4bb1616, own checks |
 | static IR drop, lane 1%, top 2% | lane 0.56%, top 1.74% (1.97% with the lanes' power) | not built | clean-2 at 4bb1616, top sign-off run and own checks |
 | scan, 36 chains of at most 2,300 flops | lane chains of 2,198, 2,200 with the top's stage flops, shift passes in all 36 | not built | clean-2 at 4bb1616, own checks and floorplan check |
 | SRAM macros, 32 | 32 | not built | clean-2 at 4bb1616, own checks |
-| cells, lane about 80,000, top about 14,000 | lane 79,839 synthesized (lane-sg2; 85,052 and 89,420 placed on clean-2), top 31,499 placed (11,609 synthesized, clean-2) | not built | lane-sg2 at 104fca2, lane sign-off run; clean-2 at 4bb1616, sign-off runs and own checks |
+| cells, lane about 80,000, top about 14,000 | lane 79,835 synthesized and 85,560 core cells routed (lane-ss; 85,052 and 89,420 placed on clean-2), top 31,499 placed (11,609 synthesized, clean-2) | not built | lane-ss at 7f94fb7, lane sign-off run at cdff389 and ECO log; clean-2 at 4bb1616, sign-off runs and own checks |
 | total cells, about 654,000, at most 981,000 | 746,859 placed | not built | clean-2 at 4bb1616, own checks (`check_physical.tcl cells`) |
 | size check, lane 160,000 cells, top 28,000 | lane 72,983, top passes | not built | lane: synthesis at ba42e74 or later; top: clean-2 at 4bb1616 |
 | outlines, die 238,647 um2, lane 24,126 um2 | die 238,647 um2, lane 24,126 um2 on clean-2; frozen since at die 236,474.7 um2, lane 23,843.1 um2 | not built | clean-2 at 4bb1616, sign-off runs; outline of 5859cfd |
 | routing layers, lane to M6, top to M7 | not measured | not built | |
-| routing, no router marker | lane none (lane-sg2), top none (clean-2) | not built | lane-sg2 at 104fca2, lane sign-off run; clean-2 at 4bb1616, top sign-off run |
-| drc, no violation | lane none (lane-sg2), top 3,368 (clean-2, all inside clean-2's lanes) | not built | lane-sg2 at 104fca2; clean-2 at 4bb1616, sign-off runs |
-| lvs, clean | lane clean (lane-sg2), top 41 shorts (clean-2, all in clean-2's lanes) | not built | lane-sg2 at 104fca2; clean-2 at 4bb1616, sign-off runs |
-| ECO: at most 150 cells added and 300 moved a lane | not applicable | 1,467 added (missed), 0 moved (global route of the base lane, not routed) | run eco-abort-settled at 80dc63d for the added count, run eco-sg at 0f17997 for the moved count (`runs/lane_sg.rst`) |
+| routing, no router marker | lane none (lane-ss), top none (clean-2) | not built | lane-ss at 7f94fb7, lane sign-off run at cdff389; clean-2 at 4bb1616, top sign-off run |
+| drc, no violation | lane none (lane-ss), top 3,368 (clean-2, all inside clean-2's lanes) | not built | lane-ss at 7f94fb7, lane sign-off run at cdff389; clean-2 at 4bb1616, top sign-off run |
+| lvs, clean | lane clean (lane-ss), top 41 shorts (clean-2, all in clean-2's lanes) | not built | lane-ss at 7f94fb7, lane sign-off run at cdff389; clean-2 at 4bb1616, top sign-off run |
+| ECO: at most 150 cells added and 300 moved a lane | not applicable | 1,466 added (missed), 0 moved (on lane-ss's routed database, before the ECO's route, which was not run) | run eco-ss at 7f47aad (`runs/lane_ss.rst`) |
 | ECO: abort answered within 6 cycles | not applicable | 3 cycles, the 12 abort runs pass on the patched RTL at BINS_PER_CYCLE 3; 16 of 18 hand mutants killed, the other two with no port-visible difference | abort bench at 7689e6b (`runs/eco_abort_settled.rst`) |
 | ECO: equivalence of the ECO netlist to the patched RTL, frozen items | not applicable | equiv 6 of 6, frozen 7 of 7 (trial) | ECO trial at aef100b |
 
