@@ -261,3 +261,46 @@ proved equal by the stage's own check). The stage took 1,325 s for the cone
 search. Its route (``5_5_abort_route``) was not run: 18,290 nets, about a
 fifth of the lane, lose their wires, and the router's memory (25 GB or more
 at four threads on this lane) did not fit beside the top's build.
+
+Trial: the window's banks clocked late (run lane-us)
+----------------------------------------------------
+
+The tree stage of lane-ss again, from its ``3_place`` database, in a scratch
+folder with a copy of ``flow/scripts/cts.tcl`` that, after the port
+registers are balanced, puts a chain of BUFx4 ahead of the clock pin of each of
+the window's three bank gates (``u_window.u_gate_bank*.u_icg``), four threads,
+beside the top's route. Each BUFx4 there took 25.5 ps at SS on the placement
+estimate, so three of them clocked the banks 76.5 ps later, more than the
++61.2 ps of the entries' outgoing paths, and that try was stopped. With two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, SS, placement estimate
+     - lane-ss
+     - lane-us (banks 51.0 ps later)
+   * - setup before repair (ps)
+     - -57.2
+     - -36.4
+   * - hold before repair (ps)
+     - -69.6
+     - -88.5
+   * - hold buffers inserted
+     - 70
+     - 2,961
+   * - setup after repair (ps)
+     - -4.8
+     - -1.6
+   * - hold after repair (ps)
+     - -12.2
+     - -21.1
+   * - cell area (um2)
+     - 14,445
+     - 14,408
+
+The later capture cost about 2,900 more hold buffers at the tree stage and
+left hold 9 ps worse. Which hold paths took the buffers was not read; scan
+links that enter an entry from a register outside the entries are short paths
+of the kind that a later capture shortens. Its global route
+was stopped before its end to leave the machine to the top's sign-off run, so
+the trial was not judged at global route and the change is not in the flow.

@@ -701,3 +701,23 @@ runs used the lane's views from its clock-tree database.
      - 0 router markers; sign-off drc and lvs pass
      - 11,008 (56.7% of the rows, routed)
      - 85,560 core cells
+   * - `lane-us <lane_ss.rst>`_
+     - cre_lane
+     - trial: lane-ss's tree stage with the window's three bank gates clocked 51.0 ps later by two BUFx4 each, in a scratch copy of the tree script; 2,961 hold buffers at the tree stage (lane-ss: 70); global route stopped before its end
+     - -1.6 (tree stage)
+     -
+     - -21.1
+     -
+     -
+     - 14,408
+     -
+   * - `top-ss <top_ss.rst>`_
+     - cre_top
+     - make cre_top-final at 7f47aad against lane-ss: detailed route with 0 markers in 53 min; the first ECO round's route stopped on DRT-1231, rerouted 5,700 nets and left 324 markers on the spine; the second round changed nothing
+     - -21.2 (final stage)
+     - -33
+     - -13.1
+     - 0
+     - 324 router markers (first ECO round)
+     - 195,372 (with the lanes)
+     -

@@ -1,0 +1,141 @@
+Top built against lane-ss (run top-ss)
+======================================
+
+Run ``top-ss``: ``make cre_top-final`` in the main checkout at commit 7f47aad,
+eight threads, against lane-ss's routed database (``runs/lane_ss.rst``):
+every stage from the lane's views and the top's synthesis on, with the flow
+of the top-cb4 trial (``runs/top_clock_balance.rst``: trunk, spine tree
+aligned from the leaves, lane tree, delay line to the lane's port-register
+latency, scan-enable tree) and the shift constraints that hold the scan
+flops' SE pins. It is the first top built against a lane whose route has no
+marker. It ran beside lane-ss's sign-off runs, the abort ECO stage and the
+trial lane-us for part of its time.
+
+Stage by stage
+--------------
+
+From the flow's own timer (SS, func, against the lane's views), as the stage
+logs print them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Setup (ps)
+     - Hold (ps)
+     - Notes
+   * - lane views, one corner a session
+     - 203
+     -
+     -
+     - port registers from lane-ss's extraction
+   * - placement and repair
+     - 230
+     - +10.1
+     -
+     - 22,353 cells, 83% of the top's rows
+   * - clock tree, clock ports
+     - 171
+     - +0.2
+     - +10.0
+     - 0 clock pins over 50 ps from the mean at SS, worst 49.1 ps
+   * - global route and repair
+     - 522
+     - -56.1
+     - +7.7
+     - no overflow, 964,886 um; -143.1 ps before repair; worst paths from
+       ``u_bus_stage.out_data`` into the lanes' ``cand_data``
+   * - detailed route
+     - 3,159
+     -
+     -
+     - 0 markers after round 6 (9,817, 1,413, 1,025, 66, 2, 2, 0), 12.4 GB
+       peak, 912,809 um of wire
+   * - first ECO round
+     - 4,030
+     - -21.2
+     - +5.8
+     - -71.1 ps on the route's extraction before repair; 170 cells new or
+       resized; its route stopped on DRT-1231 at
+       ``u_scheduler.u_tag_table.tag_q[229]`` SI, then took the wires off
+       5,700 more nets within 3 um, and ended with 324 markers after 64
+       rounds
+   * - second ECO round (routed lane's views, 20 ps hold margin at the lane
+       clock pins)
+     - 80
+     - +13.8 (its own reading)
+     - +5.8
+     - nothing to repair, no change
+   * - final
+     - 52
+     - -21.2
+     - -13.1
+     - 195,372 um2 of cells with the lanes
+
+The first ECO round's markers
+-----------------------------
+
+The detailed route left none; the first ECO round's route left 324
+(``reports/5_3_eco_drc.rpt``): 268 metal spacing, 35 cut spacing, 15 shorts
+and 6 end-of-line keep-outs, all on the spine, between y = 155.7 and
+209.2 um, most of them on M1 and M2 between a supply rail and a clock net of
+the spine's tree (``clknet_0_*``, which carry the tree's non-default rule) or
+a delay-line net. The second round changed nothing, so they stay in the final
+layout. The flow's fallback after DRT-1231 takes the wires off every net
+within 3 um of a changed cell, which here was 5,700 nets; the closing notes of
+the sign-off tool suggest taking them off the nets at the pin that has no
+access point instead. That was not tried.
+
+Sign-off run
+------------
+
+``signoff run signoff/cre_top.toml -j 8`` at commit cdff389 (the top's inputs
+are those of 7f47aad), alone but for the lane's flat timing sessions in its
+last half hour, 3,829 s (drc most of it)::
+
+    SIGNOFF FAIL cre_top (not signed off): 22 passed; failed: routing, drc, parasitics, slack, electrical, record; open: lvs, levels; not applicable: frozen, antenna, rebuilt, faults
+
+- drc and electrical failed on their pending rows alone ("nothing fails
+  under the pending row ... remove the row"): the deck finds no violation in
+  the top's GDS with the eight lanes of lane-ss, and no pin is over the slew
+  or capacitance limit at any corner in either mode. Both rows are removed.
+- lvs: no short and no other fault but one open net, ``_01906_``, the output
+  of ``u_scheduler.push_lane[0]`` to four gates and
+  ``u_bus_stage.out_data[92]`` SI, whose wire at ``_16766_/A`` on M1 near
+  (349.9, 177.5) um does not reach ``_15168_/A``. routing and parasitics fail
+  on the same net. It lies among the first ECO round's 324 markers.
+- slack: setup -21.2 ps at SS in func on 5 of 10,124 endpoints (33 ps in
+  all), ``u_bus_stage.out_data[138]`` to ``u_lane7`` ``cand_data[138]``;
+  hold -11.9, -11.7 and -13.1 ps at SS, TT and FF, func and shift, on one
+  endpoint, ``u_scheduler.push_lane[0]`` to ``u_bus_stage.out_data[92]`` SI,
+  through the open net, which has no wire parasitics. Every other item
+  passes, shift setup and hold included (the scan flops' SE pins held, so
+  the clock passes the clock gates). clocks passes (port registers against
+  their mean, clock-pin slew).
+- levels: the lane's run at ``build/signoff/cre_lane`` says FAIL (its
+  ``--record`` repeat, whose rtl check was ended for memory); it would say
+  OPEN on its setup in any case.
+- record: cell area 4,344.4 against 4,615.4 um2 and setup -21.2 against
+  +39.3 ps recorded from clean-2. The run was not repeated with
+  ``--record``.
+
+Own flat timing
+---------------
+
+``scripts/run_flat_sta.sh timing`` on the two sign-off runs' netlists and
+parasitics (lane-ss's lane, top-ss's top) fails every session before timing:
+17 loaded drivers have no parasitics, against its limit of 10. They are the
+open net's driver and two drivers in each lane (``clkbuf_4_15_0__076536_``
+and ``port_delay21``), whose nets the lane's extraction lists in its name map
+but writes no parasitics for; the lane's own sign-off run passes its
+parasitics check. With the limit set to 17 for figures only
+(``FLAT_MAX_UNANNOTATED=17``, not the check's setting), the sessions read:
+
+- func at SS: setup -54.1 ps, ``u_bus_stage.out_data[138]`` to ``u_lane7``
+  ``u_port.buffer_write_data[138]`` (-21.2 ps through the lane's view), then
+  the lane's own -40.4 ps in every lane; TNS -51,239.9 ps; hold -11.9 ps on
+  the open net's path, and +13.5 ps next.
+- shift at SS: every one of 73,860 register clock pins gets a rising edge and
+  every one of 73,800 SI pins and scan outputs is checked; setup +3,213.0 ps,
+  hold -11.9 ps on the open net's path.

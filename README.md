@@ -10,7 +10,7 @@ candidate order. A commit packet makes a candidate's end state the context base 
 is built in ASAP7 for 900 MHz as two levels: the lane (`cre_lane`, hardened once and placed eight times)
 and the top (`cre_top`).
 
-![Routed top of run clean-2: eight lanes in two rows, the spine between them](runs/cre_top_route.png)
+![Routed top of run top-ss: eight lanes in two rows, the spine between them](runs/cre_top_route.png)
 
 Documents: [specification](doc/specification.rst), [interface](doc/interface.rst),
 [design review](doc/design_review.rst) and [integration notes](doc/integration.rst). The runs are listed
@@ -27,10 +27,12 @@ placement on (synthesis to scan stitching as run lane-sg2 made them), and its si
 `--record` at commit cdff389, whose lane inputs are those of 7f94fb7 (`runs/lane_ss.rst`). It is the lane of the frozen
 outline with the macros stacked 0.288 um apart, shift constrained at the scan flops' SE pins, and half
 of each pin's slew limit kept in hand by design repair at placement and global route; its detailed
-route ends with no marker. The top's layout figures still come from run clean-2, `make signoff` from a
-clean checkout of commit 4bb1616 (`runs/clean_signoff.rst`), whose lane had the window before the
-restructure. No top built against lane-ss has finished. The bench figures (function, throughput,
-commit) are from commit a979b42. The ECO
+route ends with no marker. The top's layout figures come from run top-ss: `make cre_top-final` at
+commit 7f47aad against lane-ss, its sign-off run at commit cdff389 and the own flat timing and skew
+checks on the two sign-off runs (`runs/top_ss.rst`). The figures of the own checks that were not run on
+top-ss (IR drop, channels, SLVT share, scan shift, reset, counts) still come from run clean-2, `make
+signoff` from a clean checkout of commit 4bb1616 (`runs/clean_signoff.rst`). The bench figures
+(function, throughput, commit) are from commit a979b42. The ECO
 revision's function passes its runs on the patched RTL, and its lane and top have been built only as
 trials (`runs/eco_abort_settled.rst`, `runs/eco_abort_trial.rst`, `runs/eco_top_trial.rst`).
 
@@ -42,8 +44,9 @@ unchanged routed database did the same (`runs/lane_ss.rst`).
 Closed: the function checks (bench, equivalence and RTL comparison at both levels, gate simulation,
 coverage, mutants), throughput and commit latency, the lane's route, drc and lvs, its hold, slew and
 capacitance and its shift timing at every corner, and its utilization (lane-ss),
-the top's func timing at every corner and its clocks check, IR drop, channels, SLVT
-share, scan chains, reset, cell counts and sizes under the revised plan, and the top's routing.
+the top's drc (no deck violation in the top's GDS with the eight lanes), its slew and capacitance, its
+clocks check and its shift timing at every corner (top-ss), IR drop, channels, SLVT share, scan chains,
+reset, cell counts and sizes under the revised plan (clean-2).
 
 Open (the names in parentheses are rows of `signoff/pending`):
 
@@ -54,9 +57,13 @@ Open (the names in parentheses are rows of `signoff/pending`):
   (run lane-sg2). On lane-ss's extraction every path that starts at a window entry and ends elsewhere
   has at least +61.2 ps at SS, and every hold path into a window entry from elsewhere at least +12.8 ps
   at FF (`runs/lane_ss.rst`).
-- Top drc, lvs, slew and levels (`cre_top:drc`, `cre_top:lvs`, `cre_top:electrical`, `cre_top:levels`,
-  clean-2). Every deck violation and short of clean-2's top lies in clean-2's lanes, whose layout is now
-  replaced by lane-ss's clean one, and no top built against it has finished.
+- Top routing, lvs, parasitics, slack and levels (`cre_top:routing`, `cre_top:lvs`, `cre_top:parasitics`,
+  `cre_top:slack`, `cre_top:levels`, top-ss). One net, `_01906_` on the spine, is open; the top's first
+  ECO round left it among 324 router markers after its route stopped on DRT-1231 and took the wires off
+  5,700 nets. lvs finds no short. Setup is -21.2 ps at SS on 5 endpoints (the bus stage into lane 7's
+  `cand_data`), and hold -13.1 ps at FF on the one path through the open net. The top's levels check
+  needs a lane run that says PASS. The record check failed on the new area and slack, and the run was
+  not repeated with `--record`.
 - Flat timing and clock skew (`flat_timing`, `clock_skew`, clean-2). The lane's own port registers
   spread over 29.2 ps at SS at lane-wp's tree stage and 37.2 ps at lane-sg's (54.6 ps on clean-2), so
   the 30 ps flat skew target is not reachable until that window narrows. The latest register of both is
@@ -90,14 +97,14 @@ Open (the names in parentheses are rows of `signoff/pending`):
 | throughput, 960 / (8 `BINS_PER_CYCLE`) cycles a 960-bin candidate at the setting of 3, which is 40 | 40.00, each lane 320.00 | not built | bench at a979b42 (`runs/throughput_figure.rst`) |
 | commit latency, at most 40 cycles | 36 | not built | bench at a979b42 |
 | setup at SS in func (1.111 ns), lane | -40.4 ps over 832 endpoints (lane-sg2: -67.6 ps) | not built | lane-ss at 7f94fb7, lane sign-off run at cdff389 |
-| setup at SS in func, top, ports at 450 ps and 500 ps | +42.4 ps, output setup +39.3 ps | not built | clean-2 at 4bb1616, top sign-off run |
-| setup at SS in func, flat over both levels | -82.4 ps, inside every lane | not built | clean-2 at 4bb1616, own checks |
-| hold at FF | lane +5.6 ps (lane-ss), top +1.2 ps, flat +0.4 ps (clean-2) | not built | lane-ss at 7f94fb7, lane sign-off run at cdff389; clean-2 at 4bb1616, sign-off runs and own checks |
-| shift, setup and hold at SS, TT and FF | lane passes, hold +5.6 ps at FF (lane-ss); top not timed with the SE-pin constraints | not built | lane-ss at 7f94fb7, lane sign-off run at cdff389 |
+| setup at SS in func, top, ports at 450 ps and 500 ps | -21.2 ps on 5 of 10,124 endpoints (the bus stage into lane 7's `cand_data`), output setup +12.1 ps | not built | top-ss at 7f47aad, top sign-off run at cdff389 |
+| setup at SS in func, flat over both levels | -54.1 ps, the bus stage into lane 7's `u_port.buffer_write_data[138]`, then the lane's own -40.4 ps in every lane; TNS -51,239.9 ps (the check itself fails first on 17 drivers without parasitics, limit 10; figures with the limit at 17) | not built | top-ss and lane-ss, own flat check on the sign-off runs at cdff389 |
+| hold at FF | lane +5.6 ps (lane-ss), top -13.1 ps on the one path through the open net `_01906_` (top-ss), flat -11.9 ps at SS on the same path | not built | lane-ss at 7f94fb7 and top-ss at 7f47aad, sign-off runs at cdff389 and own flat check |
+| shift, setup and hold at SS, TT and FF | lane passes, hold +5.6 ps at FF (lane-ss); top setup passes (+3,206.4 ps at SS), hold -13.1 ps at FF on the open net's path (top-ss); flat at SS: every register clocked and every scan link timed, setup +3,213.0 ps | not built | lane-ss and top-ss, sign-off runs at cdff389 and own flat check |
 | flat clock skew, spine to lane port registers, 30 ps at SS | 148.7 ps | not built | clean-2 at 4bb1616, own checks |
-| top port registers against their mean, 55.6 ps at SS | 52.5 ps with the 64 scan stage flops exempt, which sign-off no longer allows | not built | clean-2 at 4bb1616, top sign-off run |
-| clock-pin slew at TT, 60 ps | lane 52.8 ps, top 58.0 ps | not built | clean-2 at 4bb1616, sign-off runs |
-| slew, 320 ps | lane none over, worst 252.9 ps at FF (lane-ss), top 7 pins over (374.9 ps at FF, clean-2) | not built | lane-ss at 7f94fb7, lane sign-off run at cdff389; clean-2 at 4bb1616, top sign-off run |
+| top port registers against their mean, 55.6 ps at SS | 31.8 ps, no register exempt | not built | top-ss at 7f47aad, top sign-off run at cdff389 |
+| clock-pin slew at TT, 60 ps | lane 52.8 ps (clean-2), top 44.1 ps (top-ss) | not built | clean-2 at 4bb1616; top-ss at 7f47aad, top sign-off run at cdff389 |
+| slew, 320 ps (80 ps at the lanes' inputs) | none over at either level: lane worst 252.9 ps at FF (lane-ss), top worst 79.9 ps at a lane input against 80 (top-ss) | not built | lane-ss and top-ss, sign-off runs at cdff389 |
 | lane utilization 56%, channels at most 10 um | 56.7% on the routed lane (11,008.1 um2 of cells over 19,424.7 um2 of rows); channels 9.666 um | not built | lane-ss at 7f94fb7, own floorplan check on its 6_final database; clean-2 at 4bb1616, own checks |
 | SLVT share, at most 25% of each level's cells | lane 14.6% (lane-ss, ECO log), top 9.9% (clean-2) | not built | lane-ss at 7f94fb7, flow log; clean-2 at 4bb1616, own checks |
 | static IR drop, lane 1%, top 2% | lane 0.56%, top 1.74% (1.97% with the lanes' power) | not built | clean-2 at 4bb1616, top sign-off run and own checks |
@@ -108,9 +115,9 @@ Open (the names in parentheses are rows of `signoff/pending`):
 | size check, lane 160,000 cells, top 28,000 | lane 72,983, top passes | not built | lane: synthesis at ba42e74 or later; top: clean-2 at 4bb1616 |
 | outlines, die 238,647 um2, lane 24,126 um2 | die 238,647 um2, lane 24,126 um2 on clean-2; frozen since at die 236,474.7 um2, lane 23,843.1 um2 | not built | clean-2 at 4bb1616, sign-off runs; outline of 5859cfd |
 | routing layers, lane to M6, top to M7 | not measured | not built | |
-| routing, no router marker | lane none (lane-ss), top none (clean-2) | not built | lane-ss at 7f94fb7, lane sign-off run at cdff389; clean-2 at 4bb1616, top sign-off run |
-| drc, no violation | lane none (lane-ss), top 3,368 (clean-2, all inside clean-2's lanes) | not built | lane-ss at 7f94fb7, lane sign-off run at cdff389; clean-2 at 4bb1616, top sign-off run |
-| lvs, clean | lane clean (lane-ss), top 41 shorts (clean-2, all in clean-2's lanes) | not built | lane-ss at 7f94fb7, lane sign-off run at cdff389; clean-2 at 4bb1616, top sign-off run |
+| routing, no open and no router marker | lane none (lane-ss); top one open net (`_01906_`), 324 router markers of its first ECO round (top-ss) | not built | lane-ss and top-ss, sign-off runs at cdff389 and the top's flow log |
+| drc, no violation | none at either level (lane-ss, top-ss with its eight lanes) | not built | lane-ss and top-ss, sign-off runs at cdff389 |
+| lvs, clean | lane clean (lane-ss); top one open net, no short (top-ss) | not built | lane-ss and top-ss, sign-off runs at cdff389 |
 | ECO: at most 150 cells added and 300 moved a lane | not applicable | 1,466 added (missed), 0 moved (on lane-ss's routed database, before the ECO's route, which was not run) | run eco-ss at 7f47aad (`runs/lane_ss.rst`) |
 | ECO: abort answered within 6 cycles | not applicable | 3 cycles, the 12 abort runs pass on the patched RTL at BINS_PER_CYCLE 3; 16 of 18 hand mutants killed, the other two with no port-visible difference | abort bench at 7689e6b (`runs/eco_abort_settled.rst`) |
 | ECO: equivalence of the ECO netlist to the patched RTL, frozen items | not applicable | equiv 6 of 6, frozen 7 of 7 (trial) | ECO trial at aef100b |
