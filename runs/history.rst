@@ -540,8 +540,8 @@ Pictures
 --------
 
 ``runs/cre_lane_route.png`` and ``runs/cre_top_route.png`` show the routed
-lane and the routed top of run clean-2 (the lane's route bounded), drawn by
-the commands of ``make pictures`` on clean-2's final databases.
+lane of run lane-ss and the routed top of run top-ss, drawn by the commands of
+``make pictures`` on their final databases.
 ``runs/cre_lane_place.png`` shows a placed lane of an earlier pass, with the
 coefficient buffers west, the context stores east and the window in cyan.
 

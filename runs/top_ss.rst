@@ -139,3 +139,7 @@ parasitics check. With the limit set to 17 for figures only
 - shift at SS: every one of 73,860 register clock pins gets a rising edge and
   every one of 73,800 SI pins and scan outputs is checked; setup +3,213.0 ps,
   hold -11.9 ps on the open net's path.
+- func at FF: setup +177.9 ps; hold -13.1 ps on the open net's path, then
+  +5.5 ps inside the lanes (``u_binarizer.mvd_inc_q[1]`` to
+  ``u_scanner.p2_valid`` SI, the lane's own worst hold path).
+- shift at FF: setup +3,884.7 ps; hold as in func.

@@ -64,16 +64,17 @@ Open (the names in parentheses are rows of `signoff/pending`):
   `cand_data`), and hold -13.1 ps at FF on the one path through the open net. The top's levels check
   needs a lane run that says PASS. The record check failed on the new area and slack, and the run was
   not repeated with `--record`.
-- Flat timing and clock skew (`flat_timing`, `clock_skew`, clean-2). The lane's own port registers
-  spread over 29.2 ps at SS at lane-wp's tree stage and 37.2 ps at lane-sg's (54.6 ps on clean-2), so
-  the 30 ps flat skew target is not reachable until that window narrows. The latest register of both is
-  a window entry behind its own entry gate, which the tree stage cannot move.
-- Shift timing at the top and in the ECO revision. The constraints hold the scan flops' SE pins, so the
-  clock passes the clock gates, and CI's constraint check, the flat timing check and the skew check fail
-  a shift session on an unclocked register or an untimed scan link. The lane's sign-off run of lane-ss
-  times shift with them and passes at SS, TT and FF (hold +5.6 ps at FF). No top and no ECO lane has
-  been timed in shift with them; clean-2's shift runs held `scan_en` at its port, which left every
-  chain link at a gated register untimed.
+- Flat timing and clock skew (`flat_timing`, `clock_skew`, top-ss with lane-ss). The own flat check fails
+  before timing: 17 drivers have no parasitics against its limit of 10 (the top's open net, and two
+  drivers in each lane whose nets lane-ss's extraction names but gives no parasitics). With the limit at
+  17 for figures only, flat setup is -54.1 ps at SS on a bus-stage path into lane 7, then the lane's own
+  -40.4 ps, and hold fails only on the open net's path. Flat skew is 66.7 ps at SS (148.7 ps on
+  clean-2) against 30 ps; the spine's and the lanes' means lie 6.0 ps apart, and a lane's own port
+  registers spread over 32.3 ps, over the 30 ps by themselves.
+- Shift timing in the ECO revision. The constraints hold the scan flops' SE pins, so the clock passes
+  the clock gates, and CI's constraint check, the flat timing check and the skew check fail a shift
+  session on an unclocked register or an untimed scan link. Lane-ss and top-ss are timed in shift with
+  them at every corner (top hold fails only on the open net's path); no ECO lane has been.
 - ECO cell budget (`cre_lane_eco:goals:cells_added`). The abort patch that acts on every record and
   keeps each buffer half's slice parameters adds 1,466 cells, 32 of them flops, on lane-ss's routed
   database against the limit of 150, with no existing cell moved (run eco-ss, `runs/lane_ss.rst`); its
@@ -101,7 +102,7 @@ Open (the names in parentheses are rows of `signoff/pending`):
 | setup at SS in func, flat over both levels | -54.1 ps, the bus stage into lane 7's `u_port.buffer_write_data[138]`, then the lane's own -40.4 ps in every lane; TNS -51,239.9 ps (the check itself fails first on 17 drivers without parasitics, limit 10; figures with the limit at 17) | not built | top-ss and lane-ss, own flat check on the sign-off runs at cdff389 |
 | hold at FF | lane +5.6 ps (lane-ss), top -13.1 ps on the one path through the open net `_01906_` (top-ss), flat -11.9 ps at SS on the same path | not built | lane-ss at 7f94fb7 and top-ss at 7f47aad, sign-off runs at cdff389 and own flat check |
 | shift, setup and hold at SS, TT and FF | lane passes, hold +5.6 ps at FF (lane-ss); top setup passes (+3,206.4 ps at SS), hold -13.1 ps at FF on the open net's path (top-ss); flat at SS: every register clocked and every scan link timed, setup +3,213.0 ps | not built | lane-ss and top-ss, sign-off runs at cdff389 and own flat check |
-| flat clock skew, spine to lane port registers, 30 ps at SS | 148.7 ps | not built | clean-2 at 4bb1616, own checks |
+| flat clock skew, spine to lane port registers, 30 ps at SS | 66.7 ps (u_lane2; means 6.0 ps apart, a lane's own port registers over 32.3 ps) | not built | top-ss and lane-ss, own skew check on the sign-off runs at cdff389, parasitics limit at 17 for figures only |
 | top port registers against their mean, 55.6 ps at SS | 31.8 ps, no register exempt | not built | top-ss at 7f47aad, top sign-off run at cdff389 |
 | clock-pin slew at TT, 60 ps | lane 52.8 ps (clean-2), top 44.1 ps (top-ss) | not built | clean-2 at 4bb1616; top-ss at 7f47aad, top sign-off run at cdff389 |
 | slew, 320 ps (80 ps at the lanes' inputs) | none over at either level: lane worst 252.9 ps at FF (lane-ss), top worst 79.9 ps at a lane input against 80 (top-ss) | not built | lane-ss and top-ss, sign-off runs at cdff389 |
