@@ -75,6 +75,10 @@ Open (the names in parentheses are rows of `signoff/pending`):
   the clock gates, and CI's constraint check, the flat timing check and the skew check fail a shift
   session on an unclocked register or an untimed scan link. Lane-ss and top-ss are timed in shift with
   them at every corner (top hold fails only on the open net's path); no ECO lane has been.
+- Lane utilization before the tree (`lane_utilization`). CI's floorplan check reads 57.4% on the placed
+  lane, above its window of 46.3% to 56% for the growth that it expects after placement, since the
+  slew margin now adds its buffers at placement; the routed lane of lane-ss reads 56.7% and meets the
+  56% target.
 - ECO cell budget (`cre_lane_eco:goals:cells_added`). The abort patch that acts on every record and
   keeps each buffer half's slice parameters adds 1,466 cells, 32 of them flops, on lane-ss's routed
   database against the limit of 150, with no existing cell moved (run eco-ss, `runs/lane_ss.rst`); its
