@@ -43,7 +43,7 @@ unchanged routed database did the same (`runs/lane_ss.rst`).
 
 Closed: the function checks (bench, equivalence and RTL comparison at both levels, gate simulation,
 coverage, mutants), throughput and commit latency, the lane's route, drc and lvs, its hold, slew and
-capacitance and its shift timing at every corner, and its utilization (lane-ss),
+capacitance and its shift timing at every corner, and its utilization on the routed lane (lane-ss),
 the top's drc (no deck violation in the top's GDS with the eight lanes), its slew and capacitance, its
 clocks check and its shift timing at every corner (top-ss), IR drop, channels, SLVT share, scan chains,
 reset, cell counts and sizes under the revised plan (clean-2).
