@@ -39,7 +39,7 @@ $(eval $(call lane_views,$(LANE_VIEWS),$(CRE_LANE_ABSTRACT_DB),0_abstract))
 $(eval $(call lane_views,$(LANE_FINAL_VIEWS),$(CRE_LANE_FINAL_DB),5_abstract_final))
 
 # The second ECO round and the final stage read the routed lane's views
-LATE_STAGES := 5_4_eco_late 6_final
+LATE_STAGES := 5_4_eco_late 5_5_eco_fix 6_final
 $(foreach stage,$(LATE_STAGES),$(TOP_DIR)/$(stage).sum $(TOP_DIR)/$(stage).odb): \
     private STAGE_MAKE += LANE_VIEWS=$(LANE_FINAL_VIEWS)
 # The second ECO round keeps a hold margin at the lanes' clock pins (see flow/scripts/eco.tcl).
@@ -93,7 +93,14 @@ $(eval $(call top_stage,5_1_grt,top_global_route.tcl,4_2_clock.odb,REPAIR_ ROUTE
 $(eval $(call top_stage,5_2_route,detail_route.tcl,5_1_grt.odb,ROUTE_ DRT_,))
 $(eval $(call top_stage,5_3_eco,top_eco.tcl,5_2_route.odb,ECO_ ROUTE_ DRT_ REPAIR_DONT_USE,$(TOP_SDC) $(FLOW_DIR)/scripts/top_wrap.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl))
 $(eval $(call top_stage,5_4_eco_late,top_eco.tcl,5_3_eco.odb,ECO_ ROUTE_ DRT_ LANE_HOLD_ REPAIR_DONT_USE,$(TOP_SDC) $(FLOW_DIR)/scripts/top_wrap.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl))
-$(eval $(call top_stage,6_final,final.tcl,5_4_eco_late.odb,FILL_,$(TOP_SDC)))
+# Fix ECO: the first ECO round's route stopped on DRT-1231 at one pin, took the wires off the 5,700 nets
+# within 3 um of its changed cells and ended with 324 router markers on the spine (run top-ss); the
+# sign-off run of top-ss found _01906_ open among them, with no marker of its own. This round routes
+# the markers' nets and that net again, and meets a pin without access by the nets of its cell alone.
+TOP_FIX_SETTINGS := TOP_FIX_NETS=_01906_ TOP_FIX_DRC=$(TOP_DIR)/reports/5_3_eco_drc.rpt
+$(TOP_DIR)/5_5_eco_fix.sum $(TOP_DIR)/5_5_eco_fix.odb: private STAGE_MAKE += $(LATE_SETTINGS) $(TOP_FIX_SETTINGS)
+$(eval $(call top_stage,5_5_eco_fix,top_eco_fix.tcl,5_4_eco_late.odb,ECO_ ROUTE_ DRT_ LANE_HOLD_ REPAIR_DONT_USE TOP_FIX_,$(TOP_SDC) $(FLOW_DIR)/scripts/top_wrap.tcl $(FLOW_DIR)/scripts/eco_fix.tcl $(FLOW_DIR)/scripts/extract.tcl $(TOP_DIR)/reports/5_3_eco_drc.rpt))
+$(eval $(call top_stage,6_final,final.tcl,5_5_eco_fix.odb,FILL_,$(TOP_SDC)))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(BUILD_DIR)/cre_lane/6_final.gds
 	$(call stream_gds,cre_top,$(TOP_DIR))
