@@ -721,3 +721,13 @@ runs used the lane's views from its clock-tree database.
      - 324 router markers (first ECO round)
      - 195,372 (with the lanes)
      -
+   * - `top-ss-fix <top_ss.rst>`_
+     - cre_top
+     - make cre_top-final at 499951b: the fix ECO round on top-ss routes the first round's 141 marker nets and the open net again, 0 markers in 2,066 s
+     - -20.5 (final stage)
+     - -30
+     - +5.9
+     - 0
+     - 0 router markers
+     - 195,372 (with the lanes)
+     -

@@ -143,3 +143,31 @@ parasitics check. With the limit set to 17 for figures only
   +5.5 ps inside the lanes (``u_binarizer.mvd_inc_q[1]`` to
   ``u_scanner.p2_valid`` SI, the lane's own worst hold path).
 - shift at FF: setup +3,884.7 ps; hold as in func.
+
+Fix ECO round (run top-ss-fix)
+------------------------------
+
+The flow of commit 499951b adds a round after the second ECO round
+(``flow/scripts/eco_fix.tcl``): as the ECO rounds, it repairs on the
+route's extraction and routes the nets of changed cells, and besides it takes
+the wires off the nets named in the first round's marker report (141 signal
+nets) and off ``_01906_``, the open net that sign-off found. Should the router
+stop on DRT-1231, the nets of that pin's cell alone lose their wires and the
+route runs again, up to five times, before the first round's 3 um fallback.
+A trial of the same script from a scratch folder first routed to 0 markers in
+1,770 s; ``make cre_top-final`` then ran the stage in the flow, eight threads,
+beside CI::
+
+    eco fix: 142 nets of markers and opens
+    eco: 1 cells new or resized, 0 removed, 25891 held in place
+    eco: 143 nets to route again, 141 of them had wires
+
+The router did not stop, and its rounds read 869, 62, 34, 2, 2 and 0
+markers (2,066 s for the stage). The final stage read setup -20.5 ps and hold
++5.9 ps (-21.2 and -13.1 ps before the round).
+
+The ECO rounds' own timer reads the same layout differently from the final
+stage: the second round read +13.8 ps of setup on the database whose final
+stage read -21.2 ps, and the fix round +14.5 ps after its repair where the
+final stage reads -20.5 ps. So the rounds' setup repair does not see the five
+bus-stage paths into lane 7 that sign-off fails. The cause was not traced.
