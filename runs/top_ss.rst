@@ -171,3 +171,26 @@ stage: the second round read +13.8 ps of setup on the database whose final
 stage read -21.2 ps, and the fix round +14.5 ps after its repair where the
 final stage reads -20.5 ps. So the rounds' setup repair does not see the five
 bus-stage paths into lane 7 that sign-off fails. The cause was not traced.
+
+Sign-off run of top-ss-fix
+--------------------------
+
+``signoff run signoff/cre_top.toml -j 8`` at commit 5c49c47, beside the own
+flat timing sessions in its drc phase, 4,115 s::
+
+    SIGNOFF FAIL cre_top (not signed off): 24 passed; failed: routing, lvs, parasitics, record; open: slack, levels; not applicable: frozen, antenna, rebuilt, faults
+
+routing, lvs and parasitics failed on their pending rows alone ("nothing
+fails under the pending row ... remove the row"): the open net is routed,
+and those rows are removed. drc passes again, hold passes at every corner in
+both modes, and slack is open on setup alone: -20.5 ps at SS in func on 5 of
+10,124 endpoints (30 ps in all), ``u_bus_stage.out_data[138]`` to
+``u_lane7`` ``cand_data[138]``. levels stays open on the lane's run, and
+record fails on the cell area and setup slack recorded from clean-2.
+
+The own flat timing on the two sign-off runs again fails before timing, now
+on 16 drivers without parasitics, two in each lane. With the limit at 16 for
+figures only: setup -53.4 ps at SS (TNS -51,158.3 ps), the same bus-stage path
+into lane 7, then the lane's own -40.4 ps; hold +14.1 ps at SS and +5.5 ps at
+FF (inside the lanes); shift setup +3,213.2 ps at SS and hold passes, every
+register clocked and every scan link timed. The flat skew was not run again.
