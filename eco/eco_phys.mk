@@ -23,12 +23,13 @@ ECO_THREADS    := 4
 ECO_MAX_ADDED := 150
 ECO_MAX_MOVED := 300
 
-# The lane's detailed route is bounded and dirty, so the ECO routes only in the router's first,
-# incremental round. The nets of cells within ECO_ABORT_RADIUS um of a new cell are routed again with
-# it; the base's timing ECO takes 3 um, which on the lane of record touched 11,693 nets for 273 new
-# cells, and that radius is kept for a second attempt after a pin without access (DRT-1231).
+# The base lane's route is clean, so the ECO's route runs to the router's own end (ECO_DRT_END_ITER
+# empty). The abort stage takes the wires off the nets of the new cells and of every cell within
+# ECO_ABORT_RADIUS um of one; should the router stop on a pin without an access point (DRT-1231), the
+# nets of that pin's cell, and then those within the lane's ECO_REROUTE_RADIUS of a new cell, are
+# routed again.
 ECO_DETAIL_ROUTE ?= 1
-ECO_STAGE_SETTINGS := ECO_DRT_END_ITER=0 ECO_ABORT_RADIUS=1 ECO_DETAIL_ROUTE=$(ECO_DETAIL_ROUTE) \
+ECO_STAGE_SETTINGS := ECO_DRT_END_ITER= ECO_ABORT_RADIUS=1 ECO_DETAIL_ROUTE=$(ECO_DETAIL_ROUTE) \
                       ECO_SYNTH=$(ECO_LANE_DIR)/1_synth.v OPENBLAS_NUM_THREADS=$(ECO_THREADS)
 
 # Synthesis of the patched RTL, with the lane's own settings, into the ECO's folder

@@ -39,7 +39,7 @@ $(eval $(call lane_views,$(LANE_VIEWS),$(CRE_LANE_ABSTRACT_DB),0_abstract))
 $(eval $(call lane_views,$(LANE_FINAL_VIEWS),$(CRE_LANE_FINAL_DB),5_abstract_final))
 
 # The second ECO round and the final stage read the routed lane's views
-LATE_STAGES := 5_4_eco_late 5_5_eco_fix 6_final
+LATE_STAGES := 5_4_eco_late 5_5_eco_fix 5_6_swap 6_final
 $(foreach stage,$(LATE_STAGES),$(TOP_DIR)/$(stage).sum $(TOP_DIR)/$(stage).odb): \
     private STAGE_MAKE += LANE_VIEWS=$(LANE_FINAL_VIEWS)
 # The second ECO round keeps a hold margin at the lanes' clock pins (see flow/scripts/eco.tcl).
@@ -100,7 +100,10 @@ $(eval $(call top_stage,5_4_eco_late,top_eco.tcl,5_3_eco.odb,ECO_ ROUTE_ DRT_ LA
 TOP_FIX_SETTINGS := TOP_FIX_NETS=_01906_ TOP_FIX_DRC=$(TOP_DIR)/reports/5_3_eco_drc.rpt
 $(TOP_DIR)/5_5_eco_fix.sum $(TOP_DIR)/5_5_eco_fix.odb: private STAGE_MAKE += $(LATE_SETTINGS) $(TOP_FIX_SETTINGS)
 $(eval $(call top_stage,5_5_eco_fix,top_eco_fix.tcl,5_4_eco_late.odb,ECO_ ROUTE_ DRT_ LANE_HOLD_ REPAIR_DONT_USE TOP_FIX_,$(TOP_SDC) $(FLOW_DIR)/scripts/top_wrap.tcl $(FLOW_DIR)/scripts/eco_fix.tcl $(FLOW_DIR)/scripts/extract.tcl $(TOP_DIR)/reports/5_3_eco_drc.rpt))
-$(eval $(call top_stage,6_final,final.tcl,5_5_eco_fix.odb,FILL_,$(TOP_SDC)))
+# Threshold-voltage swaps on the fix round's routed database, which keep every wire (see
+# flow/scripts/top_swap.tcl)
+$(eval $(call top_stage,5_6_swap,top_swap.tcl,5_5_eco_fix.odb,TOP_SWAP_,$(TOP_SDC) $(FLOW_DIR)/scripts/vt_swap_check.tcl $(FLOW_DIR)/scripts/extract.tcl))
+$(eval $(call top_stage,6_final,final.tcl,5_6_swap.odb,FILL_,$(TOP_SDC)))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(BUILD_DIR)/cre_lane/6_final.gds
 	$(call stream_gds,cre_top,$(TOP_DIR))

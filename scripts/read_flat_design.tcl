@@ -72,19 +72,30 @@ if {![regexp {Found \d+ unannotated drivers} $annotation] || ![regexp {Found \d+
 }
 set unannotated 0
 set open_outputs 0
+set unloaded 0
 foreach line [split $annotation \n] {
 
     # Skip the headings, and the loads listed under a partly annotated driver
     if {![regexp {^ (\S.*)$} $line -> name]} {
         continue
     }
-    if {![catch {get_pins $name} pin] && [llength $pin] == 1 && [get_nets -of_objects $pin] in {"" NULL}} {
-        incr open_outputs
-        continue
+    # A driver whose net reaches no other pin and no port is not loaded either: the lane's tree and
+    # port balancing leave a few buffers whose output net has no load, and extraction writes no
+    # parasitics for such a net.
+    if {![catch {get_pins $name} pin] && [llength $pin] == 1} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net in {"" NULL}} {
+            incr open_outputs
+            continue
+        }
+        if {[llength [get_pins -quiet -of_objects $net]] == 1 && ![llength [get_ports -quiet -of_objects $net]]} {
+            incr unloaded
+            continue
+        }
     }
     incr unannotated
 }
-puts "$tag: $unannotated loaded drivers without parasitics, limit $max_unannotated ($open_outputs open outputs skipped, $listing)"
+puts "$tag: $unannotated loaded drivers without parasitics, limit $max_unannotated ($open_outputs open outputs and $unloaded drivers without load skipped, $listing)"
 if {$unannotated > $max_unannotated} {
     fail "$unannotated drivers lack parasitics, over $max_unannotated"
 }

@@ -184,3 +184,8 @@ export ECO_HOLD_BUFFER_PERCENT = 60
 export ECO_HOLD_CELLS = $(REPAIR_HOLD_CELLS)
 # Nets of cells within this many um of a new, resized or moved cell are routed again too.
 export ECO_REROUTE_RADIUS = 3
+
+# Threshold-voltage swaps after the fix ECO round (ps): setup paths under the margin at the slow corner
+# have their data-path cells swapped to SLVT twins, in at most this many rounds
+export TOP_SWAP_MARGIN = 5
+export TOP_SWAP_ROUNDS = 8

@@ -49,14 +49,68 @@ foreach net [$block getNets] {
 }
 puts "eco route: guides taken off $cleared routed nets"
 
-# Route the open nets alone
-# The lane's route is bounded and leaves markers, so the router runs only its incremental rounds
-# (ECO_DRT_END_ITER), which route the nets without wires and leave every other net as it is; a later
-# round would work on every marker left in the lane.
+# Route the open nets
+# The base lane's route is clean, so the router runs to its own end: its first, incremental round
+# routes the nets without wires, and its later rounds work only on the markers left, which lie on or
+# beside them. ECO_DRT_END_ITER, when set, bounds the rounds.
 proc eco_route {} {
-    detailed_route -verbose 1 -droute_end_iter $::env(ECO_DRT_END_ITER) -output_drc $::report
+    if {[info exists ::env(ECO_DRT_END_ITER)] && $::env(ECO_DRT_END_ITER) ne ""} {
+        detailed_route -verbose 1 -droute_end_iter $::env(ECO_DRT_END_ITER) -output_drc $::report
+    } else {
+        detailed_route -verbose 1 -output_drc $::report
+    }
 }
-if {[catch eco_route message]} {
+
+# Should the router stop on a pin without an access point (DRT-1231), the nets of that pin's cell
+# lose their wires and the route runs again, up to five times; then the nets within the retry radius
+# of every new cell.
+proc pin_without_access {} {
+    set stream [open $::env(LOG)]
+    set text [read $stream]
+    close $stream
+    set found ""
+    foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set found $pin
+    }
+    return [string map {\\ {}} $found]
+}
+set attempts 0
+set seen [dict create]
+while {[set failed [catch eco_route message]] && $attempts < 5} {
+    set pin [pin_without_access]
+    if {$pin eq "" || [dict exists $seen $pin]} {
+        break
+    }
+    dict set seen $pin 1
+    regsub {/[^/]+$} $pin {} inst_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        break
+    }
+    # A net whose guides were taken off above cannot be routed again, so such a cell goes to the
+    # wider fallback
+    set nets [dict create]
+    set unguided 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+            if {![llength [$net getGuides]]} {
+                incr unguided
+            }
+        }
+    }
+    if {$unguided} {
+        puts "eco route: $pin has no access point, and $unguided nets of its cell have no guides"
+        break
+    }
+    dict for {name net} $nets {
+        dict set open_nets $name $net
+    }
+    puts "eco route: $pin has no access point; [unroute $nets] nets of [$inst getName] lose their wires"
+    incr attempts
+}
+if {$failed} {
     puts "eco route: detailed route stopped ($message); routing the nets within $retry_radius um again"
     set count [unroute $near]
     puts "eco route: $count more nets lose their wires"

@@ -31,8 +31,20 @@ if {[info exists ::env(LANE_HOLD_MARGIN)] && $::env(LANE_HOLD_MARGIN) > 0} {
     if {![llength $lane_clock_pins]} {
         error "eco: LANE_HOLD_MARGIN is set but the block holds no lane"
     }
+    # An uncertainty set on a pin replaces the clock's own there, for setup as well as hold: with only
+    # -hold given, the lanes' input setup checks lose the SDC's 35 ps. On top-ss-fix this round's timer
+    # read +14.5 ps on the bus stage's paths into u_lane7 where the final stage read -20.5 ps, the
+    # difference being that uncertainty. So the clock's setup uncertainty, read from the SDC, is set on
+    # the same pins. (The second ECO round in eco.tcl sets the hold margin alone; this round follows it.)
+    set sdc_stream [open $::env(SDC_FILE)]
+    set sdc_text [read $sdc_stream]
+    close $sdc_stream
+    if {![regexp -line {^\s*set_clock_uncertainty\s+-setup\s+([0-9.]+)\s} $sdc_text -> setup_uncertainty]} {
+        error "eco: no setup uncertainty in $::env(SDC_FILE) to keep on the lanes' clock pins"
+    }
+    set_clock_uncertainty -setup $setup_uncertainty $lane_clock_pins
     set_clock_uncertainty -hold $::env(LANE_HOLD_MARGIN) $lane_clock_pins
-    puts "eco: hold uncertainty of $::env(LANE_HOLD_MARGIN) ps on [llength $lane_clock_pins] lane clock pins"
+    puts "eco: setup uncertainty of $setup_uncertainty ps and hold uncertainty of $::env(LANE_HOLD_MARGIN) ps on [llength $lane_clock_pins] lane clock pins"
 }
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
 file mkdir $::env(LEVEL_DIR)/reports
