@@ -262,6 +262,47 @@ search. Its route (``5_5_abort_route``) was not run: 18,290 nets, about a
 fifth of the lane, lose their wires, and the router's memory (25 GB or more
 at four threads on this lane) did not fit beside the top's build.
 
+ECO route on lane-ss (run eco-ss, continued)
+-------------------------------------------
+
+``make build/eco/cre_lane/5_5_abort_route.odb`` at the flow of commit
+f4f6a9b, four threads, which runs the router to its own end (the base's route
+is clean) and meets DRT-1231 by the nets of the pin's cell. The abort stage
+was run again first, since its settings changed, and gave the same result
+(1,466 cells added, 0 moved, 18,290 nets without wires, 1,391 s before; 1,070
+s for the cone search now). The route stage took the guides off 69,696 routed
+nets, so that the router works only on the 17,893 open nets and the nets
+within 1 um of a new cell, and the router did not stop on DRT-1231:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Time
+     - Markers after it
+     - Memory
+   * - 0 (first, incremental)
+     - 59 min
+     - 29,102
+     - 25.4 GB peak
+   * - 1
+     - 69 min
+     - 6,928
+     - 25.9 GB
+   * - 2
+     - stopped at half of the round, 25 min in
+     - 6,760 at that point
+     - 24.8 GB
+
+The route was stopped there, after 2 h 35 min, to give its memory to the top's
+sign-off run: beside the route, that run twice took the machine's free memory
+under a watchdog's floor (2.5 GB at eight jobs, 1.5 GB at four), which ended
+it. No ECO lane database was written, so
+the ECO lane's final stage, views and sign-off, and the ECO top, were not run.
+The nets whose guides were taken off cannot move, so every marker between
+them and a rerouted net has to be met by the rerouted net alone; whether the
+route converges was not learnt.
+
 Trial: the window's banks clocked late (run lane-us)
 ----------------------------------------------------
 

@@ -37,15 +37,15 @@ cre_top,bench_lane6_cycles_per_candidate,320
 cre_top,bench_lane7_cycles_per_candidate,320
 cre_top,bench_workload_from_ns,847.1
 cre_top,bench_workload_to_ns,2980.3
-cre_top,cell_area_um2,4615.43
-cre_top,core_area_um2,237631
-cre_top,die_area_um2,238647
+cre_top,cell_area_um2,4345.74
+cre_top,core_area_um2,235462
+cre_top,die_area_um2,236475
 cre_top,excepted_endpoints,0
 cre_top,exceptions,2
-cre_top,hold_slack_ns,0.001165
+cre_top,hold_slack_ns,0.001025
 cre_top,period_ns,1.111
-cre_top,power_mw,332.349
-cre_top,setup_slack_ns,0.039262
+cre_top,power_mw,331.816
+cre_top,setup_slack_ns,0.005694
 cre_top,synth_cells,11609
-cre_top,timed_endpoints,20580
-cre_top,wire_length_um,917518
+cre_top,timed_endpoints,20608
+cre_top,wire_length_um,912513

@@ -194,3 +194,105 @@ figures only: setup -53.4 ps at SS (TNS -51,158.3 ps), the same bus-stage path
 into lane 7, then the lane's own -40.4 ps; hold +14.1 ps at SS and +5.5 ps at
 FF (inside the lanes); shift setup +3,213.2 ps at SS and hold passes, every
 register clocked and every scan link timed. The flat skew was not run again.
+
+The ECO rounds' timer, and a swap stage (run top-ss-fix2)
+--------------------------------------------------------
+
+The difference between the ECO rounds' timer and the final stage's is the
+setup uncertainty at the lanes' clock pins. The second and fix rounds put a
+hold uncertainty of 20 ps on each lane's ``clk_core`` pin
+(``LANE_HOLD_MARGIN``), and in OpenSTA an uncertainty set on a pin replaces
+the clock's own there for setup as well: the lanes' input setup checks lost
+the SDC's 35 ps. The full-clock report of ``u_bus_stage.out_data[138]`` to
+``u_lane7`` ``cand_data[138]`` reads the same arrival (1,630.48 ps) and the
+same library setup time in both logs, and differs only in the line
+``clock uncertainty -35.00``, which the fix round's lacks (+14.51 against
+-20.49 ps).
+
+The flow of commit f4f6a9b sets both uncertainties on those pins in the fix
+round (``flow/scripts/eco_fix.tcl``, which reads the setup figure from the
+SDC and fails without it). ``flow/scripts/eco.tcl``, which the lane's ECO
+stage reads too, is unchanged, so the second round keeps its reading; the fix
+round runs after it. The fix round on the unchanged second round's database
+(eight threads, beside the ECO lane's route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS (ps)
+     - Hold (ps)
+     - Notes
+   * - fix round, before its repair
+     - -21.2
+     - -13.1
+     - now as the final stage reads it
+   * - fix round, its repair's own estimate
+     - +5.3
+     -
+     - 39 resizing moves, 33 cells changed in all; 196 nets routed again
+       with the 142 marker nets, markers 1,465, 84, 43, 2, 2 and 0
+       (2,142 s)
+   * - fix round, after its route
+     - -6.35
+     - +5.61
+     - one endpoint, ``u_bus_stage.out_data[249]`` to ``u_lane3``
+       ``cand_data[249]``, whose flop drives 8.6 fF at 118 ps of slew;
+       ``u_lane5/res_ack`` at 80.01 ps of slew against 80
+   * - swap stage 5_6_swap
+     - +5.69
+     - +5.61
+     - 20 cells to SLVT, no cell moved, no wire changed (51 s)
+   * - final stage
+     - +5.69
+     - +5.61
+     - no pin over its slew or capacitance limit; 195,374 um2 with the
+       lanes
+
+A trial of the fix round with a setup repair margin of 20 ps in place of 5 ps
+(the same stage, ``TOP_FIX_SETUP_MARGIN`` in a flow that was not kept) read
++17.7 ps on its estimate and -8.17 ps after its route (3 endpoints, TNS
+-14.18 ps), with 205 cells resized: the more the round changes, the more its
+estimate of the changed nets misses the route. It was not kept, and the fix
+round was run again at 5 ps, which gave the -6.35 ps above again.
+
+The swap stage (``flow/scripts/top_swap.tcl``) reads the fix round's routed
+database and its extraction. It first swaps the drivers of pins over their
+slew limit to their SLVT twins (one: the driver of ``u_lane5/res_ack``),
+then, in rounds, every data-path cell of the setup paths under 5 ps at SS
+that has an SLVT twin not barred by ``DONT_USE_CELLS``; cells that drive a
+clock net and the flops (``SDF*`` is barred) are left alone. A round that
+takes the worst hold slack below its value before is undone. The stage fails
+on anything but a same-outline swap and on any changed wire. Round 1 swapped
+19 cells on the 2 paths under 5 ps; round 2 found setup at +5.69 ps and ended.
+The top's SLVT share is 16.4% of 25,892 core cells, against 25%. A trial of the
+same script on the 20 ps trial's database read -8.17 to +10.93 ps with 61
+swaps.
+
+Sign-off run of top-ss-fix2
+---------------------------
+
+``signoff run signoff/cre_top.toml -j 8 --record`` on the flow of commit
+f4f6a9b with the ``cre_top:slack`` row taken off the pending list (two earlier
+starts beside the ECO lane's route were ended by a memory watchdog; one of
+them had already read slack passing but for its pending row). Alone but for
+the own flat timing sessions in its drc phase, 4,119 s::
+
+    SIGNOFF OPEN cre_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check but levels passes: setup +5.7 ps and hold +1.0 ps at its worst
+corner (``runs/signoff.csv``), slack 30 of 30 items in func and shift at every
+corner, drc and lvs with the eight lanes of lane-ss, routing, parasitics,
+electrical, clocks, ir, bench, gatesim, coverage and mutants. levels stays
+open on the lane's run. The run wrote its figures to ``runs/signoff.csv``
+(cell area 4,345.7 um2 outside the lanes, 912,513 um of wire).
+
+The own flat timing check (``scripts/run_flat_sta.sh timing``, one session at
+a time) on the two sign-off runs now counts no loaded driver without
+parasitics (16 drivers without load skipped, two in each lane). It fails on
+the lane's own setup alone: -40.4 ps at SS in func, the window loop in every
+lane (TNS -50,724.5 ps), hold +11.0 ps; func at FF (setup +178.0 ps, hold
++5.5 ps), and shift at SS (setup +3,210.0 ps, hold +11.0 ps) and FF pass, with
+all 73,860 register clock pins clocked and all 73,800 SI pins and scan outputs
+timed. Its report lists the five worst paths only, all inside the lanes, so
+the worst flat slack of the bus stage's paths into the lanes was not read.

@@ -18,19 +18,22 @@ in `runs/runs.rst`, and `runs/history.rst` tells how they led to run clean-2.
 
 ## Status
 
-The block is **not signed off**: no sign-off run has said SIGNOFF PASS at either level. `make` builds
-both levels of both revisions to GDS and hand-off views. The ECO lane's route of its 1,466 added cells
-has not been run on a base of record, so whether `make` gets through it is open.
+The block is **not signed off**: no sign-off run has said SIGNOFF PASS at either level. The top's run
+says SIGNOFF OPEN on one item, levels, which waits for the lane; the lane's run fails setup. `make`
+builds the base revision of both levels to GDS and hand-off views. The ECO lane's route of its 1,466
+added cells was started on lane-ss and stopped in its third round with 6,760 markers, so whether `make`
+gets through the ECO revision is open.
 
 The lane's layout figures come from run lane-ss: `make cre_lane-final` at commit 7f94fb7 from detailed
 placement on (synthesis to scan stitching as run lane-sg2 made them), and its sign-off run with
 `--record` at commit cdff389, whose lane inputs are those of 7f94fb7 (`runs/lane_ss.rst`). It is the lane of the frozen
 outline with the macros stacked 0.288 um apart, shift constrained at the scan flops' SE pins, and half
 of each pin's slew limit kept in hand by design repair at placement and global route; its detailed
-route ends with no marker. The top's layout figures come from run top-ss-fix: `make cre_top-final` at
-commit 7f47aad against lane-ss (run top-ss), then its fix ECO round at commit 499951b, its sign-off
-run at commit 5c49c47 and the own flat timing check on the two sign-off runs; the flat skew figure is
-from top-ss before the fix round (`runs/top_ss.rst`). The figures of the own checks that were not run on
+route ends with no marker. The top's layout figures come from run top-ss-fix2: `make cre_top-final` at
+commit 7f47aad against lane-ss (run top-ss), then its fix ECO round and swap stage at the flow of commit
+f4f6a9b, its sign-off run with `--record` (pending list of the commit after f4f6a9b) and the own flat
+timing check on the two sign-off runs; the flat skew figure is from top-ss before the fix round
+(`runs/top_ss.rst`). The figures of the own checks that were not run on
 top-ss (IR drop, channels, SLVT share, scan shift, reset, counts) still come from run clean-2, `make
 signoff` from a clean checkout of commit 4bb1616 (`runs/clean_signoff.rst`). The bench figures
 (function, throughput, commit) are from commit a979b42. The ECO
@@ -45,8 +48,8 @@ unchanged routed database did the same (`runs/lane_ss.rst`).
 Closed: the function checks (bench, equivalence and RTL comparison at both levels, gate simulation,
 coverage, mutants), throughput and commit latency, the lane's route, drc and lvs, its hold, slew and
 capacitance and its shift timing at every corner, and its utilization on the routed lane (lane-ss),
-the top's drc and lvs with the eight lanes, its routing, hold, slew and capacitance, its
-clocks check and its shift timing at every corner (top-ss-fix), IR drop, channels, SLVT share, scan chains,
+the top's setup (+5.7 ps at SS), hold, drc and lvs with the eight lanes, its routing, slew and
+capacitance, its clocks check and its shift timing at every corner (top-ss-fix2), IR drop, channels, SLVT share, scan chains,
 reset, cell counts and sizes under the revised plan (clean-2).
 
 Open (the names in parentheses are rows of `signoff/pending`):
@@ -58,16 +61,12 @@ Open (the names in parentheses are rows of `signoff/pending`):
   (run lane-sg2). On lane-ss's extraction every path that starts at a window entry and ends elsewhere
   has at least +61.2 ps at SS, and every hold path into a window entry from elsewhere at least +12.8 ps
   at FF (`runs/lane_ss.rst`).
-- Top setup and levels (`cre_top:slack`, `cre_top:levels`, top-ss-fix). Setup is -20.5 ps at SS on 5
-  endpoints (the bus stage into lane 7's `cand_data`), where the ECO rounds' own timer reads +14.5 ps,
-  so their repair leaves these paths. The top's levels check needs a lane run that says PASS. The record
-  check failed on the new area and slack, and the run was not repeated with `--record`. Routing, lvs,
-  parasitics, drc, hold, slew and shift pass.
-- Flat timing and clock skew (`flat_timing`, `clock_skew`, top-ss with lane-ss). The own flat check fails
-  before timing: 16 drivers have no parasitics against its limit of 10 (two in each lane, whose nets
-  lane-ss's extraction names but gives no parasitics). With the limit at 16 for figures only (top-ss-fix),
-  flat setup is -53.4 ps at SS on a bus-stage path into lane 7, then the lane's own -40.4 ps; hold and
-  shift pass. Flat skew is 66.7 ps at SS (148.7 ps on
+- Top levels (`cre_top:levels`, top-ss-fix2). The top's levels check needs a lane run that says PASS;
+  the lane's run says OPEN on setup alone (`make signoff-lane`, which passes rtl again, without `--record`);
+  every other check of the top passes, and its figures are recorded (`runs/signoff.csv`).
+- Flat timing and clock skew (`flat_timing`, `clock_skew`). Flat timing of top-ss-fix2 with lane-ss fails
+  on the lane's own setup alone: -40.4 ps at SS in func in every lane; func at FF and shift at SS and
+  FF pass, every register clocked and every scan link timed. Flat skew is 66.7 ps at SS (top-ss; 148.7 ps on
   clean-2) against 30 ps; the spine's and the lanes' means lie 6.0 ps apart, and a lane's own port
   registers spread over 32.3 ps, over the 30 ps by themselves.
 - Shift timing in the ECO revision. The constraints hold the scan flops' SE pins, so the clock passes
@@ -81,14 +80,15 @@ Open (the names in parentheses are rows of `signoff/pending`):
 - ECO cell budget (`cre_lane_eco:goals:cells_added`). The abort patch that acts on every record and
   keeps each buffer half's slice parameters adds 1,466 cells, 32 of them flops, on lane-ss's routed
   database against the limit of 150, with no existing cell moved (run eco-ss, `runs/lane_ss.rst`); its
-  route of 18,290 nets has not been run.
+  route of 17,893 open nets read 29,102 and 6,928 markers after its first two rounds (2 h 8 min, four
+  threads, 25.9 GB) and was stopped in the third to leave the machine to the top's sign-off run.
 - ECO tests (`runs/eco_abort_settled.rst`). Two of 18 hand mutants of the abort logic survive: the
   second record never frozen, and the slice copy taken while its half is full. Neither changes a value
   at the block's ports in any case tried, so no bench check sees them. The older abort runs fail at
   `BINS_PER_CYCLE` 6 because their aborts are placed by beat counts taken at 3, and case A run alone
   fails there and at 3 because none of its aborts can be timed.
-- ECO revision (`cre_top_eco:electrical`, `cre_top_eco:levels`). The ECO lane has not been routed in
-  detail on a base of record, so no sign-off run of its own has judged its GDS, and its top keeps the
+- ECO revision (`cre_top_eco:electrical`, `cre_top_eco:levels`). The ECO lane has not been routed to
+  the end on a base of record, so no sign-off run of its own has judged its GDS, and its top keeps the
   base top's seven slew pins.
 
 ## Targets and measured results
@@ -101,16 +101,16 @@ Open (the names in parentheses are rows of `signoff/pending`):
 | throughput, 960 / (8 `BINS_PER_CYCLE`) cycles a 960-bin candidate at the setting of 3, which is 40 | 40.00, each lane 320.00 | not built | bench at a979b42 (`runs/throughput_figure.rst`) |
 | commit latency, at most 40 cycles | 36 | not built | bench at a979b42 |
 | setup at SS in func (1.111 ns), lane | -40.4 ps over 832 endpoints (lane-sg2: -67.6 ps) | not built | lane-ss at 7f94fb7, lane sign-off run at cdff389 |
-| setup at SS in func, top, ports at 450 ps and 500 ps | -20.5 ps on 5 of 10,124 endpoints (the bus stage into lane 7's `cand_data`) | not built | top-ss-fix at 499951b, top sign-off run at 5c49c47 |
-| setup at SS in func, flat over both levels | -53.4 ps, the bus stage into lane 7's `u_port.buffer_write_data[138]`, then the lane's own -40.4 ps in every lane; TNS -51,158.3 ps (the check itself fails first on 16 drivers without parasitics, limit 10; figures with the limit at 16) | not built | top-ss-fix and lane-ss, own flat check on the sign-off runs at 5c49c47 |
-| hold at FF | lane +5.6 ps (lane-ss), top passes, flat +5.5 ps inside the lanes (top-ss-fix) | not built | lane-ss at 7f94fb7, lane sign-off run at cdff389; top-ss-fix at 499951b, top sign-off run and own flat check at 5c49c47 |
-| shift, setup and hold at SS, TT and FF | both levels pass (lane hold +5.6 ps at FF, lane-ss; top-ss-fix); flat at SS and FF: every register clocked and every scan link timed, setup +3,213.2 ps, hold +5.5 ps at FF | not built | lane-ss and top-ss-fix, sign-off runs and own flat check |
+| setup at SS in func, top, ports at 450 ps and 500 ps | +5.7 ps (met) | not built | top-ss-fix2 at f4f6a9b, top sign-off run with `--record` |
+| setup at SS in func, flat over both levels | -40.4 ps, the lane's own window loop in every lane; TNS -50,724.5 ps | not built | top-ss-fix2 and lane-ss, own flat check on the sign-off runs (flow of f4f6a9b) |
+| hold at FF | lane +5.6 ps (lane-ss), top +1.0 ps at its worst corner, flat +5.5 ps inside the lanes (top-ss-fix2) | not built | lane-ss at 7f94fb7, lane sign-off run at cdff389; top-ss-fix2 at f4f6a9b, top sign-off run and own flat check |
+| shift, setup and hold at SS, TT and FF | both levels pass (lane hold +5.6 ps at FF, lane-ss; top-ss-fix2); flat at SS and FF: every register clocked and every scan link timed, setup +3,210.0 ps, hold +5.5 ps at FF | not built | lane-ss and top-ss-fix2, sign-off runs and own flat check |
 | flat clock skew, spine to lane port registers, 30 ps at SS | 66.7 ps (u_lane2; means 6.0 ps apart, a lane's own port registers over 32.3 ps) | not built | top-ss and lane-ss, own skew check on the sign-off runs at cdff389, parasitics limit at 17 for figures only |
 | top port registers against their mean, 55.6 ps at SS | 31.8 ps, no register exempt | not built | top-ss at 7f47aad, top sign-off run at cdff389 |
 | clock-pin slew at TT, 60 ps | lane 52.8 ps (clean-2), top 44.1 ps (top-ss) | not built | clean-2 at 4bb1616; top-ss at 7f47aad, top sign-off run at cdff389 |
 | slew, 320 ps (80 ps at the lanes' inputs) | none over at either level: lane worst 252.9 ps at FF (lane-ss), top worst 79.9 ps at a lane input against 80 (top-ss) | not built | lane-ss and top-ss, sign-off runs at cdff389 |
 | lane utilization 56%, channels at most 10 um | 56.7% on the routed lane (11,008.1 um2 of cells over 19,424.7 um2 of rows); channels 9.666 um | not built | lane-ss at 7f94fb7, own floorplan check on its 6_final database; clean-2 at 4bb1616, own checks |
-| SLVT share, at most 25% of each level's cells | lane 14.6% (lane-ss, ECO log), top 9.9% (clean-2) | not built | lane-ss at 7f94fb7, flow log; clean-2 at 4bb1616, own checks |
+| SLVT share, at most 25% of each level's cells | lane 14.6% (lane-ss, ECO log), top 16.4% of 25,892 core cells (top-ss-fix2, swap stage log; 9.9% on clean-2) | not built | lane-ss at 7f94fb7, flow log; top-ss-fix2, flow of f4f6a9b, stage 5_6_swap log |
 | static IR drop, lane 1%, top 2% | lane 0.56%, top 1.74% (1.97% with the lanes' power) | not built | clean-2 at 4bb1616, top sign-off run and own checks |
 | scan, 36 chains of at most 2,300 flops | lane chains of 2,198, 2,200 with the top's stage flops, shift passes in all 36 | not built | clean-2 at 4bb1616, own checks and floorplan check |
 | SRAM macros, 32 | 32 | not built | clean-2 at 4bb1616, own checks |
@@ -119,10 +119,10 @@ Open (the names in parentheses are rows of `signoff/pending`):
 | size check, lane 160,000 cells, top 28,000 | lane 72,983, top passes | not built | lane: synthesis at ba42e74 or later; top: clean-2 at 4bb1616 |
 | outlines, die 238,647 um2, lane 24,126 um2 | die 238,647 um2, lane 24,126 um2 on clean-2; frozen since at die 236,474.7 um2, lane 23,843.1 um2 | not built | clean-2 at 4bb1616, sign-off runs; outline of 5859cfd |
 | routing layers, lane to M6, top to M7 | not measured | not built | |
-| routing, no open and no router marker | none at either level (lane-ss, top-ss-fix) | not built | lane-ss and top-ss-fix, sign-off runs at cdff389 and 5c49c47 |
-| drc, no violation | none at either level (lane-ss, top-ss-fix with its eight lanes) | not built | lane-ss and top-ss-fix, sign-off runs at cdff389 and 5c49c47 |
-| lvs, clean | clean at both levels (lane-ss, top-ss-fix with its eight lanes) | not built | lane-ss and top-ss-fix, sign-off runs at cdff389 and 5c49c47 |
-| ECO: at most 150 cells added and 300 moved a lane | not applicable | 1,466 added (missed), 0 moved (on lane-ss's routed database, before the ECO's route, which was not run) | run eco-ss at 7f47aad (`runs/lane_ss.rst`) |
+| routing, no open and no router marker | none at either level (lane-ss, top-ss-fix2) | not built | lane-ss and top-ss-fix2, sign-off runs at cdff389 and with the flow of f4f6a9b |
+| drc, no violation | none at either level (lane-ss, top-ss-fix2 with its eight lanes) | not built | lane-ss and top-ss-fix2, sign-off runs at cdff389 and with the flow of f4f6a9b |
+| lvs, clean | clean at both levels (lane-ss, top-ss-fix2 with its eight lanes) | not built | lane-ss and top-ss-fix2, sign-off runs at cdff389 and with the flow of f4f6a9b |
+| ECO: at most 150 cells added and 300 moved a lane | not applicable | 1,466 added (missed), 0 moved (on lane-ss's routed database, before the ECO's route, which was stopped in its third round) | run eco-ss at 7f47aad (`runs/lane_ss.rst`) |
 | ECO: abort answered within 6 cycles | not applicable | 3 cycles, the 12 abort runs pass on the patched RTL at BINS_PER_CYCLE 3; 16 of 18 hand mutants killed, the other two with no port-visible difference | abort bench at 7689e6b (`runs/eco_abort_settled.rst`) |
 | ECO: equivalence of the ECO netlist to the patched RTL, frozen items | not applicable | equiv 6 of 6, frozen 7 of 7 (trial) | ECO trial at aef100b |
 
