@@ -31,7 +31,7 @@ outline with the macros stacked 0.288 um apart, shift constrained at the scan fl
 of each pin's slew limit kept in hand by design repair at placement and global route; its detailed
 route ends with no marker. The top's layout figures come from run top-ss-fix2: `make cre_top-final` at
 commit 7f47aad against lane-ss (run top-ss), then its fix ECO round and swap stage at the flow of commit
-f4f6a9b, its sign-off run with `--record` (pending list of the commit after f4f6a9b) and the own flat
+f4f6a9b, its sign-off run with `--record` (with the `cre_top:slack` row off the pending list, as commit 215fc73 has it) and the own flat
 timing check on the two sign-off runs; the flat skew figure is from top-ss before the fix round
 (`runs/top_ss.rst`). The figures of the own checks that were not run on
 top-ss (IR drop, channels, SLVT share, scan shift, reset, counts) still come from run clean-2, `make
