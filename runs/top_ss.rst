@@ -296,3 +296,10 @@ lane (TNS -50,724.5 ps), hold +11.0 ps; func at FF (setup +178.0 ps, hold
 all 73,860 register clock pins clocked and all 73,800 SI pins and scan outputs
 timed. Its report lists the five worst paths only, all inside the lanes, so
 the worst flat slack of the bus stage's paths into the lanes was not read.
+
+The own skew check (``scripts/run_flat_sta.sh skew``, two sessions at a time)
+on the same two runs, slow corner in func, reads 66.7 ps at ``u_lane2``
+against 30 ps, as on top-ss: spine registers' mean arrival 764.0 ps, the lanes'
+port registers' 770.5 ps; ``u_lane7`` 49.6 ps (911 spine registers at 733.1 to
+781.6 ps, 658 port registers at 750.4 to 782.7 ps). The swap stage changed no
+clock cell.

@@ -32,8 +32,7 @@ of each pin's slew limit kept in hand by design repair at placement and global r
 route ends with no marker. The top's layout figures come from run top-ss-fix2: `make cre_top-final` at
 commit 7f47aad against lane-ss (run top-ss), then its fix ECO round and swap stage at the flow of commit
 f4f6a9b, its sign-off run with `--record` (with the `cre_top:slack` row off the pending list, as commit 215fc73 has it) and the own flat
-timing check on the two sign-off runs; the flat skew figure is from top-ss before the fix round
-(`runs/top_ss.rst`). The figures of the own checks that were not run on
+timing and skew checks on the two sign-off runs (`runs/top_ss.rst`). The figures of the own checks that were not run on
 top-ss (IR drop, channels, SLVT share, scan shift, reset, counts) still come from run clean-2, `make
 signoff` from a clean checkout of commit 4bb1616 (`runs/clean_signoff.rst`). The bench figures
 (function, throughput, commit) are from commit a979b42. The ECO
@@ -66,7 +65,7 @@ Open (the names in parentheses are rows of `signoff/pending`):
   every other check of the top passes, and its figures are recorded (`runs/signoff.csv`).
 - Flat timing and clock skew (`flat_timing`, `clock_skew`). Flat timing of top-ss-fix2 with lane-ss fails
   on the lane's own setup alone: -40.4 ps at SS in func in every lane; func at FF and shift at SS and
-  FF pass, every register clocked and every scan link timed. Flat skew is 66.7 ps at SS (top-ss; 148.7 ps on
+  FF pass, every register clocked and every scan link timed. Flat skew is 66.7 ps at SS (top-ss-fix2 as top-ss; 148.7 ps on
   clean-2) against 30 ps; the spine's and the lanes' means lie 6.0 ps apart, and a lane's own port
   registers spread over 32.3 ps, over the 30 ps by themselves.
 - Shift timing in the ECO revision. The constraints hold the scan flops' SE pins, so the clock passes
@@ -105,7 +104,7 @@ Open (the names in parentheses are rows of `signoff/pending`):
 | setup at SS in func, flat over both levels | -40.4 ps, the lane's own window loop in every lane; TNS -50,724.5 ps | not built | top-ss-fix2 and lane-ss, own flat check on the sign-off runs (flow of f4f6a9b) |
 | hold at FF | lane +5.6 ps (lane-ss), top +1.0 ps at its worst corner, flat +5.5 ps inside the lanes (top-ss-fix2) | not built | lane-ss at 7f94fb7, lane sign-off run at cdff389; top-ss-fix2 at f4f6a9b, top sign-off run and own flat check |
 | shift, setup and hold at SS, TT and FF | both levels pass (lane hold +5.6 ps at FF, lane-ss; top-ss-fix2); flat at SS and FF: every register clocked and every scan link timed, setup +3,210.0 ps, hold +5.5 ps at FF | not built | lane-ss and top-ss-fix2, sign-off runs and own flat check |
-| flat clock skew, spine to lane port registers, 30 ps at SS | 66.7 ps (u_lane2; means 6.0 ps apart, a lane's own port registers over 32.3 ps) | not built | top-ss and lane-ss, own skew check on the sign-off runs at cdff389, parasitics limit at 17 for figures only |
+| flat clock skew, spine to lane port registers, 30 ps at SS | 66.7 ps (u_lane2; means 6.5 ps apart; on top-ss a lane's own port registers over 32.3 ps) | not built | top-ss-fix2 and lane-ss, own skew check on the sign-off runs (slow func session) |
 | top port registers against their mean, 55.6 ps at SS | 31.8 ps, no register exempt | not built | top-ss at 7f47aad, top sign-off run at cdff389 |
 | clock-pin slew at TT, 60 ps | lane 52.8 ps (clean-2), top 44.1 ps (top-ss) | not built | clean-2 at 4bb1616; top-ss at 7f47aad, top sign-off run at cdff389 |
 | slew, 320 ps (80 ps at the lanes' inputs) | none over at either level: lane worst 252.9 ps at FF (lane-ss), top worst 79.9 ps at a lane input against 80 (top-ss) | not built | lane-ss and top-ss, sign-off runs at cdff389 |
