@@ -151,8 +151,8 @@ The test command, which CI runs, is
 It runs the model tests, the vector check, `signoff run --only lock,design,bench,coverage,mutants` (top)
 and `--only lock,design,bench` (lane), the lane's flow to scan stitching with its constraint, macro, supply
 and floorplan checks, and `signoff run --early` on both levels, and prints `N passed, M failed`. The
-function steps run beside the flow steps; `HOME= bash .ci/run` in a fresh clone of commit 70476da
-passed 8 of 8 in about 16 minutes.
+function steps run beside the flow steps; `HOME= bash .ci/run` in a fresh clone of commit 97291af
+passed 8 of 8 in about 15 minutes.
 
 | command | what it does |
 |---|---|
